@@ -1,0 +1,627 @@
+=============
+Specification
+=============
+
+``mwf_engine`` computes the weights of a binaural multichannel Wiener filter
+for a hearing-aid SoC. Every 2 ms hop the filterbank delivers 64 frequency
+bins of four microphone signals, two from each ear over the binaural link,
+together with a voice-activity flag for the frame. For each bin the block
+keeps two recursively averaged 4x4 Hermitian covariances, one of speech plus
+noise (Ryy) and one of noise alone (Rnn). It then solves for one left-ear and
+one right-ear weight vector, which the filter-and-sum unit reads through a
+dedicated port. A host sets the forgetting factors, the diagonal loading and
+the solve interval through a register port.
+
+The block is one flat level on IHP SG13G2. It has about 32,000 standard
+cells and eight SRAM macros, and it is closed at 115 MHz at the slow corner.
+Its ports, registers and the outcome of every collision are given in the
+document "Interface". The bit-exact arithmetic is given in the document
+"Arithmetic".
+
+Function
+========
+
+A frame is processed in two phases.
+
+Update
+   Two complex multiply-accumulate lanes update every bin's covariance with
+   the outer product of the four samples. A voiced frame updates Ryy with the
+   forgetting exponent ``KYY``, an unvoiced frame updates Rnn with ``KNN``.
+   Each entry becomes ``R + round((x x^H - R) * 2^-k)``, saturated to 32 bits
+   per component.
+
+Solve
+   For each bin the solver normalizes both matrices to 24 bits with an
+   exponent taken from the trace of Rnn, and loads the diagonal of Rnn. It
+   takes the Cholesky factor L of Rnn and whitens Ryy to ``L^-1 Ryy L^-H``.
+   One power-iteration step, warm-started from the bin's last eigenvector,
+   gives the principal eigenvector of the whitened matrix. The solver then
+   estimates the speech eigenvalue, forms the Wiener gain and solves
+   ``u = L^-H v``. Each ear's weights are ``u`` scaled by the gain and by the
+   conjugate of that ear's reference component of ``L v``.
+
+The solve runs every frame, or every fourth frame when
+``CTRL.SOLVE_QUARTER`` is set. Frames in between are update-only.
+
+Arithmetic
+----------
+
+The document "Arithmetic" defines every operation bit for bit, and the
+reference model follows it. A reader of this plan needs only the formats:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Format
+   * - Samples
+     - 16-bit two's complement per component
+   * - Covariance entries
+     - 32-bit per component, arithmetic shift with round-half-up and
+       saturation
+   * - Solver operands
+     - 24-bit per component, with a per-bin exponent from the Rnn trace
+   * - Solver accumulation
+     - 48-bit, saturated after every product
+   * - Reciprocal square root
+     - 64-entry seed table and two truncated Newton steps, Q22 result
+   * - Eigenvectors
+     - 24-bit per component, Q22
+   * - Weights
+     - 24-bit per component, Q20
+
+A power step whose squared norm falls below ``FLOOR`` does not write the
+eigenvector, so a zero or near-zero Ryy (after reset, or in silence) never
+stores a zero vector. A bin with no stored eigenvector starts from the unit
+vector on microphone 0.
+
+Units and data flow
+===================
+
+Samples enter on the west edge, covariances are kept in the southern arm of
+the outline, and weights leave on the east edge. The next frame's samples
+fill one sample buffer while the current frame uses the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Unit
+     - Function
+     - Main resources
+   * - Sample input (``mwf_sample_input``)
+     - Takes 128-bit beats, writes each by bin into the buffer being filled as
+       four 32-bit words, and closes a frame when its 64 bins are written.
+     - Holding register, two 256x32 buffers, written-bin masks, voice flags
+   * - Frame sequencer (``mwf_sequencer``)
+     - Clears the covariance banks after reset, starts a full buffer's frame,
+       steps the bins through update and solve, drives the unit clock-gate
+       enables.
+     - Counters, phase state, 64 eigenvector valid flags
+   * - Update (``mwf_update``, ``mwf_update_lane``)
+     - Two lanes, each doing the read-modify-write of its half of one matrix.
+     - Four 16x16 multipliers a lane
+   * - Solver (``mwf_solver``, ``mwf_solver_mult``, ``mwf_sat_acc``)
+     - Exponent, normalization, Cholesky, whitening, power step, speech
+       estimate and both weight solves, one bin at a time.
+     - ``SOLVER_MULTS`` pipelined 24x24 multipliers, one 48-bit saturating
+       accumulator each, working register file, micro-sequenced schedule
+   * - Reciprocal square root (``mwf_rsqrt``)
+     - Seed lookup and two Newton steps for the solver.
+     - One 24x24 multiplier
+   * - Weight port (``mwf_weight_port``)
+     - Serves reads, writes the solver's words through an eight-entry buffer,
+       keeps 128 weight valid flags, pulses ``wgt_update``.
+     - Access and capture registers at the weight bank's pins
+   * - Register port (``mwf_reg_port``, ``mwf_reg_file``)
+     - Four-phase handshake on ``clk_reg``, carried into ``clk`` by
+       synchronizers. The configuration and status registers are on ``clk``.
+     - Synchronizers, register file
+
+Each lane reads one pair of samples every two cycles and updates one entry of
+its half of the matrix. A bin has six off-diagonal pairs, so a bin takes six
+two-cycle slots, 12 cycles. Each covariance bank reads on even and writes on
+odd cycles, and an entry's read-modify-write, from the sample-buffer read to
+the write-back, takes seven cycles of the eight the design allows.
+
+Ownership of the banks changes with the phase. The sequencer writes the
+covariance banks in the clear phase, the update unit owns them and the active
+sample buffer in the update phase, and the solver reads them and owns the
+eigenvector bank in the solve phase. The weight bank always belongs to the
+weight port, and the sample input owns the buffer being filled.
+
+Memories
+========
+
+All eight memories are single-port IHP macros behind one wrapper per size.
+Each read-data bus is captured by a register placed at the macro's pins, with
+no logic in between. The BIST pins are tied inactive, ``A_DLY`` is tied high
+and every write is a full-word write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 14 26 14
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+     - Address
+   * - ``u_smp_buf0``, ``u_smp_buf1``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - Ping-pong samples, one complex 16-bit sample a word
+     - {bin, mic}
+   * - ``u_cov_yy0``, ``u_cov_yy1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - Ryy, lane 0 and lane 1 halves, one complex 32-bit entry a word
+     - {bin, slot}
+   * - ``u_cov_nn0``, ``u_cov_nn1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - Rnn, lane 0 and lane 1 halves
+     - {bin, slot}
+   * - ``u_wgt_bank``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - Weights, one complex 24-bit weight a word
+     - {ear, bin, mic}
+   * - ``u_eig_bank``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - Principal eigenvectors, one complex 24-bit component a word
+     - {bin, mic}
+
+A Hermitian 4x4 matrix has ten distinct entries, so each lane's bank uses five
+of a bin's eight slots. The slot assignment is in "Arithmetic". SRAMs have no
+reset, so flags stand in for contents not yet written. The covariance banks
+are zeroed by the clear phase, the sample buffers are guarded by their
+written-bin masks, and the eigenvector and weight banks by their valid flags.
+
+Frame phases and cycle budget
+=============================
+
+After ``rst_n`` the sequencer runs a clear phase of 512 cycles, writing zero
+to every word of the four covariance banks. It is then idle. When a sample
+buffer is full and the sequencer is idle, it starts a frame: it copies the
+configuration registers and the buffer's voice flag, and runs the update
+phase. At the end of the update it releases the buffer. A solved frame then
+runs the solve phase over bins 0 to 63 in order, and the frame ends when the
+solver finishes bin 63. Its last weight words may still be in the weight
+port's write buffer, and ``wgt_update`` follows when they reach the bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Phase
+     - Cycles, 2 multipliers
+     - Basis
+   * - Update, 64 bins of 12 cycles plus pipeline fill
+     - about 830
+     - 768 plus about 60
+   * - Solve, 64 bins
+     - at most 33,280
+     - 520 a bin
+   * - Frame start, exponents and drain
+     - at most 300
+     -
+   * - Frame total
+     - at most 34,410
+     - limit 36,000
+
+The solve budget of 520 cycles a bin follows from the operations that
+"Arithmetic" lists for one bin. They contain about 540 real 24x24 products
+on the solver's multipliers. A complex dot-product term uses both multipliers
+for two cycles, and a scaling uses both for one cycle, but the real-only
+sums (the Cholesky diagonal, the squared norm and the eigenvalue) accumulate
+in one accumulator one product at a time. This gives about 290 issue cycles
+at two multipliers. The six reciprocal square roots of a bin (four in the
+Cholesky factor, one for the eigenvector norm and one for the gain) lie on the
+bin's dependency chain, and the rest of the budget covers them, the bank reads
+and the pipeline latency. With three multipliers the third takes the scaling
+operations and the solve shrinks by about a third.
+
+A frame whose last beat arrives while the engine is idle has its weights in
+the bank at most about 34,500 cycles later, against the limit of 46,000. A
+frame that completes while another is processed waits for it, so the bound
+holds for frames at least one frame time apart, as at the 2 ms hop of
+230,000 cycles.
+
+Weight reads take precedence over the solver's writes. If reads leave at
+least one cycle free in every 64, the write buffer drains at least one word
+every 64 cycles, which is eight words in 512 cycles. That is less than the
+520-cycle bin budget, so a bin is never held back by more than its budget
+allows, and the last bin's eight words add at most 512 cycles before
+``wgt_update``. The frame total is then at most 34,922 cycles and the latency
+about 35,000 cycles, both within their limits. This read load is the
+condition stated in "Interface".
+
+The workload run of the testbench measures both figures. It offers each
+frame's last beat when the previous frame's ``wgt_update`` pulses, so the
+engine never waits for samples and no frame queues, and it prints
+``FIGURE frame_cycles`` and ``FIGURE weight_latency_cycles`` as "Interface"
+defines them.
+
+Clocking
+========
+
+The core clock ``clk`` runs at 115 MHz (8.695 ns). The register port clock
+``clk_reg`` runs at 20 MHz and is asynchronous to ``clk``. Only the
+register port's own flops are on ``clk_reg``, and every signal between the
+domains crosses through a two-flop synchronizer or is held stable while a
+synchronized qualifier is high. In scan shift both clocks run at 25 MHz.
+
+Both clocks enter in the gap between the bottom-row banks on the south edge.
+The root of the ``clk`` tree sits at the centre of the channel of the
+southern arm.
+
+Early SRAM clock
+----------------
+
+The clock pins of the eight SRAMs hang on their own branch of the tree, which
+is planned to arrive about 0.6 to 0.8 ns early at the slow corner. The
+512x64 macro needs 0.85 ns of hold on ``A_ADDR`` and 1.05 ns on ``A_DIN`` and
+``A_BM`` at the slow corner (0.41 ns at the fast). Met with delay cells alone,
+that takes about one delay cell per driven bit, 520 to 970 cells. The input
+paths into the macros have more than 5 ns of setup slack and can give up the
+skew, and the read paths, launched early by the macro and captured on the
+ordinary tree, gain the same amount. Delay cells cover the hold that remains.
+
+Clock gates
+-----------
+
+Clock gating is done at two levels, with the kit's integrated clock gate
+behind the wrapper ``mwf_clock_gate``.
+
+* One gate per compute unit (update lanes, solver, reciprocal square root,
+  bank access registers) sits near the root of the tree and stops the unit
+  between frames. The sequencer drives these enables from registers.
+* Register-group gates inside each unit follow the datapath enables and sit
+  beside the registers they drive.
+
+The sequencer never stops a port. Each port's first stage is gated by its own
+transfer enable (the beat register by ``smp_valid`` and ``smp_ready``, the
+weight read registers by ``wgt_ren``), so a beat or a read between frames is
+always taken. Configuration registers, valid flags and the sequencer's frame
+state sit behind gates opened by a write or a frame event. Every gate enable
+comes from a flop of the same clock, registered one cycle ahead, because the
+gates sit early on the tree and leave little setup time. The voice flag is
+static for a whole frame.
+
+Scan enable
+-----------
+
+``scan_en`` drives the scan enable of every scan flop, about 4,500 of them,
+and the test enable of every clock gate. It is buffered as a tree after placement
+and timed in the shift mode only. In the functional mode it is a constant 0.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``rst_reg_n`` the ``clk_reg``
+domain. Each is asserted asynchronously and released through a two-flop
+reset synchronizer of its own clock (``mwf_reset_sync``). While
+``scan_mode`` is high each synchronizer is bypassed and its pin drives the
+reset directly.
+
+The register port is the only path between the domains, and it is reset by
+both. Its handshake flops on the ``clk_reg`` side are also cleared by
+``rst_n``, through a reset synchronizer on ``clk_reg``. The handshake flops
+on the ``clk`` side are cleared by ``rst_reg_n`` through a two-flop
+synchronizer on ``clk`` used as a synchronous clear, so that the enable of a
+configuration write never changes close to a ``clk`` edge and a write is
+performed whole or not at all. The address, write-data, direction and
+read-data registers of the register port have no reset and load only when a
+transfer starts or the core answers. No transfer is therefore started or
+acknowledged while either side is in reset, and a reset never turns an
+abandoned transfer into a write of wrong data.
+
+What each reset does at the ports, and the first edge that takes a transfer
+after each, are given in "Interface".
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L, a rectangle less a notch of 40% by 40% at the northeast
+corner, which the audio codec's converters and references occupy. The notch
+contains no cell, pin, wire or grid metal of this block. The L keeps 84% of
+the rectangle.
+
+The height is set by the weight bank. Its pins must face the east edge, so it
+is rotated by 90 degrees and stands 784.48 um tall in the southern arm, which
+is 60% of the height. With about 30 um above and below for the weight port's
+wiring and the arm's boundary, the arm needs 844.5 um, and the height at
+least 844.5 / 0.6 = 1,408 um. About 20 um more is kept for the core margin
+and the row grid, so the height is about 1,440 um and the arm 864 um.
+
+The width follows from the starting utilization of 54%, counted over cells
+and macros together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Five 512x64 macros, 784.48 x 191.34 um each
+     - 0.751 mm2
+   * - One 256x64 macro, 784.48 x 118.78 um
+     - 0.093 mm2
+   * - Two 256x32 macros, 416.64 x 118.78 um each
+     - 0.099 mm2
+   * - Standard cells after scan (estimate)
+     - about 0.55 mm2
+   * - Total
+     - about 1.49 mm2
+   * - L area at 54%
+     - about 2.76 mm2
+   * - Rectangle (L area / 0.84)
+     - about 3.29 mm2
+
+A rectangle of 3.29 mm2 at a height of 1,440 um is 2,285 um wide, rounded to
+about 2,300 um. The outline is then about 2,300 by 1,440 um, the notch about
+920 by 576 um, and the northwest region 1,380 um wide and 576 um tall. These
+figures are estimates from the macro sizes and the planned cell area, and
+they will be updated from the first synthesis and placement.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - Southern arm, bottom row
+     - ``u_cov_nn0`` (west) and ``u_cov_nn1`` (east), flush with the south
+       edge, pins facing north
+   * - Southern arm, top row
+     - ``u_cov_yy0`` (west) and ``u_cov_yy1`` (east), under the arm's north
+       boundary, pins facing south
+   * - Southern arm, channel between the rows
+     - Lane 0 between the two west banks, lane 1 between the two east banks,
+       the solver and the reciprocal square root in the middle band and in
+       the column east of the banks
+   * - Southern arm, east end
+     - ``u_wgt_bank`` rotated by 90 degrees (DEF orientation W) with its pin
+       edge facing east, and the weight port in the strip between its pins
+       and the east edge
+   * - Gap between the bottom-row banks
+     - Register port, clock and reset entry, scan ports, frame sequencer and
+       register file
+   * - Northwest region
+     - Sample input at the west edge, both sample buffers and ``u_eig_bank``
+
+The 512x64 macros block Metal1 to Metal4 over their whole area, and Metal5
+runs east to west, so no signal crosses a macro row from north to south. The
+northwest region reaches the channel only through a gap of at least 100 um at
+the west end of the top row and one between the two top-row banks. The sample
+read bus and the eigenvector bus cross there, registered on each side.
+
+Pin edges
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 10 45
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - West
+     - Sample stream ``smp_*``
+     - 138
+     - Northwest region, beside the sample buffers
+   * - East
+     - Weight port ``wgt_*``
+     - 76
+     - East edge of the southern arm, facing the weight bank's pins
+   * - South
+     - Register port ``reg_*``, ``clk``, ``rst_n``, ``clk_reg``,
+       ``rst_reg_n``, ``scan_*``
+     - 99
+     - Gap between the bottom-row banks
+   * - None
+     - Notch edges and the north edge of the arm's east part
+     - 0
+     - Kept free for the codec
+
+Every port meets a register in the strip beside its edge, and every output
+comes from a register.
+
+Power grid
+==========
+
+The grid has three layers.
+
+* Metal1 rails follow the standard-cell rows.
+* Metal5 straps run horizontally and connect the rails through via stacks.
+* TopMetal1 straps run vertically across the Metal5 straps. They are the
+  block's supply pins, ``VDD`` and ``VSS``.
+
+Each unrotated macro has upright Metal4 supply pins, which Metal5 straps
+cross and connect. The rotated weight bank's supply pins run east to west,
+so TopMetal1 straps reach them with stacked vias through Metal5.
+``VDDARRAY`` joins ``VDD`` at every macro. The grid avoids the notch. The
+static IR drop limit is 3% of each rail, and since the block has one level it
+takes the whole limit.
+
+Layers
+======
+
+Signals are routed on Metal1 to Metal5. The power grid uses Metal5 and
+TopMetal1. Nothing of this block is drawn on TopMetal2, which belongs to the
+SoC.
+
+Test
+====
+
+The block has full scan with clock gating. There are eight chains on ``clk``
+and one on ``clk_reg``, on ``scan_in[8:0]`` and ``scan_out[8:0]``. The
+chains are stitched by placement after global placement, so that each chain
+follows a short path through its part of the floorplan. Every clock gate
+takes ``scan_en`` as its test enable, so the gated clocks run during shift.
+Each scan output is the AND of ``scan_mode`` and its chain's last flop, so the
+outputs are constant in the functional mode. No chain ends on the first stage
+of a synchronizer. While ``scan_mode`` is high, both reset pins drive the
+resets directly. The SRAMs are outside the chains, and their capture
+registers are scanned.
+
+Timing plan
+===========
+
+The period is 8.695 ns with 0.261 ns of setup uncertainty, 50 ps of hold
+uncertainty and 5% OCV. Setup is closed at the slow corner (1.08 V, 125 C),
+hold at the slow and the fast corner (1.32 V, -40 C). The block has one
+level, so flat timing across a hierarchy does not apply. The paths that set
+the architecture are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Path
+     - Budget at the slow corner
+     - How it is met
+   * - 512x64 read data to capture register
+     - Access 6.4 to 6.7 ns, about 1.2 ns left after derate and uncertainty
+     - Capture register within about 50 um of the pin row, on the ordinary
+       tree while the macro is clocked early
+   * - 256x32 and 256x64 read data
+     - Access 5.1 to 5.3 ns
+     - Same rule
+   * - 24x24 solver multiply
+     - About 6 ns unpipelined
+     - Two stages (two 24x12 partial products, then their sum), three if a
+       stage exceeds about 80% of the period at placement
+   * - Operand isolation
+     - No gate in the multiplier path
+     - Operand registers are clock-gated and hold their value while the
+       multiplier is idle
+   * - 48-bit saturating accumulate
+     - One cycle, a loop
+     - Adder and saturation only, the product comes from a register
+   * - Covariance read-modify-write
+     - At most 8 cycles from sample-buffer read to write-back
+     - Seven-cycle pipeline, checked by an RTL assertion
+   * - SRAM input hold
+     - Up to 1.05 ns (slow) and 0.41 ns (fast)
+     - Early SRAM clock branch of about 0.6 to 0.8 ns, delay cells for the
+       rest
+   * - Clock-gate enables
+     - Gate setup, with the gate early on the tree
+     - Enables registered one cycle ahead, every gate beside its registers
+   * - Sample stream ports
+     - 3.5 ns outside, about 4.9 ns inside
+     - A register in the west strip on every port
+   * - Weight port
+     - 4.3 ns outside, about 4.1 ns inside
+     - A register in the east strip on every port
+   * - Register port
+     - 22 ns outside, of a 50 ns period
+     - A register in the south gap on every port
+   * - Crossings between ``clk`` and ``clk_reg``
+     - Asynchronous
+     - The clocks are declared asynchronous. Synchronizer inputs and the
+       held address and data buses are bounded by a maximum delay of one
+       ``clk`` period, so the data settles before the synchronized request
+       can use it.
+
+A path that still misses at placement is pipelined in the RTL. If a two-cycle
+SRAM read is ever needed, it is a multicycle path with the address held, and
+a testbench assertion proves that the address is held.
+
+Power plan
+==========
+
+Battery life sets the power targets, which are ratios of standard-cell power
+to the power at full load. The macros are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Limit
+   * - Idle power against full load
+     - at most 15%
+   * - Partial load against full load
+     - at most 45%
+   * - Flops behind a clock gate
+     - at least 90%
+
+An ungated flop on ``clk`` costs about 0.028 pJ a cycle at the typical
+corner, about 3 uW at 115 MHz. With full-load power estimated at 6 to 8 mW,
+450 ungated flops would already take 19 to 25% in idle before the clock
+trunk. At most about 4% of the flops on ``clk`` (about 180) therefore stay
+ungated, which costs about 0.55 mW. Idle power is then the tree trunk, the
+ungated flops and leakage. A solved frame spends about 97% of its cycles in
+the solve, so a partial-load period of one solved and three update-only
+frames is expected near 35% of full load. Both are estimates, and the power
+runs measure them.
+
+The three power runs are testbench runs on the final netlist, each writing
+its own activity file, with power computed at the typical corner
+(1.20 V, 25 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Definition
+   * - Sustained (full load)
+     - The workload run. Weights are computed every frame, and each frame's
+       last beat is offered at the previous frame's ``wgt_update``.
+   * - Partial load
+     - Weights every fourth frame (``SOLVE_QUARTER`` set). Frames are offered
+       at the sustained run's frame period, measured on this run's own first
+       full frame, so update-only and solved frames weigh three to one.
+   * - Idle
+     - Both clocks running, the configuration written, no frames.
+
+Verification
+============
+
+The reference model and this specification come before the RTL. A
+self-checking testbench, written from "Interface", drives the ports and
+compares every weight word with the model's output. It has these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Six solved frames, voiced and unvoiced back to back, against the
+       model, and the two figures
+   * - ``partial``
+     - Weights every fourth frame, and the partial-load activity
+   * - ``idle``
+     - No frames with clocks running, and the idle activity
+   * - ``onset``
+     - Unvoiced frames after reset, then speech, with nonzero weights at the
+       end
+   * - ``stream``
+     - Bursts, gaps, out-of-order bins, duplicates, drops, aborts and
+       backpressure
+   * - ``collide``
+     - Weight reads against buffered writes, and reads on every cycle
+       through a solve
+   * - ``regs``
+     - Register map, reset values and configuration timing
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic, and accesses in the first cycle after
+       it
+   * - ``reset_reg``
+     - ``rst_reg_n`` alone in mid-transfer, and accesses in the first cycle
+       after it
