@@ -1,0 +1,155 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work, with only the requirements at
+hand, by working concrete cases through it. Rows R1 to R10 are the faults that
+review showed, and rows R11 to R16 were found while the ports were specified.
+Each fix is part of the specification or "Interface". Testbench runs are
+named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - No frame-complete event, and the voice flag latched at the next frame
+       start. A burst frame is processed only at the next frame's first
+       beat, about 265,000 cycles after its last sample, and at a speech
+       onset 63 of 64 bins update the wrong matrix.
+     - high
+     - Each buffer keeps a written-bin mask, its voice flag and a full flag.
+       The sequencer starts a full buffer when idle and copies the flag and
+       configuration then.
+     - ``stream`` (burst frame then a long gap), ``workload`` (voiced and
+       unvoiced frames back to back)
+   * - R2
+     - Unit clock gates stop both ports between frames, so the first beat is
+       never taken and a weight read returns the previous word.
+     - high
+     - The sequencer gates compute units only. Each port's first stage is
+       gated by its own transfer enable.
+     - ``stream``, ``collide`` (traffic between frames), ``reset_core``
+       (first cycle after reset)
+   * - R3
+     - After reset, an unvoiced first solve stores a zero eigenvector, and
+       every later warm start gives zero weights.
+     - high
+     - A power step below ``FLOOR`` writes nothing and keeps the stored or
+       unit vector.
+     - ``onset``
+   * - R4
+     - Weight valid flags set when the solver issues a group, while the words
+       wait in the write buffer, so a read returns uninitialized SRAM.
+     - high
+     - One flag per ear and bin, set when the group's last word is written
+       into the bank.
+     - ``collide`` (reads on every cycle through the first solve)
+   * - R5
+     - ``rst_reg_n`` clears the address and data after the core caught the
+       request, so the core writes 0 to address 0x00. ``rst_n`` clears the
+       acknowledge path, so a read completes with 0.
+     - high
+     - Address, data, direction and read data have no reset and load at a
+       transfer's start. Each side's handshake is also reset by the other
+       domain's reset.
+     - ``reset_reg``, ``reset_core`` (each reset in mid-transfer at each
+       synchronizer phase)
+   * - R6
+     - One sample pair a slot and an 8-cycle read-modify-write allow one
+       entry a lane a slot, so a bin needs 12 cycles, not 10.
+     - medium
+     - Six two-cycle slots a bin, update about 830 cycles, solve budget 520
+       cycles a bin, frame at most 34,410 cycles.
+     - ``workload`` (``frame_cycles``), RTL assertion on the 8-cycle
+       read-modify-write
+   * - R7
+     - Frames offered back to back queue behind each other, so the measured
+       latency is about 71,000 cycles.
+     - medium
+     - The latency bound holds for frames one frame time apart. The workload
+       run offers each last beat at the previous ``wgt_update``.
+     - ``workload`` (``weight_latency_cycles``)
+   * - R8
+     - A 1,400 um box gives an 840 um arm, 4.5 um short of the rotated
+       weight bank's 784.5 um plus 60 um of clearance.
+     - medium
+     - The height is set by the bank, about 1,440 um, and the width by the
+       utilization, about 2,300 um.
+     - Floorplan check script (bank orientation, position, clearances)
+   * - R9
+     - 450 ungated flops (10%) cost about 1.5 mW in idle against 6 to 8 mW at
+       full load, an idle ratio of 19 to 25%.
+     - medium
+     - At most about 4% of the flops on ``clk`` stay ungated.
+       Configuration, flags and frame state are gated by writes and frame
+       events.
+     - Gated-flop count, ``idle``, ``partial`` and ``workload`` power runs
+   * - R10
+     - The 512x64 macro needs up to 1.05 ns of input hold at the slow corner,
+       about one delay cell per driven bit (520 to 970 cells).
+     - medium
+     - SRAM clock pins on an early branch, about 0.6 to 0.8 ns, and delay
+       cells for the rest.
+     - Hold at both corners in sign-off, hold buffer count in the run record
+   * - R11
+     - Buffer 1 is active and buffer 0 takes its 64th bin at edge n. If the
+       frame counts as complete only when the beat's last word is written, a
+       frame-start beat taken at edge n+4 finds buffer 0 still filling and
+       aborts a complete frame. If it counts as full at once, the update
+       reads the last bin before it is written.
+     - high
+     - The beat that writes the last missing bin closes the frame when it is
+       taken. The buffer becomes full after the beat's last word, and
+       ``smp_ready`` counts the closed frame.
+     - ``stream`` (frames at peak rate with the other buffer active, last
+       bin out of order)
+   * - R12
+     - The first solve after reset. A read of a group's microphone 3 word
+       reaches the bank one cycle before that word is written. If the valid
+       flag is taken at the output stage, it is already set, and the read
+       returns uninitialized SRAM.
+     - high
+     - The flag is taken at the read's bank access and travels with the
+       read.
+     - ``collide`` (reads of every address through the first solve)
+   * - R13
+     - A reader that reads on every cycle keeps the write buffer full, the
+       solver stops, and no weight set completes while the reads go on.
+     - medium
+     - The bounds hold while reads leave one cycle in 64 free. The buffer
+       then drains eight words in 512 cycles, within the 520-cycle bin
+       budget, and the last bin adds at most 512 cycles.
+     - ``collide`` (full read load for a bounded time, then the stated
+       load), ``workload``
+   * - R14
+     - ``rst_reg_n`` asserts asynchronously within the setup window of the
+       ``clk`` edge at which the core writes ``LOADING``. The write enable
+       changes at that edge, so each bit takes the old or the new value and
+       the register holds a mixture.
+     - low
+     - The core side takes ``rst_reg_n`` through a two-flop synchronizer as
+       a synchronous clear, so a write is performed whole or not at all.
+     - ``reset_reg`` checks for the old or the new value only. A zero-delay
+       simulation cannot reach the setup window, so the structure has no
+       test of its own.
+   * - R15
+     - The core performs an ``ERRORS`` clear, ``rst_reg_n`` abandons the
+       transfer before ``reg_ack``, and the held request clears again after
+       release, losing the events counted in between.
+     - low
+     - None. Every other write is idempotent, and "Interface" states that a
+       held request can be performed twice.
+     - ``reset_reg``
+   * - R16
+     - ``rst_n`` arrives while the sample input has written two of a beat's
+       four words, or the weight port two of a group's four.
+     - none
+     - None needed. The reset clears the written-bin masks, the valid flags
+       and the covariance banks, so no partly written word is ever read.
+     - ``reset_core``

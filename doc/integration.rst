@@ -1,0 +1,222 @@
+=================
+Integration notes
+=================
+
+``mwf_engine`` is a flat hard block on IHP SG13G2 that computes the
+binaural Wiener filter weights. It takes the filterbank's sample stream on
+its west edge, serves the filter-and-sum unit's weight reads on its east
+edge, and has a register port, clocks, resets and scan on its south edge.
+These notes tell you what you receive and what the block assumes about its
+surroundings. Its ports and registers are described in "Interface", and its
+design in "Specification".
+
+The block is not signed off yet. Every size and figure below that comes from
+the plan rather than from a run is marked as planned, and it will be replaced
+by the measured figure together with the run that produced it.
+
+Views
+=====
+
+The Makefile builds every view from the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - The routed block with the SRAM macros merged in
+   * - Abstract LEF
+     - Outline, pins, supply pins and routing obstructions on Metal1 to
+       Metal5 and TopMetal1. TopMetal2 carries no obstruction.
+   * - Liberty, slow corner
+     - Timing model at 1.08 V, 125 C
+   * - Liberty, fast corner
+     - Timing model at 1.32 V, -40 C
+   * - Netlist
+     - The scan-inserted, routed Verilog netlist
+   * - SPEF
+     - Parasitics of the routed block
+   * - SDC
+     - The block's constraints for the functional and the shift mode
+   * - Power report
+     - Standard-cell power of the sustained, partial-load and idle runs and
+       their ratios
+
+Outline and pins
+================
+
+The outline is an L, a rectangle of about 2,300 by 1,440 um (planned) less a
+notch of about 920 by 576 um at the northeast corner. The notch is kept empty
+for the audio codec's converters and references. The block places no cell,
+pin, wire or supply metal inside it, so you can place the codec there and
+route to it on any layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Edge
+     - Ports
+     - Neighbour
+   * - West
+     - Sample stream ``smp_*`` (138 pins), in the northwest region
+     - The filterbank, which abuts
+   * - East
+     - Weight port ``wgt_*`` (76 pins), on the southern arm
+     - The filter-and-sum unit, beyond the codec
+   * - South
+     - Register port ``reg_*``, ``clk``, ``rst_n``, ``clk_reg``,
+       ``rst_reg_n`` and ``scan_*`` (99 pins), between the two bottom-row
+       macros
+     - The host bus, clock and reset generation, test controller
+   * - Notch edges
+     - None
+     - The codec
+
+Signal pins lie on the signal layers, Metal5 at most. The supply pins ``VDD`` and ``VSS``
+are the vertical TopMetal1 straps of the block's grid, so you connect the SoC
+grid to them from TopMetal2. TopMetal2 is free over the whole block for the
+SoC's grid and wiring. The block's static IR drop limit is 3% of each rail,
+measured from its TopMetal1 straps, and the drop of the SoC grid down to those
+straps adds to it.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``clk``
+     - 115 MHz
+     - Core, sample stream and weight port
+   * - ``clk_reg``
+     - 20 MHz
+     - Register port only
+   * - both
+     - 25 MHz
+     - Scan shift
+
+The two functional clocks have no relation, and every crossing between them
+is synchronized inside the block. Declare them asynchronous at the SoC level.
+The sample stream and the weight port are timed on ``clk`` as seen at the
+block's pin, and the register port on ``clk_reg``. The clock insertion delay
+of each port's registers is in the Liberty models. If the filterbank or the
+filter-and-sum unit runs on a divided clock, give them ``clk`` or its phase at
+the boundary.
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously, and each is released
+inside the block through a synchronizer on its own clock. The clocks must run
+for the release to take effect. A release takes two clock edges, and the
+ports take transfers from the third edge.
+
+At power-up, assert both resets while the clocks start, and release them in
+either order. After ``rst_n`` is released the block clears its covariance
+memories for 512 cycles. You can send samples, read weights and write
+registers during that time. Frames wait until the clear is done.
+
+Each reset can also be asserted alone. ``rst_n`` returns the whole core to
+its reset state, configuration included, so write the configuration again
+afterwards. ``rst_reg_n`` resets only the register port and leaves frames and
+weights running. A register transfer cut by either reset is carried out after
+both are released if the host keeps its request up. "Interface" gives the
+details.
+
+Port budgets
+============
+
+The block's port paths are closed against these external delays, with
+``sg13g2_buf_4`` driving every input. Each port meets a register next to its
+edge, and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 18 12 38
+
+   * - Interface
+     - Clock
+     - Outside delay
+     - Load
+     - Assumed outside
+   * - Sample stream
+     - ``clk``
+     - 3.5 ns in and out
+     - 10 fF
+     - The filterbank abuts the west edge and launches and captures in
+       registers near it.
+   * - Weight port
+     - ``clk``
+     - 4.3 ns in and out
+     - 30 fF
+     - The route to the filter-and-sum unit passes around the codec and fits
+       in 4.3 ns with its registers.
+   * - Register port
+     - ``clk_reg``
+     - 22 ns in and out
+     - 20 fF
+     - The host bus logic and its wire fit in 22 ns of the 50 ns period.
+   * - Other ports
+     - none
+     - not timed in function
+     - 20 fF
+     - Resets are asynchronous, and scan pins are timed in the shift mode at
+       a quarter of the 40 ns period.
+
+Scan
+====
+
+The block has nine scan chains, chains 0 to 7 on ``clk`` and chain 8 on
+``clk_reg``. Connect ``scan_in[8:0]`` and ``scan_out[8:0]`` to the test
+controller, and drive ``scan_en`` and ``scan_mode``. In test mode
+(``scan_mode`` high) the reset pins drive the resets directly, the scan
+outputs are enabled, and ``scan_en`` also opens every clock gate during
+shift. Shift runs at 25 MHz on both clocks. In functional use hold
+``scan_en``, ``scan_mode`` and ``scan_in`` low. The scan outputs are then held
+at 0. The chain lengths and order are in the scan-inserted netlist (planned,
+about 4,500 flops on ``clk`` in eight chains). The SRAMs are outside the
+chains and their BIST pins are tied inactive.
+
+Reading the weights
+===================
+
+The weight memory holds one 64-bit word per ear, bin and microphone, at
+address {ear, bin[5:0], mic[1:0]}. A word holds a complex weight as two
+signed 24-bit Q20 components, the real part in bits 23 to 0 and the
+imaginary part in bits 47 to 24. You request a read with ``wgt_ren`` and
+``wgt_addr`` at a ``clk`` edge, and ``wgt_rvalid`` and ``wgt_rdata`` follow
+three cycles later. A read can be issued every cycle.
+
+``wgt_update`` pulses when a whole new weight set is in the memory. A read
+issued at or after that pulse returns the new set. If you read all 512 words
+on consecutive cycles straight after the pulse, you get one consistent set.
+If you read bins as the filter needs them, a group read while the next set
+is being written can mix the old and the new set.
+
+Until the first set after ``rst_n``, and for each group until it is written,
+the block returns a unit weight on the ear's reference microphone
+(microphone 0 for the left ear, microphone 2 for the right) and zero
+elsewhere, so the filter passes the reference signal through.
+
+Reads take precedence over weight writes. The frame time and the latency
+bounds of "Interface" hold while your reads leave at least one cycle free in
+every 64. The block then writes a new set at most 36,000 cycles apart and
+within 46,000 cycles of a frame's last sample. The plan derives at most
+34,922 and about 35,000 cycles. Neither is measured yet, and the testbench's
+workload run will measure both.
+
+Power
+=====
+
+The power report gives standard-cell power for the three runs that
+"Specification" defines, and the ratios against full load. The targets are
+idle at most 15% and partial load at most 45% of full load, with at least 90%
+of flops behind clock gates. All three figures are planned and not yet
+measured.
