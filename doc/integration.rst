@@ -75,7 +75,8 @@ route to it on any layer.
      - None
      - The codec
 
-Signal pins lie on the signal layers, Metal5 at most. The supply pins ``VDD`` and ``VSS``
+Signal pins are planned on Metal3 on the west and east edges and on Metal2
+on the south edge. The supply pins ``VDD`` and ``VSS``
 are the vertical TopMetal1 straps of the block's grid, so you connect the SoC
 grid to them from TopMetal2. TopMetal2 is free over the whole block for the
 SoC's grid and wiring. The block's static IR drop limit is 3% of each rail,

@@ -326,7 +326,7 @@ Address and data
      - Always 0
 
 A Q20 component is the integer divided by 2^20, so its range is -8 to just
-under 8. The values are computed as the specification's "Arithmetic" defines,
+under 8. The values are computed as the document "Arithmetic" defines,
 and they match the reference model bit for bit.
 
 Read timing

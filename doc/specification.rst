@@ -185,7 +185,7 @@ Frame phases and cycle budget
 
 After ``rst_n`` the sequencer runs a clear phase of 512 cycles, writing zero
 to every word of the four covariance banks. It is then idle. When a sample
-buffer is full and the sequencer is idle, it starts a frame: it copies the
+buffer is full and the sequencer is idle, it starts a frame. It copies the
 configuration registers and the buffer's voice flag, and runs the update
 phase. At the end of the update it releases the buffer. A solved frame then
 runs the solve phase over bins 0 to 63 in order, and the frame ends when the
@@ -337,8 +337,9 @@ The height is set by the weight bank. Its pins must face the east edge, so it
 is rotated by 90 degrees and stands 784.48 um tall in the southern arm, which
 is 60% of the height. With about 30 um above and below for the weight port's
 wiring and the arm's boundary, the arm needs 844.5 um, and the height at
-least 844.5 / 0.6 = 1,408 um. About 20 um more is kept for the core margin
-and the row grid, so the height is about 1,440 um and the arm 864 um.
+least 844.5 / 0.6 = 1,408 um before the core margins and the rounding to
+whole rows. The plan takes about 1,440 um, with an arm of 864 um, and the
+floorplan script derives the exact height by the same rule.
 
 The width follows from the starting utilization of 54%, counted over cells
 and macros together.
