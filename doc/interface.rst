@@ -607,6 +607,10 @@ buffer or register. Where the order is free it says so.
    * - Register write and a frame start at the same ``clk`` edge
      - The frame uses the value from before the write. The next frame uses
        the new one.
+   * - Register write acknowledged after the frame's last beat is taken
+     - The order is free. The frame uses the old or the new value of that
+       register, never a mixture of the two. Of two writes to different
+       registers, the frame can see the first and not the second.
    * - Register write during the update or solve phase
      - The running frame keeps its copy. The write takes effect from the
        next frame.
