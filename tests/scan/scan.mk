@@ -1,0 +1,20 @@
+# Scan shift simulation
+
+SCAN_NETLIST ?= build/flow/mwf_engine_placed.v
+SCAN_CHAINS ?= build/flow/scan_chains.txt
+SCAN_DIR := build/scan
+KIT_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach size,256x32 512x64 256x64,$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+
+.PHONY: scan-sim
+
+# Shift a pattern through every chain of the stitched netlist
+scan-sim: SHELL := /bin/bash
+scan-sim: .SHELLFLAGS := -o pipefail -c
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	$(SIM) $(SIM_FLAGS) +define+FUNCTIONAL $(SCAN_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
+		$(SIM_TOP) scan_shift_tb +chains=$(SCAN_CHAINS) 2>&1 | tee $(SCAN_DIR)/scan_sim.log
