@@ -192,7 +192,7 @@ dict for {name flop} $flops {
         set y [expr {($y + [lindex $second 4]) / 2}]
         set weight 2
     }
-    dict lappend units $root [list $name $x $y $weight]
+    dict lappend units $root [list $name $x $y $weight $gate]
 }
 
 # Share each clock's units among its chains by location
@@ -210,6 +210,10 @@ foreach clock [lsort -unique $chain_clocks] {
 }
 
 # Order each chain from its scan input by nearest neighbour
+# A step onto another clock branch counts as a longer one, so that a chain
+# crosses between gated and ungated flops, and the hold risk in shift that
+# their skew brings, no more often than the placement asks for.
+set branch_penalty [expr {50 * [$block getDbUnitsPerMicron]}]
 set chains {}
 set part_index [dict create]
 set die [$block getDieArea]
@@ -227,6 +231,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
         set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     }
 
+    set branch ""
     set order {}
     while {[llength $remaining] > 0} {
         set best 0
@@ -234,13 +239,16 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
         set index 0
         foreach unit $remaining {
             set distance [expr {abs([lindex $unit 1] - $x) + abs([lindex $unit 2] - $y)}]
+            if {[lindex $unit 4] ne $branch} {
+                set distance [expr {$distance + $branch_penalty}]
+            }
             if {$distance < $best_distance} {
                 set best $index
                 set best_distance $distance
             }
             incr index
         }
-        lassign [lindex $remaining $best] name x y
+        lassign [lindex $remaining $best] name x y weight branch
         set remaining [lreplace $remaining $best $best]
         lappend order $name
         if {[dict exists $follower $name]} {
@@ -301,19 +309,25 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set clock [lindex $chain_clocks $chain]
     puts $out "chain $chain clock $clock length [llength $order] in scan_in\[$chain\] out scan_out\[$chain\]"
     set changes 0
-    set previous ""
     set branches [dict create]
+    set wire 0
     foreach name $order {
         puts $out "  [string map {\\ {}} $name]"
-        set gate [lindex [dict get $flops $name] 2]
-        dict set branches $gate 1
-        if {$previous ne "" && $gate ne $previous} {
-            incr changes
+        lassign [dict get $flops $name] inst root gate x y
+        if {[dict size $branches] > 0} {
+            set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}]
+            if {$gate ne $last_gate} {
+                incr changes
+            }
         }
-        set previous $gate
+        dict set branches $gate 1
+        set last_gate $gate
+        set last_x $x
+        set last_y $y
     }
-    puts [format "scan: chain %d on %-7s %5d flops, %3d clock branches, %4d branch changes" \
-        $chain $clock [llength $order] [dict size $branches] $changes]
+    puts [format "scan: chain %d on %-7s %5d flops, %6.0f um flop to flop, %3d clock branches, %4d branch changes" \
+        $chain $clock [llength $order] [expr {double($wire) / [$block getDbUnitsPerMicron]}] \
+        [dict size $branches] $changes]
 }
 close $out
 puts "scan: chains written to $chain_file"
