@@ -188,7 +188,17 @@ def run_case(outdir, case, snapshots):
     return scene, engine, weight_sets
 
 
-def summarize(name, voices, weight_sets):
+def speech_response(readout, scene, ear, bin_index):
+    """|w^H h| / |h_ref| of one ear and bin, which is near the gain for speech."""
+    transfer = [complex(*h) for h in scene[bin_index][1]]
+    total = 0j
+    for mic in range(model.MICS):
+        re, im = model.unpack24(readout[model.weight_address(ear, bin_index, mic)])
+        total += complex(re, -im) * transfer[mic]
+    return abs(total) / abs(transfer[2 * ear]) / model.ONE_Q20
+
+
+def summarize(name, voices, scene, weight_sets):
     print("case %s: %d frames, voice %s, %d weight sets"
           % (name, len(voices), "".join(str(v) for v in voices), len(weight_sets)))
     for frame, readout in weight_sets:
@@ -196,13 +206,12 @@ def summarize(name, voices, weight_sets):
         nonzero = sum(1 for word in readout if word)
         peak = max(max(abs(c[0]), abs(c[1])) for c in values)
         clipped = sum(1 for c in values for part in c if part in (-(1 << 23), (1 << 23) - 1))
-        reference = [values[model.weight_address(ear, b, 2 * ear)]
-                     for ear in range(2) for b in range(model.BINS)]
-        magnitudes = sorted((c[0] * c[0] + c[1] * c[1]) ** 0.5 / model.ONE_Q20 for c in reference)
-        print("  frame %d: %3d of 512 words nonzero, max |component| %.3f, %d components at "
-              "the 24-bit limit, |w_ref| median %.3f range %.3f..%.3f"
-              % (frame, nonzero, peak / model.ONE_Q20, clipped, magnitudes[len(magnitudes) // 2],
-                 magnitudes[0], magnitudes[-1]))
+        responses = sorted(speech_response(readout, scene, ear, b)
+                           for ear in range(2) for b in range(model.BINS))
+        print("  frame %d: %3d of 512 words nonzero, max |component| %.3f, %d at the 24-bit "
+              "limit, speech response median %.3f, 10%% %.3f, 90%% %.3f"
+              % (frame, nonzero, peak / model.ONE_Q20, clipped, responses[64],
+                 responses[12], responses[115]))
 
 
 # Solver unit vectors
@@ -436,8 +445,8 @@ def main():
     snapshots = []
     for case in CASES:
         print("generating case %s" % case[0])
-        _, _, weight_sets = run_case(outdir, case, snapshots)
-        summarize(case[0], case[2], weight_sets)
+        scene, _, weight_sets = run_case(outdir, case, snapshots)
+        summarize(case[0], case[2], scene, weight_sets)
         if case[0] == "onset":
             check_onset(snapshots, weight_sets)
     write_units(outdir, snapshots)
