@@ -56,25 +56,18 @@ module mwf_update_lane #(
     logic signed [15:0] first_im_q;
     logic signed [15:0] second_re_q;
     logic signed [15:0] second_im_q;
-    logic signed [31:0] product_rr_q;
-    logic signed [31:0] product_ii_q;
-    logic signed [31:0] product_ir_q;
-    logic signed [31:0] product_ri_q;
+    logic signed [23:0] part_q [8];
     logic signed [31:0] old_re_q;
     logic signed [31:0] old_im_q;
 
-    logic signed [47:0] round_bit;
-    logic signed [47:0] old_re_wide;
-    logic signed [47:0] old_im_wide;
-    logic signed [32:0] power_re_q;
-    logic signed [32:0] power_im_q;
-    logic signed [47:0] keep_re_q;
-    logic signed [47:0] keep_im_q;
+    logic signed [33:0] round_bit;
+    logic signed [33:0] delta_re_q;
+    logic signed [33:0] delta_im_q;
 
-    logic signed [47:0] sum_re;
-    logic signed [47:0] sum_im;
-    logic signed [47:0] scaled_re;
-    logic signed [47:0] scaled_im;
+    logic signed [33:0] step_re;
+    logic signed [33:0] step_im;
+    logic signed [34:0] sum_re;
+    logic signed [34:0] sum_im;
     logic signed [31:0] result_re_q;
     logic signed [31:0] result_im_q;
 
@@ -172,7 +165,9 @@ module mwf_update_lane #(
         second_im_q <= sample_rdata[31:16];
     end
 
-    // Multiply and take the stored entry
+    // Multiply in halves and take the stored entry
+    // Each 16x16 product is split at bit 8 of its second operand, so that a multiply stage
+    // holds a 16x8 array and the halves meet in the next stage's adder.
     mwf_clock_gate u_multiply_gate (
         .clk       (clk),
         .enable    (valid_q[4]),
@@ -181,20 +176,20 @@ module mwf_update_lane #(
     );
 
     always_ff @(posedge multiply_clk) begin
-        product_rr_q <= first_re_q * second_re_q;
-        product_ii_q <= first_im_q * second_im_q;
-        product_ir_q <= first_im_q * second_re_q;
-        product_ri_q <= first_re_q * second_im_q;
+        part_q[0] <= first_re_q * $signed(second_re_q[15:8]);
+        part_q[1] <= first_re_q * $signed({1'b0, second_re_q[7:0]});
+        part_q[2] <= first_im_q * $signed(second_im_q[15:8]);
+        part_q[3] <= first_im_q * $signed({1'b0, second_im_q[7:0]});
+        part_q[4] <= first_im_q * $signed(second_re_q[15:8]);
+        part_q[5] <= first_im_q * $signed({1'b0, second_re_q[7:0]});
+        part_q[6] <= first_re_q * $signed(second_im_q[15:8]);
+        part_q[7] <= first_re_q * $signed({1'b0, second_im_q[7:0]});
         old_re_q <= bank_rdata[31:0];
         old_im_q <= bank_rdata[63:32];
     end
 
-    // Sum the products and scale the stored entry
-    // R + rnd(P - R, k) equals (P + R * (2^k - 1) + 2^(k-1)) >> k, which needs one adder
-    // after the products; the rounding bit sits below R << k, so it is ORed in.
-    assign round_bit = (shift == 4'd0) ? 48'sd0 : (48'sd1 <<< (shift - 4'd1));
-    assign old_re_wide = 48'(old_re_q);
-    assign old_im_wide = 48'(old_im_q);
+    // Form P - R plus the rounding bit
+    assign round_bit = (shift == 4'd0) ? 34'sd0 : (34'sd1 <<< (shift - 4'd1));
 
     mwf_clock_gate u_sum_gate (
         .clk       (clk),
@@ -204,17 +199,16 @@ module mwf_update_lane #(
     );
 
     always_ff @(posedge sum_clk) begin
-        power_re_q <= 33'(product_rr_q) + 33'(product_ii_q);
-        power_im_q <= 33'(product_ir_q) - 33'(product_ri_q);
-        keep_re_q <= ((old_re_wide <<< shift) | round_bit) - old_re_wide;
-        keep_im_q <= ((old_im_wide <<< shift) | round_bit) - old_im_wide;
+        delta_re_q <= (34'(part_q[0]) <<< 8) + 34'(part_q[1]) + (34'(part_q[2]) <<< 8) + 34'(part_q[3]) - 34'(old_re_q) + round_bit;
+        delta_im_q <= (34'(part_q[4]) <<< 8) + 34'(part_q[5]) - (34'(part_q[6]) <<< 8) - 34'(part_q[7]) - 34'(old_im_q) + round_bit;
     end
 
-    // Add, shift and saturate
-    assign sum_re = 48'(power_re_q) + keep_re_q;
-    assign sum_im = 48'(power_im_q) + keep_im_q;
-    assign scaled_re = sum_re >>> shift;
-    assign scaled_im = sum_im >>> shift;
+    // Shift, add the stored entry and saturate
+    // The stored entry is still in its register here, since entries arrive two cycles apart.
+    assign step_re = delta_re_q >>> shift;
+    assign step_im = delta_im_q >>> shift;
+    assign sum_re = 35'(old_re_q) + 35'(step_re);
+    assign sum_im = 35'(old_im_q) + 35'(step_im);
 
     mwf_clock_gate u_final_gate (
         .clk       (clk),
@@ -224,8 +218,8 @@ module mwf_update_lane #(
     );
 
     always_ff @(posedge final_clk) begin
-        result_re_q <= saturate(scaled_re);
-        result_im_q <= saturate(scaled_im);
+        result_re_q <= saturate(sum_re);
+        result_im_q <= saturate(sum_im);
     end
 
     assign bank_enable = bank_enable_q;
@@ -261,9 +255,9 @@ module mwf_update_lane #(
         end
     end
 
-    function automatic logic signed [31:0] saturate(input logic signed [47:0] value);
-        if (value[47:31] != {17{value[47]}}) begin
-            return value[47] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
+    function automatic logic signed [31:0] saturate(input logic signed [34:0] value);
+        if (value[34:31] != {4{value[34]}}) begin
+            return value[34] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
         end
         return value[31:0];
     endfunction
