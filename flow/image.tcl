@@ -1,0 +1,14 @@
+# Layout picture
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach lef [glob $sram_dir/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef] {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Draw cells, macros, pins and the grid
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
