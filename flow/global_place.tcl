@@ -8,10 +8,26 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Stop on untimed endpoints
 # A register or output that no clock or delay reaches would be placed blind.
-check_setup -unconstrained_endpoints -verbose > $::env(FLOW_TO).setup.rpt
-set untimed [regexp -all -line {^ *\S} [read [open $::env(FLOW_TO).setup.rpt]]]
-if {$untimed > 0} {
-  error "unconstrained endpoints, see $::env(FLOW_TO).setup.rpt"
+# Pins on no net are left out: the scan inputs float until the chains are
+# stitched after this stage.
+set report $::env(FLOW_TO).setup.rpt
+check_setup -unconstrained_endpoints -verbose > $report
+set untimed {}
+foreach line [split [read [set file [open $report]]] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning:* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    continue
+  }
+  lappend untimed $name
+}
+close $file
+puts "Unconstrained endpoints on a net: [llength $untimed]"
+if {[llength $untimed] > 0} {
+  error "unconstrained endpoints, first [lindex $untimed 0], see $report"
 }
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \

@@ -78,7 +78,7 @@ place_memory u_smp_buf1 $sample_x [expr {$sample_y + $sample_height + $::env(SAM
 set eigen [[find_macro u_eig_bank] getMaster]
 set eigen_width [expr {double([$eigen getWidth]) / $dbu}]
 set opening [expr {$top_west + $bank_width + $gap / 2}]
-set eigen_x [expr {min($opening - $eigen_width / 2, $region_east - $halo - $eigen_width)}]
+set eigen_x [expr {min($opening - $eigen_width / 2, $region_east - $halo - $site_width - $eigen_width)}]
 place_memory u_eig_bank $eigen_x [expr {$top_row + $::env(EIGEN_CHANNEL)}] R0 up
 
 # Keep cells off the macros' edges
