@@ -24,5 +24,46 @@ report_design_area
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
   -digits 3 > $::env(FLOW_TO).paths.rpt
 
+# Name the unit of a pin or port
+proc unit_of {name} {
+  set path [split [string map {\\ {}} $name] /]
+  if {[llength $path] == 1} {
+    return port
+  }
+  if {[llength $path] == 2} {
+    return top
+  }
+  return [lindex $path 0]
+}
+
+# Report the late paths by unit
+# Each failing endpoint counts once, under the units of its start and end.
+set by_unit [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0] {
+  set key "[unit_of [get_full_name [$path_end startpoint]]] -> [unit_of [get_full_name [$path_end pin]]]"
+  set slack [expr {[$path_end slack] * 1e9}]
+  if {[dict exists $by_unit $key]} {
+    lassign [dict get $by_unit $key] count worst example
+    dict set by_unit $key [list [incr count] [expr {min($worst, $slack)}] \
+      [expr {$slack < $worst ? [get_full_name [$path_end pin]] : $example}]]
+  } else {
+    dict set by_unit $key [list 1 $slack [get_full_name [$path_end pin]]]
+  }
+}
+set report [open $::env(FLOW_TO).units.rpt w]
+puts $report [format "%-40s %8s %10s  %s" "from unit -> to unit" endpoints "worst ns" "worst endpoint"]
+foreach key [lsort -command {apply {{a b} {
+    upvar by_unit by_unit
+    expr {[lindex [dict get $by_unit $a] 1] < [lindex [dict get $by_unit $b] 1] ? -1 : 1}
+  }}} [dict keys $by_unit]] {
+  lassign [dict get $by_unit $key] count worst example
+  puts $report [format "%-40s %8d %10.3f  %s" $key $count $worst $example]
+}
+close $report
+puts "Failing endpoints by unit:"
+puts [read [set file [open $::env(FLOW_TO).units.rpt]]]
+close $file
+
 write_db $::env(FLOW_TO).odb
 write_def $::env(FLOW_TO).def
