@@ -1,0 +1,1480 @@
+`timescale 1ns / 1ps
+
+// MWF engine testbench
+
+module mwf_engine_tb;
+
+  // Bench timing
+  localparam real DriveDelay = 2.0;
+  localparam real SampleDelay = 1.0;
+  localparam real RegisterPeriod = 50.0;
+
+  // Interface figures
+  localparam int ReadLatency = 3;
+  localparam int RegisterAckEdges = 8;
+  localparam int BeatCycles = 4;
+  localparam int FrameCyclesLimit = 36000;
+  localparam int LatencyLimit = 46000;
+  localparam int UpdateWaitLimit = 80000;
+  localparam int Never = 32'h7fff_ffff;
+
+  // Register map
+  localparam logic [7:0] RegId = 8'h00;
+  localparam logic [7:0] RegCtrl = 8'h01;
+  localparam logic [7:0] RegForget = 8'h02;
+  localparam logic [7:0] RegLoading = 8'h03;
+  localparam logic [7:0] RegFloor = 8'h04;
+  localparam logic [7:0] RegStatus = 8'h05;
+  localparam logic [7:0] RegFrames = 8'h06;
+  localparam logic [7:0] RegErrors = 8'h07;
+  localparam logic [31:0] IdValue = 32'h4D57_4631;
+  localparam logic [31:0] StatusBusy = 32'h01;
+  localparam logic [31:0] StatusSolving = 32'h02;
+  localparam logic [31:0] StatusClearing = 32'h04;
+  localparam logic [31:0] StatusBuffer0 = 32'h08;
+  localparam logic [31:0] StatusBuffer1 = 32'h10;
+  localparam logic [31:0] StatusPending = 32'h20;
+  localparam logic [63:0] UnitWord = 64'h0000_0000_0010_0000;
+
+  // Runs
+  localparam int Tests = 9;
+  localparam string TestNames [Tests] = '{
+    "workload", "partial", "idle", "reset_core", "reset_reg", "stream", "collide", "regs", "onset"
+  };
+  localparam int TestCycles [Tests] = '{
+    260000, 340000, 30000, 140000, 110000, 120000, 120000, 150000, 180000
+  };
+
+  string test;
+  int test_index;
+  real period_ns;
+
+  // Select the run
+  function automatic void select_test();
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.695;
+    test_index = -1;
+    for (int i = 0; i < Tests; i++)
+      if (TestNames[i] == test)
+        test_index = i;
+  endfunction
+
+  // Clocks
+  logic clk = 1'b0;
+  logic clk_reg = 1'b0;
+
+  // Keep both clocks on a 5 ps grid with clk_reg 2 ps off it, so no edge of one meets an event of the other.
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    select_test();
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = (period_ps + 1) / 2;
+    #5.0;
+    forever begin
+      clk = 1'b1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  // Shift the register clock's phase from run to run
+  initial begin : register_clock
+    int phase_ps;
+    select_test();
+    phase_ps = 2002 + 4995 * ((test_index < 0) ? 0 : test_index);
+    #(phase_ps / 1000.0);
+    forever begin
+      clk_reg = 1'b1;
+      #(RegisterPeriod / 2.0);
+      clk_reg = 1'b0;
+      #(RegisterPeriod / 2.0);
+    end
+  end
+
+  // Ports
+  logic rst_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  logic smp_valid = 1'b0;
+  logic smp_ready;
+  logic [127:0] smp_data = '0;
+  logic [5:0] smp_bin = '0;
+  logic smp_frame_start = 1'b0;
+  logic smp_voice = 1'b0;
+  logic wgt_ren = 1'b0;
+  logic [8:0] wgt_addr = '0;
+  logic wgt_rvalid;
+  logic [63:0] wgt_rdata;
+  logic wgt_update;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  mwf_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .smp_valid(smp_valid),
+    .smp_ready(smp_ready),
+    .smp_data(smp_data),
+    .smp_bin(smp_bin),
+    .smp_frame_start(smp_frame_start),
+    .smp_voice(smp_voice),
+    .wgt_ren(wgt_ren),
+    .wgt_addr(wgt_addr),
+    .wgt_rvalid(wgt_rvalid),
+    .wgt_rdata(wgt_rdata),
+    .wgt_update(wgt_update),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Case data, with a marker bit above each word to find the end of a file
+  logic [32:0] case_config [0:3];
+  logic [1:0] case_voice [0:7];
+  logic [128:0] case_beats [0:511];
+  logic [64:0] case_weights [0:4095];
+  string case_name;
+  int case_frames;
+  int case_sets;
+
+  // Bench state
+  int clk_edges = 0;
+  int reg_edges = 0;
+  real reg_edge_time = 0.0;
+  bit armed = 1'b0;
+  int core_ready_edge = Never;
+  int reg_ready_core = Never;
+  int reg_ready_port = Never;
+  bit register_reset_hit = 1'b0;
+  int update_count = 0;
+  int update_edges [$];
+  int frame_first_edge [0:7];
+  int frame_last_edge [0:7];
+  int taken_edge = 0;
+  int beat_wait = 0;
+  int read_mismatches = 0;
+  bit seen_second [0:511];
+
+  typedef struct {
+    logic [8:0] address;
+    logic [63:0] first;
+    logic [63:0] second;
+    int request_edge;
+    bit ordered;
+  } read_t;
+
+  read_t reads [$];
+
+  typedef struct {
+    logic [127:0] data;
+    logic [5:0] bin;
+    logic start;
+  } beat_t;
+
+  beat_t plan [$];
+
+  // Report progress
+  function automatic void note(input string message);
+    $display("[%0d] %s: %s", clk_edges, test, message);
+  endfunction
+
+  // Stop the run on a failed check
+  function automatic void fail(input string message);
+    $display("[%0d] BENCH FAIL %s: %s", clk_edges, test, message);
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  // Advance to the drive point of the next clk cycle
+  task automatic tick(input int cycles = 1);
+    repeat (cycles) begin
+      @(posedge clk);
+      #(DriveDelay);
+    end
+  endtask
+
+  // Advance to the drive point of the next clk_reg cycle
+  task automatic tick_reg(input int cycles = 1);
+    repeat (cycles) begin
+      @(posedge clk_reg);
+      #(DriveDelay);
+    end
+  endtask
+
+  // Case files
+
+  // Read the four files of a case and check their lengths
+  task automatic load_case(input string name);
+    string path;
+    int expected_sets;
+    case_name = name;
+    for (int i = 0; i < 4; i++)
+      case_config[i] = {1'b1, 32'b0};
+    for (int i = 0; i < 8; i++)
+      case_voice[i] = 2'b10;
+    for (int i = 0; i < 512; i++)
+      case_beats[i] = {1'b1, 128'b0};
+    for (int i = 0; i < 4096; i++)
+      case_weights[i] = {1'b1, 64'b0};
+    path = {"tests/cases/", name};
+    $readmemh({path, ".cfg.hex"}, case_config);
+    $readmemh({path, ".voice.hex"}, case_voice);
+    $readmemh({path, ".beats.hex"}, case_beats);
+    $readmemh({path, ".weights.hex"}, case_weights);
+
+    case_frames = 0;
+    while (case_frames < 8 && !case_voice[case_frames][1])
+      case_frames++;
+    case_sets = 0;
+    while (case_sets < 8 && !case_weights[case_sets * 512][64])
+      case_sets++;
+    for (int i = 0; i < 4; i++)
+      if (case_config[i][32])
+        fail($sformatf("case %s: configuration file is short", name));
+    if (case_frames == 0)
+      fail($sformatf("case %s: no frames", name));
+    for (int i = 0; i < case_frames * 64; i++)
+      if (case_beats[i][128])
+        fail($sformatf("case %s: beat file ends at line %0d", name, i));
+    for (int i = 0; i < case_sets * 512; i++)
+      if (case_weights[i][64])
+        fail($sformatf("case %s: weight file ends at line %0d", name, i));
+    expected_sets = case_config[0][0] ? (case_frames + 3) / 4 : case_frames;
+    if (case_sets != expected_sets)
+      fail($sformatf("case %s: %0d weight sets for %0d frames", name, case_sets, case_frames));
+    note($sformatf("case %s: %0d frames, %0d weight sets", name, case_frames, case_sets));
+  endtask
+
+  function automatic logic [63:0] set_word(input int set, input int address);
+    return case_weights[set * 512 + address][63:0];
+  endfunction
+
+  function automatic logic [63:0] default_word(input int address);
+    logic [8:0] word = address[8:0];
+    if (word[8] == 1'b0 && word[1:0] == 2'd0)
+      return UnitWord;
+    if (word[8] == 1'b1 && word[1:0] == 2'd2)
+      return UnitWord;
+    return 64'd0;
+  endfunction
+
+  // Word of a set, or the default word for set -1
+  function automatic logic [63:0] expected_word(input int set, input int address);
+    return (set < 0) ? default_word(address) : set_word(set, address);
+  endfunction
+
+  function automatic logic case_voice_of(input int frame);
+    return case_voice[frame][0];
+  endfunction
+
+  // Monitors
+
+  always @(posedge clk) begin
+    clk_edges <= clk_edges + 1;
+  end
+
+  always @(posedge clk_reg) begin
+    reg_edges <= reg_edges + 1;
+    reg_edge_time <= $realtime;
+  end
+
+  bit ready_seen = 1'b0;
+  bit update_seen = 1'b0;
+  int quiet_until = -1;
+
+  // Check the core-side outputs once a cycle
+  always @(posedge clk) begin
+    #(SampleDelay);
+    if (armed)
+      check_core_outputs();
+  end
+
+  function automatic void check_core_outputs();
+    read_t request;
+
+    if (scan_out !== 9'd0)
+      fail($sformatf("scan_out is %03h with scan_mode low", scan_out));
+
+    // Check the input rate after every taken beat
+    if (smp_valid && ready_seen && rst_n)
+      quiet_until = clk_edges + 2;
+    if (smp_ready && clk_edges <= quiet_until)
+      fail("smp_ready high within three cycles after a taken beat");
+    ready_seen = smp_ready;
+
+    // Check the outputs during a core reset
+    if (!rst_n) begin
+      if (smp_ready)
+        fail("smp_ready high while rst_n is low");
+      if (wgt_rvalid)
+        fail("wgt_rvalid high while rst_n is low");
+      if (wgt_update)
+        fail("wgt_update high while rst_n is low");
+    end
+
+    // Count weight sets
+    if (wgt_update) begin
+      if (update_seen)
+        fail("wgt_update high for two cycles");
+      update_count++;
+      update_edges.push_back(clk_edges + 1);
+      note($sformatf("wgt_update %0d", update_count));
+    end
+    update_seen = wgt_update;
+
+    // Match read results with their requests
+    if (wgt_rvalid) begin
+      if (reads.size() == 0) begin
+        fail("wgt_rvalid with no read in flight");
+      end else begin
+        request = reads.pop_front();
+        if (clk_edges != request.request_edge + ReadLatency)
+          fail($sformatf("read of %03h requested at edge %0d returned at edge %0d",
+                         request.address, request.request_edge, clk_edges + 1));
+        check_read(request);
+      end
+    end else if (reads.size() != 0 && clk_edges > reads[0].request_edge + ReadLatency) begin
+      fail($sformatf("read of %03h requested at edge %0d did not return", reads[0].address,
+                     reads[0].request_edge));
+    end
+  endfunction
+
+  // Accept either word of a request, and never the first after the second
+  function automatic void check_read(input read_t request);
+    string problem = "";
+    if (wgt_rdata !== request.first && wgt_rdata !== request.second)
+      problem = "unexpected word";
+    else if (request.ordered && request.first != request.second) begin
+      if (wgt_rdata == request.second)
+        seen_second[request.address] = 1'b1;
+      else if (seen_second[request.address])
+        problem = "old word after the new one";
+    end
+    if (problem != "") begin
+      read_mismatches++;
+      if (read_mismatches <= 10)
+        $display("[%0d] weight read %03h (ear %0d bin %0d mic %0d): %s, got %016h, expected %016h%s",
+                 clk_edges, request.address, request.address[8], request.address[7:2],
+                 request.address[1:0], problem, wgt_rdata, request.first,
+                 (request.first == request.second) ? "" : $sformatf(" or %016h", request.second));
+    end
+  endfunction
+
+  bit ack_seen = 1'b0;
+
+  // Check the register port's handshake once a clk_reg cycle
+  always @(posedge clk_reg) begin
+    #(SampleDelay);
+    if (armed)
+      check_register_outputs();
+  end
+
+  function automatic void check_register_outputs();
+    if ((!rst_n || !rst_reg_n) && reg_ack)
+      fail("reg_ack high while a reset is asserted");
+    if (reg_ack && !ack_seen && !reg_req)
+      fail("reg_ack rose without reg_req");
+    if (!reg_ack && ack_seen && reg_req && !register_reset_hit)
+      fail("reg_ack fell while reg_req was high");
+    if (!reg_ack && !reg_req && rst_n && rst_reg_n)
+      register_reset_hit = 1'b0;
+    ack_seen = reg_ack;
+  endfunction
+
+  // Resets
+
+  // Tell whether now is within 1 ns of a clk_reg edge
+  function automatic bit near_reg_edge();
+    real since = $realtime - reg_edge_time;
+    return since < 1.0 || RegisterPeriod - since < 1.0;
+  endfunction
+
+  function automatic int register_ready_edge();
+    return (reg_ready_core > reg_ready_port) ? reg_ready_core : reg_ready_port;
+  endfunction
+
+  // Tell whether a transfer driven now is taken at the next clk edge
+  function automatic bit core_open();
+    return rst_n && clk_edges + 1 >= core_ready_edge;
+  endfunction
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    reads.delete();
+    ready_seen = 1'b0;
+    core_ready_edge = Never;
+    reg_ready_core = Never;
+    register_reset_hit = 1'b1;
+    #0.2;
+    if (smp_ready !== 1'b0)
+      fail("smp_ready not low at once when rst_n falls");
+    if (reg_ack !== 1'b0)
+      fail("reg_ack not low at once when rst_n falls");
+  endtask
+
+  // Release rst_n and return in the cycle whose transfers edge 3 takes
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    core_ready_edge = clk_edges + 3;
+    reg_ready_core = reg_edges + 3 + int'(near_reg_edge());
+    tick();
+    if (smp_ready !== 1'b0)
+      fail("smp_ready high before edge 2 after rst_n rises");
+    tick();
+    if (smp_ready !== 1'b1)
+      fail("smp_ready low after edge 2 after rst_n rises");
+  endtask
+
+  task automatic register_reset_assert();
+    rst_reg_n = 1'b0;
+    reg_ready_port = Never;
+    register_reset_hit = 1'b1;
+    #0.2;
+    if (reg_ack !== 1'b0)
+      fail("reg_ack not low at once when rst_reg_n falls");
+  endtask
+
+  task automatic register_reset_release();
+    rst_reg_n = 1'b1;
+    reg_ready_port = reg_edges + 3 + int'(near_reg_edge());
+  endtask
+
+  // Reset both domains and return in the first cycle that edge 3 takes
+  task automatic start_run();
+    note($sformatf("clk %0.3f ns, clk_reg %0.1f ns", period_ns, RegisterPeriod));
+
+    // Run both reset synchronizers high first: flops behind closed clock gates reset only on an edge of their reset net.
+    tick_reg(4);
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_ready_edge = Never;
+    reg_ready_core = Never;
+    reg_ready_port = Never;
+    tick(4);
+    armed = 1'b1;
+    tick_reg(2);
+    register_reset_release();
+    tick(3);
+    core_reset_release();
+    note("out of reset");
+  endtask
+
+  // Register port host
+
+  bit request_write = 1'b0;
+  int request_edge = 0;
+
+  // Raise a request, away from a clk_reg edge
+  task automatic register_raise(input logic write, input logic [7:0] address,
+                                input logic [31:0] data);
+    while (near_reg_edge())
+      #0.5;
+    if (reg_ack)
+      fail("register request raised while reg_ack is high");
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    request_write = write;
+    request_edge = reg_edges;
+  endtask
+
+  // Wait for reg_ack within the bound the interface gives
+  task automatic register_wait_ack(output logic [31:0] data);
+    int ready_edge;
+    int start_edge;
+    forever begin
+      tick_reg();
+      if (reg_ack)
+        break;
+      ready_edge = register_ready_edge();
+      if (ready_edge != Never) begin
+        start_edge = (request_edge + 1 > ready_edge) ? request_edge + 1 : ready_edge;
+        if (reg_edges >= start_edge + RegisterAckEdges)
+          fail($sformatf("reg_ack not raised %0d edges after a transfer to %02h started",
+                         RegisterAckEdges, reg_addr));
+      end
+    end
+    data = reg_rdata;
+  endtask
+
+  // Lower the request and wait for reg_ack to fall
+  task automatic register_close(input logic [31:0] data);
+    int low_edge;
+    reg_req = 1'b0;
+    reg_we = 1'($urandom);
+    reg_addr = 8'($urandom);
+    reg_wdata = $urandom;
+    low_edge = reg_edges + 1;
+    forever begin
+      tick_reg();
+      if (!reg_ack)
+        break;
+      if (!request_write && reg_rdata !== data)
+        fail("reg_rdata changed while reg_ack was high");
+      if (reg_edges >= low_edge + RegisterAckEdges)
+        fail($sformatf("reg_ack not lowered %0d edges after reg_req fell", RegisterAckEdges));
+    end
+  endtask
+
+  task automatic register_finish(output logic [31:0] data);
+    register_wait_ack(data);
+    register_close(data);
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_raise(1'b1, address, data);
+    register_finish(unused);
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] data);
+    register_raise(1'b0, address, 32'($urandom));
+    register_finish(data);
+  endtask
+
+  task automatic register_expect(input logic [7:0] address, input logic [31:0] expected,
+                                 input string label);
+    logic [31:0] data;
+    register_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", label, address, data,
+                     expected));
+  endtask
+
+  function automatic logic [31:0] field_mask(input logic [7:0] address);
+    case (address)
+      RegCtrl: return 32'h0000_0001;
+      RegForget: return 32'h0000_00ff;
+      RegLoading: return 32'h00ff_ffff;
+      RegFloor: return 32'h00ff_ffff;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Write the case's configuration and read it back
+  task automatic configure();
+    for (int i = 0; i < 4; i++)
+      register_write(RegCtrl + 8'(i), case_config[i][31:0]);
+    for (int i = 0; i < 4; i++)
+      register_expect(RegCtrl + 8'(i), case_config[i][31:0] & field_mask(RegCtrl + 8'(i)),
+                      "configuration");
+    note($sformatf("configured CTRL %0h FORGET %02h LOADING %06h FLOOR %06h",
+                   case_config[0][31:0], case_config[1][31:0], case_config[2][31:0],
+                   case_config[3][31:0]));
+  endtask
+
+  task automatic expect_configuration(input string label);
+    for (int i = 0; i < 4; i++)
+      register_expect(RegCtrl + 8'(i), case_config[i][31:0] & field_mask(RegCtrl + 8'(i)), label);
+  endtask
+
+  // Poll STATUS until the clear phase has ended
+  task automatic wait_clear();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      register_read(RegStatus, status);
+      polls++;
+      if (polls > 40)
+        fail("STATUS.CLEARING still high");
+    end while ((status & StatusClearing) != 0);
+  endtask
+
+  // Poll STATUS until all bits of a mask are high
+  task automatic wait_status(input logic [31:0] mask, input int polls_limit);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      register_read(RegStatus, status);
+      polls++;
+      if (polls > polls_limit)
+        fail($sformatf("STATUS bits %02h never seen, last %02h", mask, status));
+    end while ((status & mask) != mask);
+  endtask
+
+  // Poll FRAMES until a number of frames has been updated
+  task automatic wait_updated(input int frames);
+    logic [31:0] count;
+    int polls = 0;
+    do begin
+      register_read(RegFrames, count);
+      polls++;
+      if (polls > 400)
+        fail($sformatf("FRAMES.UPDATED stays at %0d, waiting for %0d", count[15:0], frames));
+    end while (count[15:0] != 16'(frames));
+  endtask
+
+  // Sample stream
+
+  int sent_edge = 0;
+
+  // Offer one beat, hold it until it is taken and return after the taking edge
+  task automatic send_beat(input logic [127:0] data, input logic [5:0] bin, input logic start,
+                           input logic voice);
+    beat_wait = 0;
+    smp_valid = 1'b1;
+    smp_data = data;
+    smp_bin = bin;
+    smp_frame_start = start;
+    smp_voice = start ? voice : 1'($urandom);
+    while (!smp_ready) begin
+      tick();
+      beat_wait++;
+      if (beat_wait > UpdateWaitLimit)
+        fail($sformatf("beat of bin %0d not taken", bin));
+    end
+    tick();
+    sent_edge = clk_edges;
+    smp_valid = 1'b0;
+    smp_data = {$urandom, $urandom, $urandom, $urandom};
+    smp_bin = 6'($urandom);
+    smp_frame_start = 1'($urandom);
+    smp_voice = 1'($urandom);
+  endtask
+
+  function automatic logic [127:0] noise_data();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // Send beats without frame start
+  task automatic send_strays(input int count);
+    for (int i = 0; i < count; i++)
+      send_beat(noise_data(), 6'($urandom), 1'b0, 1'b0);
+  endtask
+
+  // Plan a frame of the case: bin order, and garbage beats that later beats overwrite
+  task automatic plan_frame(input int frame, input bit shuffle, input int duplicates);
+    int order [64];
+    int pick;
+    int swap;
+    beat_t beat;
+    for (int i = 0; i < 64; i++)
+      order[i] = i;
+    if (shuffle) begin
+      for (int i = 63; i > 0; i--) begin
+        pick = $urandom_range(i, 0);
+        swap = order[i];
+        order[i] = order[pick];
+        order[pick] = swap;
+      end
+    end
+    plan.delete();
+    for (int i = 0; i < 64; i++) begin
+      beat.data = case_beats[frame * 64 + order[i]][127:0];
+      beat.bin = 6'(order[i]);
+      beat.start = (i == 0);
+      plan.push_back(beat);
+    end
+
+    // Insert garbage for bins 1 to 62 of the order right after the start beat
+    for (int d = 0; d < duplicates; d++) begin
+      beat.data = noise_data();
+      beat.bin = 6'(order[$urandom_range(62, 1)]);
+      beat.start = 1'b0;
+      plan.insert(1, beat);
+    end
+  endtask
+
+  // Send the planned frame; hold its last beat until a number of weight sets, if given
+  task automatic send_plan(input int frame, input int hold_until_updates);
+    int previous;
+    for (int i = 0; i < plan.size(); i++) begin
+      previous = sent_edge;
+      if (i == plan.size() - 1 && hold_until_updates > 0) begin
+        wait_updates(hold_until_updates);
+        send_beat(plan[i].data, plan[i].bin, plan[i].start, case_voice_of(frame));
+      end else begin
+        send_beat(plan[i].data, plan[i].bin, plan[i].start, case_voice_of(frame));
+        if (i > 0 && sent_edge - previous != BeatCycles)
+          fail($sformatf("frame %0d beat %0d taken %0d edges after the previous one", frame, i,
+                         sent_edge - previous));
+      end
+      if (i == 0)
+        frame_first_edge[frame] = sent_edge;
+    end
+    frame_last_edge[frame] = sent_edge;
+    note($sformatf("frame %0d (voice %0d) sent, last beat at edge %0d", frame,
+                   case_voice_of(frame), sent_edge));
+  endtask
+
+  task automatic wait_updates(input int count, input int limit = UpdateWaitLimit);
+    int start = clk_edges;
+    while (update_count < count) begin
+      if (clk_edges - start > limit)
+        fail($sformatf("no wgt_update %0d within %0d cycles", count, limit));
+      tick();
+    end
+  endtask
+
+  // Weight port
+
+  // Request one read in this cycle, accepting either of two words
+  task automatic read_weight(input int address, input logic [63:0] first, input logic [63:0] second,
+                             input bit ordered = 1'b0);
+    read_t request;
+    if (!core_open()) begin
+      tick();
+      return;
+    end
+    request.address = address[8:0];
+    request.first = first;
+    request.second = second;
+    request.request_edge = clk_edges + 1;
+    request.ordered = ordered;
+    reads.push_back(request);
+    wgt_ren = 1'b1;
+    wgt_addr = address[8:0];
+    tick();
+    wgt_ren = 1'b0;
+    wgt_addr = 9'($urandom);
+  endtask
+
+  task automatic drain_reads();
+    int waited = 0;
+    while (reads.size() != 0) begin
+      tick();
+      waited++;
+      if (waited > ReadLatency + 4)
+        fail("reads still in flight");
+    end
+  endtask
+
+  task automatic check_reads(input string label);
+    if (read_mismatches != 0)
+      fail($sformatf("%s: %0d weight reads wrong", label, read_mismatches));
+  endtask
+
+  // Read all 512 words on consecutive cycles and compare them with a set (-1: default words)
+  task automatic read_set(input int set, input string label);
+    for (int a = 0; a < 512; a++)
+      read_weight(a, expected_word(set, a), expected_word(set, a));
+    drain_reads();
+    check_reads(label);
+    if (set < 0)
+      note($sformatf("%s: 512 default words", label));
+    else
+      note($sformatf("%s: 512 words match set %0d", label, set));
+  endtask
+
+  // Frame sequences
+
+  int play_base = 0;
+  bit play_done = 1'b0;
+
+  // Play the case, offering each last beat at the previous frame's wgt_update
+  task automatic play_paced();
+    int base = update_count;
+    if (case_config[0][0])
+      fail("paced play needs every frame solved");
+    play_base = base;
+    play_done = 1'b0;
+    fork
+      begin
+        for (int f = 0; f < case_frames; f++) begin
+          plan_frame(f, 1'b0, 0);
+          send_plan(f, (f == 0) ? 0 : base + f);
+        end
+      end
+      begin
+        for (int s = 0; s < case_sets; s++) begin
+          wait_updates(base + s + 1);
+          read_set(s, $sformatf("weights after frame %0d", s));
+        end
+      end
+    join
+    play_done = 1'b1;
+  endtask
+
+  // Longest wgt_update interval and longest latency of the last paced play
+  task automatic paced_figures(output int frame_cycles, output int latency);
+    frame_cycles = 0;
+    latency = 0;
+    for (int s = 0; s < case_sets; s++) begin
+      if (s > 0 && update_edges[play_base + s] - update_edges[play_base + s - 1] > frame_cycles)
+        frame_cycles = update_edges[play_base + s] - update_edges[play_base + s - 1];
+      if (update_edges[play_base + s] - frame_last_edge[s] > latency)
+        latency = update_edges[play_base + s] - frame_last_edge[s];
+    end
+  endtask
+
+  // Runs
+
+  // R6, R7: sustained workload, figures and exact weights
+  task automatic test_workload();
+    int frame_cycles;
+    int latency;
+    load_case("workload");
+    start_run();
+    configure();
+    play_paced();
+    paced_figures(frame_cycles, latency);
+    $display("FIGURE frame_cycles %0d", frame_cycles);
+    $display("FIGURE weight_latency_cycles %0d", latency);
+    if (frame_cycles > FrameCyclesLimit)
+      fail($sformatf("frame_cycles %0d above %0d", frame_cycles, FrameCyclesLimit));
+    if (latency > LatencyLimit)
+      fail($sformatf("weight_latency_cycles %0d above %0d", latency, LatencyLimit));
+    register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after the workload");
+    register_expect(RegErrors, 32'h0, "ERRORS after the workload");
+    register_expect(RegStatus, 32'h0, "STATUS after the workload");
+  endtask
+
+  // Weights every fourth frame at the sustained frame period
+  task automatic test_partial();
+    int base;
+    int period;
+    int latency;
+    load_case("partial");
+    start_run();
+    configure();
+    wait_clear();
+    base = update_count;
+    fork
+      begin
+        plan_frame(0, 1'b0, 0);
+        send_plan(0, 0);
+        wait_updates(base + 1);
+        period = update_edges[base] - frame_first_edge[0];
+        note($sformatf("frame period %0d cycles, from frame 0", period));
+        for (int f = 1; f < case_frames; f++) begin
+          while (clk_edges + 1 < frame_first_edge[0] + f * period)
+            tick();
+          plan_frame(f, 1'b0, 0);
+          send_plan(f, 0);
+        end
+      end
+      begin
+        wait_updates(base + 1);
+        read_set(0, "weights after frame 0");
+
+        // Check that update-only frames 1 to 3 leave the weights alone
+        while (clk_edges < frame_first_edge[0] + 4 * (update_edges[base] - frame_first_edge[0]) - 1500)
+          tick();
+        if (update_count != base + 1)
+          fail("wgt_update from an update-only frame");
+        read_set(0, "weights before frame 4");
+        wait_updates(base + 2);
+        read_set(1, "weights after frame 4");
+      end
+    join
+    wait_updated(case_frames);
+    register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after partial");
+    if (update_count != base + case_sets)
+      fail($sformatf("%0d weight sets for %0d solved frames", update_count - base, case_sets));
+    latency = update_edges[base + 1] - frame_last_edge[4];
+    note($sformatf("frame 4 latency %0d cycles", latency));
+    if (latency > LatencyLimit)
+      fail($sformatf("frame 4 latency %0d above %0d", latency, LatencyLimit));
+  endtask
+
+  // Nothing happens without frames
+  task automatic test_idle();
+    int quiet_start;
+    load_case("workload");
+    start_run();
+    configure();
+    wait_clear();
+    register_expect(RegStatus, 32'h0, "STATUS idle");
+    register_expect(RegFrames, 32'h0, "FRAMES idle");
+    register_expect(RegErrors, 32'h0, "ERRORS idle");
+
+    // Leave the block alone with its clocks running
+    quiet_start = clk_edges;
+    note($sformatf("quiet from %0.1f ns", $realtime));
+    while (clk_edges < quiet_start + 3000) begin
+      tick();
+      if (smp_ready !== 1'b1)
+        fail("smp_ready low while idle");
+    end
+    note($sformatf("quiet until %0.1f ns", $realtime));
+
+    read_set(-1, "weights idle");
+    register_expect(RegStatus, 32'h0, "STATUS after the quiet time");
+    register_expect(RegFrames, 32'h0, "FRAMES after the quiet time");
+    register_expect(RegErrors, 32'h0, "ERRORS after the quiet time");
+    register_expect(RegId, IdValue, "ID");
+    expect_configuration("configuration after the quiet time");
+    if (update_count != 0)
+      fail("wgt_update while idle");
+  endtask
+
+  // Take a beat, a weight read and a register read in the first cycle after a core reset
+  task automatic first_cycle_accesses();
+    logic [31:0] data;
+    int address = $urandom_range(511, 0);
+    fork
+      begin
+        send_beat(noise_data(), 6'($urandom), 1'b0, 1'b0);
+        if (sent_edge != core_ready_edge)
+          fail($sformatf("first beat taken at edge %0d, not edge 3", sent_edge - core_ready_edge + 3));
+      end
+      read_weight(address, default_word(address), default_word(address));
+      begin
+        register_raise(1'b0, RegForget, 32'($urandom));
+        register_finish(data);
+        if (data !== 32'h53)
+          fail($sformatf("FORGET read in the first cycle after reset gives %08h", data));
+      end
+    join
+    drain_reads();
+    check_reads("read in the first cycle after reset");
+    register_expect(RegErrors, 32'h0000_0001, "ERRORS after the first-cycle beat");
+    note("first-cycle beat, weight read and register read taken");
+  endtask
+
+  bit reader_stop = 1'b0;
+
+  // Read random words of the first bins, leaving one cycle in eight free
+  task automatic read_early_bins(input int set);
+    int address;
+    while (!reader_stop) begin
+      for (int i = 0; i < 7 && !reader_stop; i++) begin
+        address = $urandom_range(1, 0) * 256 + $urandom_range(7, 0) * 4 + $urandom_range(3, 0);
+        read_weight(address, default_word(address), set_word(set, address), 1'b1);
+      end
+      tick();
+    end
+  endtask
+
+  // R5: rst_n alone in mid-traffic
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [7:0] value;
+    load_case("short");
+    start_run();
+    configure();
+
+    // Reset during a beat stream, with the next beat offered
+    plan_frame(0, 1'b0, 0);
+    for (int i = 0; i < 20; i++)
+      send_beat(plan[i].data, plan[i].bin, plan[i].start, case_voice_of(0));
+    smp_valid = 1'b1;
+    smp_data = plan[20].data;
+    smp_bin = plan[20].bin;
+    smp_frame_start = 1'b0;
+    tick();
+    core_reset_assert();
+    smp_valid = 1'b0;
+    note("rst_n asserted during a beat stream");
+    tick(3);
+    core_reset_release();
+
+    // R2: every port in the first cycle after the reset
+    first_cycle_accesses();
+
+    // Reset during a solve with reads and a register write in flight
+    configure();
+    for (int a = 0; a < 512; a++)
+      seen_second[a] = 1'b0;
+    plan_frame(0, 1'b0, 0);
+    send_plan(0, 0);
+    wait_status(StatusSolving, 200);
+    reader_stop = 1'b0;
+    fork
+      read_early_bins(0);
+      begin
+        tick(2500);
+        register_raise(1'b1, RegFloor, 32'h0000_0123);
+        tick(6);
+        core_reset_assert();
+        reader_stop = 1'b1;
+        note("rst_n asserted during a solve, reads and a FLOOR write in flight");
+        tick(4);
+        core_reset_release();
+      end
+    join
+    check_reads("reads before the reset");
+    register_finish(data);
+    register_expect(RegFloor, 32'h0000_0123, "FLOOR written across the reset");
+    register_expect(RegForget, 32'h0000_0053, "FORGET after the reset");
+    register_expect(RegLoading, 32'h0000_0010, "LOADING after the reset");
+    register_expect(RegFrames, 32'h0, "FRAMES after the reset");
+    read_set(-1, "weights after a reset during a solve");
+
+    // Reset at each phase of a register transfer
+    for (int delay = 0; delay <= 64; delay += 2) begin
+      value = 8'(8'h11 * (delay / 2 + 1));
+      tick_reg();
+      if (delay % 4 == 0)
+        register_raise(1'b1, RegForget, {24'($urandom), value});
+      else
+        register_raise(1'b0, RegForget, 32'($urandom));
+      tick(delay);
+      core_reset_assert();
+      tick(2 + delay % 3);
+      core_reset_release();
+      register_finish(data);
+      if (delay % 4 == 0)
+        register_expect(RegForget, {24'h0, value}, "FORGET written across a reset");
+      else if (data !== 32'h53)
+        fail($sformatf("FORGET read across a reset %0d cycles into the transfer gives %08h", delay,
+                       data));
+    end
+    note("register transfers completed across rst_n at 33 phases");
+
+    // Run a clean case
+    core_reset_assert();
+    tick(3);
+    core_reset_release();
+    if (update_count != 0)
+      fail("wgt_update before the clean run");
+    configure();
+    play_paced();
+    register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after the clean run");
+    register_expect(RegErrors, 32'h0, "ERRORS after the clean run");
+  endtask
+
+  // R5: rst_reg_n alone in mid-transfer while frames run
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [7:0] address;
+    logic write;
+    int step = 0;
+    load_case("short");
+    start_run();
+    configure();
+    fork
+      play_paced();
+      begin
+        while (!play_done) begin
+          tick_reg();
+
+          // Pick a transfer whose outcome the frames don't see
+          case (step % 4)
+            0: begin write = 1'b1; address = RegLoading; end
+            1: begin write = 1'b0; address = RegId; end
+            2: begin write = 1'b1; address = RegFloor; end
+            default: begin write = 1'b0; address = RegForget; end
+          endcase
+          expected = (address == RegId) ? IdValue : case_config[2'(address - RegCtrl)][31:0];
+          register_raise(write, address, write ? expected : 32'($urandom));
+
+          // Assert the reset at a clk phase of the transfer
+          tick((step * 3) % 64);
+          register_reset_assert();
+          tick_reg(1 + step % 3);
+
+          // Abandon every other request and start a new one at edge 3
+          if (step % 2 == 1) begin
+            reg_req = 1'b0;
+            register_reset_release();
+            tick_reg(2);
+            write = 1'b0;
+            address = RegId;
+            expected = IdValue;
+            register_raise(write, address, 32'($urandom));
+          end else begin
+            register_reset_release();
+          end
+          register_finish(data);
+          if (!write && data !== expected)
+            fail($sformatf("register %02h read across rst_reg_n gives %08h, expected %08h",
+                           address, data, expected));
+          step++;
+          tick($urandom_range(1500, 200));
+        end
+      end
+    join
+    note($sformatf("%0d register transfers completed across rst_reg_n", step));
+    expect_configuration("configuration after the register resets");
+    register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after the register resets");
+    register_expect(RegErrors, 32'h0, "ERRORS after the register resets");
+  endtask
+
+  bit watch_buffers = 1'b0;
+  bit stream_done = 1'b0;
+  bit both_buffers_seen = 1'b0;
+
+  // Sample-stream errors, backpressure and back-to-back frames
+  task automatic test_stream();
+    logic [31:0] status;
+    int base;
+    int latency;
+    load_case("partial");
+    start_run();
+
+    // R2: beats before the first frame start, the first at edge 3
+    send_strays(5);
+    if (sent_edge != core_ready_edge + 4 * BeatCycles)
+      fail("stray beats not taken at the peak rate from edge 3");
+    configure();
+    base = update_count;
+
+    // Start frame 0 with the wrong voice flag, then restart it
+    plan_frame(0, 1'b0, 0);
+    for (int i = 0; i < 20; i++)
+      send_beat(plan[i].data, plan[i].bin, plan[i].start, !case_voice_of(0));
+
+    // R1: frame 0 as a 256-cycle burst, then a long gap
+    send_plan(0, 0);
+    if (frame_last_edge[0] - frame_first_edge[0] != 63 * BeatCycles)
+      fail("frame 0 not sent as a 256-cycle burst");
+    send_strays(3);
+    wait_updates(base + 1);
+    latency = update_edges[base] - frame_last_edge[0];
+    note($sformatf("burst frame latency %0d cycles", latency));
+    if (latency > LatencyLimit)
+      fail($sformatf("burst frame latency %0d above %0d", latency, LatencyLimit));
+    read_set(0, "weights after frame 0");
+
+    // Read and clear ERRORS
+    register_expect(RegErrors, {16'd1, 16'd8}, "ERRORS after strays and an abort");
+    register_write(RegErrors, $urandom);
+    register_expect(RegErrors, 32'h0, "ERRORS after a clear");
+
+    // R1: voiced and unvoiced frames back to back through both buffers
+    fork
+      begin
+        plan_frame(1, 1'b1, 0);
+        send_plan(1, 0);
+        plan_frame(2, 1'b0, 5);
+        send_plan(2, 0);
+        for (int f = 3; f <= 4; f++) begin
+          plan_frame(f, f == 4, (f == 4) ? 3 : 0);
+          watch_buffers = 1'b1;
+          send_beat(plan[0].data, plan[0].bin, 1'b1, case_voice_of(f));
+          watch_buffers = 1'b0;
+          note($sformatf("frame %0d start waited %0d cycles for a buffer", f, beat_wait));
+          if (beat_wait <= BeatCycles)
+            fail($sformatf("frame %0d start taken with both buffers busy", f));
+          plan.delete(0);
+          frame_first_edge[f] = sent_edge;
+          send_plan(f, 0);
+        end
+        stream_done = 1'b1;
+      end
+      begin
+        while (!stream_done) begin
+          if (watch_buffers) begin
+            register_read(RegStatus, status);
+            if ((status & (StatusBuffer0 | StatusBuffer1 | StatusBusy))
+                == (StatusBuffer0 | StatusBuffer1 | StatusBusy))
+              both_buffers_seen = 1'b1;
+          end else begin
+            tick();
+          end
+        end
+      end
+    join
+    if (!both_buffers_seen)
+      fail("STATUS never showed both buffers full while a frame start waited");
+    wait_updates(base + 2);
+    latency = update_edges[base + 1] - frame_last_edge[4];
+    note($sformatf("frame 4 latency %0d cycles behind the queue", latency));
+    read_set(1, "weights after frame 4");
+    wait_updated(5);
+    register_expect(RegFrames, {16'd2, 16'd5}, "FRAMES after the stream");
+    register_expect(RegErrors, 32'h0, "ERRORS after the stream");
+  endtask
+
+  bit stall_stop = 1'b0;
+
+  // R4: read on every cycle, alternating the first two bins and a sweep of all words
+  task automatic read_every_cycle();
+    int address;
+    int sweep = 0;
+    int step = 0;
+    while (!stall_stop) begin
+      if (step % 2 == 0)
+        address = int'({step[3], 5'd0, step[4], step[2:1]});
+      else
+        address = sweep++ % 512;
+      read_weight(address, default_word(address), default_word(address));
+      step++;
+    end
+  endtask
+
+  bit collide_stop = 1'b0;
+
+  function automatic bit bin_renewed(input int bin, input int old_set, input int new_set);
+    int address;
+    for (int ear = 0; ear < 2; ear++)
+      for (int mic = 0; mic < 4; mic++) begin
+        address = ear * 256 + bin * 4 + mic;
+        if (set_word(old_set, address) != set_word(new_set, address) && !seen_second[address])
+          return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  // Read in bursts of up to 48 cycles, mostly the bins the solver is rewriting
+  task automatic read_collisions(input int old_set, input int new_set);
+    int frontier = 0;
+    int address;
+    int bin;
+    int burst;
+    while (!collide_stop) begin
+      burst = $urandom_range(48, 1);
+      for (int i = 0; i < burst && !collide_stop; i++) begin
+        while (frontier < 64 && bin_renewed(frontier, old_set, new_set))
+          frontier++;
+        bin = frontier + $urandom_range(1, 0);
+        if (bin > 63)
+          bin = 63;
+        if (frontier < 64 && $urandom_range(3, 0) != 0)
+          address = $urandom_range(1, 0) * 256 + bin * 4 + $urandom_range(3, 0);
+        else
+          address = $urandom_range(511, 0);
+        read_weight(address, set_word(old_set, address), set_word(new_set, address), 1'b1);
+      end
+      tick($urandom_range(3, 1));
+    end
+  endtask
+
+  // Weight reads against solver writes
+  task automatic test_collide();
+    logic [31:0] data;
+    int base;
+    int latency;
+    load_case("short");
+    start_run();
+    base = update_count;
+
+    // R4: read every cycle from the end of reset through the first solve
+    stall_stop = 1'b0;
+    fork
+      read_every_cycle();
+      begin
+        configure();
+        plan_frame(0, 1'b0, 0);
+        send_plan(0, 0);
+        wait_status(StatusSolving | StatusPending, 200);
+        tick(3000);
+        register_expect(RegStatus, StatusBusy | StatusSolving | StatusPending,
+                        "STATUS with reads on every cycle");
+        if (update_count != base)
+          fail("wgt_update while reads took every cycle");
+        stall_stop = 1'b1;
+      end
+    join
+    drain_reads();
+    check_reads("reads on every cycle through the first solve");
+    note("reads on every cycle returned default words only");
+    wait_updates(base + 1);
+    read_set(0, "weights after the stalled solve");
+
+    // Read against the rewrite of every group
+    for (int a = 0; a < 512; a++)
+      seen_second[a] = 1'b0;
+    collide_stop = 1'b0;
+    fork
+      read_collisions(0, 1);
+      begin
+        plan_frame(1, 1'b0, 0);
+        send_plan(1, 0);
+        wait_updates(base + 2);
+        collide_stop = 1'b1;
+      end
+    join
+    drain_reads();
+    check_reads("reads against solver writes");
+    latency = update_edges[base + 1] - frame_last_edge[1];
+    note($sformatf("frame 1 latency %0d cycles under reads", latency));
+    if (latency > LatencyLimit)
+      fail($sformatf("frame 1 latency %0d under reads above %0d", latency, LatencyLimit));
+    read_set(1, "weights after the solve under reads");
+    register_expect(RegFrames, {16'd2, 16'd2}, "FRAMES after the collisions");
+  endtask
+
+  // Register map, handshake and configuration timing
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    logic [31:0] status;
+    logic [7:0] address;
+    logic [31:0] values [4];
+    bit status_active_seen;
+    int base;
+    load_case("short");
+    start_run();
+
+    // Check the reset values
+    register_expect(RegStatus, StatusClearing, "STATUS in the clear phase");
+    register_expect(RegId, IdValue, "ID");
+    register_expect(RegCtrl, 32'h0, "CTRL reset value");
+    register_expect(RegForget, 32'h53, "FORGET reset value");
+    register_expect(RegLoading, 32'h10, "LOADING reset value");
+    register_expect(RegFloor, 32'h100, "FLOOR reset value");
+    register_expect(RegFrames, 32'h0, "FRAMES reset value");
+    register_expect(RegErrors, 32'h0, "ERRORS reset value");
+    wait_clear();
+    register_expect(RegStatus, 32'h0, "STATUS after the clear phase");
+
+    // Write every RW field through its mask
+    for (int r = 0; r < 4; r++) begin
+      address = RegCtrl + 8'(r);
+      for (int k = 0; k < 5; k++) begin
+        case (k)
+          0: pattern = 32'hffff_ffff;
+          1: pattern = 32'h0;
+          2: pattern = 32'ha5a5_a5a5;
+          3: pattern = 32'h5a5a_5a5a;
+          default: pattern = $urandom;
+        endcase
+        register_write(address, pattern);
+        register_expect(address, pattern & field_mask(address), "RW field");
+      end
+    end
+    for (int r = 0; r < 4; r++) begin
+      values[r] = $urandom & field_mask(RegCtrl + 8'(r));
+      register_write(RegCtrl + 8'(r), values[r]);
+    end
+    for (int r = 0; r < 4; r++)
+      register_expect(RegCtrl + 8'(r), values[r], "RW registers kept apart");
+    note("RW fields and masks checked");
+
+    // Write the read-only registers
+    register_write(RegId, 32'h0);
+    register_write(RegStatus, 32'hffff_ffff);
+    register_write(RegFrames, 32'hffff_ffff);
+    register_expect(RegId, IdValue, "ID after a write");
+    register_expect(RegStatus, 32'h0, "STATUS after a write");
+    register_expect(RegFrames, 32'h0, "FRAMES after a write");
+
+    // Write and read every unmapped address
+    for (int a = 8; a < 256; a++) begin
+      register_write(8'(a), 32'hffff_ffff);
+      register_expect(8'(a), 32'h0, "unmapped address");
+    end
+    for (int r = 0; r < 4; r++)
+      register_expect(RegCtrl + 8'(r), values[r], "RW registers after unmapped writes");
+    register_expect(RegId, IdValue, "ID after unmapped writes");
+    note("unmapped addresses 08 to ff checked");
+
+    // Count strays and an abort, then clear ERRORS with any data
+    configure();
+    base = update_count;
+    send_strays(2);
+    plan_frame(0, 1'b0, 0);
+    for (int i = 0; i < 4; i++)
+      send_beat(plan[i].data, plan[i].bin, plan[i].start, case_voice_of(0));
+    register_expect(RegErrors, {16'd0, 16'd2}, "ERRORS after two strays");
+
+    // Restart frame 0 and watch STATUS through its update
+    send_plan(0, 0);
+    register_expect(RegErrors, {16'd1, 16'd2}, "ERRORS after an abort");
+    register_write(RegErrors, 32'h0);
+    register_expect(RegErrors, 32'h0, "ERRORS after a clear with data 0");
+    status_active_seen = 1'b0;
+    do begin
+      register_read(RegStatus, status);
+      if (status == (StatusBusy | StatusBuffer0))
+        status_active_seen = 1'b1;
+      else if (status != StatusBuffer0 && status != StatusBusy && status != (StatusBusy | StatusSolving)
+               && status != (StatusBusy | StatusSolving | StatusPending))
+        fail($sformatf("STATUS %02h during frame 0", status));
+    end while ((status & StatusSolving) == 0);
+    if (!status_active_seen)
+      fail("STATUS never showed buffer 0 active");
+    register_expect(RegFrames, {16'd0, 16'd1}, "FRAMES during the solve of frame 0");
+
+    // Write during a solve: frame 0 keeps its copy
+    register_write(RegLoading, 32'h000a_bcde);
+
+    // Send frame 1 but its last beat
+    plan_frame(1, 1'b0, 0);
+    for (int i = 0; i < 63; i++)
+      send_beat(plan[i].data, plan[i].bin, plan[i].start, case_voice_of(1));
+    wait_updates(base + 1);
+    read_set(0, "weights of frame 0 after a LOADING write during its solve");
+
+    // Write LOADING back and offer the last beat once reg_ack is seen
+    register_raise(1'b1, RegLoading, case_config[2][31:0]);
+    register_wait_ack(data);
+    fork
+      begin
+        tick();
+        send_beat(plan[63].data, plan[63].bin, plan[63].start, case_voice_of(1));
+        frame_last_edge[1] = sent_edge;
+      end
+      register_close(data);
+    join
+    note("LOADING acknowledged before the last beat of frame 1");
+
+    // Spoil LOADING once STATUS shows frame 1 running
+    wait_status(StatusBusy, 20);
+    register_write(RegLoading, 32'h000a_bcde);
+    wait_updates(base + 2);
+    read_set(1, "weights of frame 1 with a LOADING write just before and one after its start");
+    register_expect(RegLoading, 32'h000a_bcde, "LOADING after frame 1");
+    register_expect(RegFrames, {16'd2, 16'd2}, "FRAMES after two frames");
+    register_expect(RegStatus, 32'h0, "STATUS after two frames");
+    register_expect(RegErrors, 32'h0, "ERRORS after two frames");
+  endtask
+
+  // R3: unvoiced frames after reset, then speech
+  task automatic test_onset();
+    int nonzero = 0;
+    load_case("onset");
+    start_run();
+    configure();
+    play_paced();
+    for (int a = 0; a < 512; a++)
+      if (set_word(case_sets - 1, a) != 64'd0)
+        nonzero++;
+    note($sformatf("last weight set has %0d nonzero words", nonzero));
+    if (nonzero == 0)
+      fail("last weight set is zero");
+    register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after onset");
+  endtask
+
+  // Watchdog
+  initial begin : watchdog
+    select_test();
+    if (test_index >= 0) begin
+      #(TestCycles[test_index] * period_ns);
+      fail($sformatf("watchdog: run exceeded %0d cycles", TestCycles[test_index]));
+    end
+  end
+
+  // Run the selected test
+  initial begin : main
+    select_test();
+    for (int i = 0; i < 8; i++) begin
+      frame_first_edge[i] = 0;
+      frame_last_edge[i] = 0;
+    end
+    for (int a = 0; a < 512; a++)
+      seen_second[a] = 1'b0;
+    case (test)
+      "workload": test_workload();
+      "partial": test_partial();
+      "idle": test_idle();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "stream": test_stream();
+      "collide": test_collide();
+      "regs": test_regs();
+      "onset": test_onset();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    drain_reads();
+    check_reads("final");
+    $display("FIGURE cycles %0d", clk_edges);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
