@@ -13,7 +13,6 @@ BANKS = ("nn0", "nn1", "yy0", "yy1")
 
 MASK24 = (1 << 24) - 1
 MASK32 = (1 << 32) - 1
-MASK48 = (1 << 48) - 1
 
 ONE_Q22 = 1 << 22
 ONE_Q20 = 1 << 20
@@ -429,11 +428,6 @@ def beat_word(samples):
     for mic, (re, im) in enumerate(samples):
         word |= ((re & 0xFFFF) | ((im & 0xFFFF) << 16)) << (32 * mic)
     return word
-
-
-def beat_samples(word):
-    return [(signed(word >> (32 * mic), 16), signed(word >> (32 * mic + 16), 16))
-            for mic in range(MICS)]
 
 
 UNIT_IN_LINES = 28

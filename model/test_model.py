@@ -10,6 +10,8 @@ import numpy
 
 import mwf_model as model
 
+HERE = os.path.dirname(os.path.abspath(__file__))
+
 # Bounds that the checks hold the model to
 RSQRT_RELATIVE = 2.0 ** -20
 RSQRT_SAMPLE_STRIDE = 97
@@ -112,7 +114,8 @@ def test_update():
     ok = True
     for slot, entries in enumerate(placement):
         for lane, (i, j) in enumerate(entries):
-            p = model.outer(samples[i], samples[j])
+            product = complex(*samples[i]) * complex(*samples[j]).conjugate()
+            p = (int(product.real), int(product.imag))
             expect_yy = (model.rnd(p[0], 2), model.rnd(p[1], 2))
             expect_nn = (model.rnd(p[0], 4), model.rnd(p[1], 4))
             address = model.slot_address(5, slot)
@@ -392,8 +395,6 @@ def test_engine():
           and (engine.ctrl, engine.forget, engine.loading, engine.floor)
           == (0, 0xFF, 0x234567, 0x1))
 
-
-HERE = os.path.dirname(os.path.abspath(__file__))
 
 
 def main():
