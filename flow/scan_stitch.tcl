@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 set chain_clocks {clk clk clk clk clk clk clk clk clk_reg}
-set sync_instance_pattern {*sync*}
+set sync_instance_patterns {*_sync *_reset}
 set scan_flop_pattern {sg13g2_sdf*}
 set output_gate_master sg13g2_and2_1
 
@@ -75,6 +75,8 @@ proc scan_bisect {units parts} {
 }
 
 # Free a port net from the tie that drives it, removing the tie and its buffers
+# Repair may have turned the tie's buffer into a tie of the other value and an
+# inverter, so inverters are taken as buffers.
 proc scan_release_port {block bterm} {
     set net [$bterm getNet]
     set driver [$net getFirstOutput]
@@ -91,12 +93,13 @@ proc scan_release_port {block bterm} {
     while {$driver ne "NULL"} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_tie* $master]} {
+        set passes [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+        if {!$passes && ![string match sg13g2_tie* $master]} {
             error "scan: [$bterm getName] is driven by [$inst getName] ($master), not by a tie"
         }
         $driver disconnect
         set input_net "NULL"
-        if {[string match sg13g2_buf_* $master]} {
+        if {$passes} {
             set input_net [[$inst findITerm A] getNet]
         }
         odb::dbInst_destroy $inst
@@ -146,8 +149,14 @@ foreach inst [$block getInsts] {
 set sync_groups [dict create]
 dict for {name flop} $flops {
     set path [split [string map {\\ {}} $name] /.]
-    if {[llength $path] > 1 && [string match $sync_instance_pattern [lindex $path end-1]]} {
-        dict lappend sync_groups [join [lrange $path 0 end-1] /] $name
+    if {[llength $path] < 2} {
+        continue
+    }
+    foreach pattern $sync_instance_patterns {
+        if {[string match $pattern [lindex $path end-1]]} {
+            dict lappend sync_groups [join [lrange $path 0 end-1] /] $name
+            break
+        }
     }
 }
 set follower [dict create]
