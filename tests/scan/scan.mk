@@ -1,8 +1,9 @@
 # Scan shift simulation
 
-SCAN_NETLIST ?= build/flow/mwf_engine_placed.v
+SCAN_LAYOUT ?= build/flow/8_detail_place.odb
 SCAN_CHAINS ?= build/flow/scan_chains.txt
 SCAN_DIR := build/scan
+SCAN_NETLIST ?= $(SCAN_DIR)/mwf_engine_placed.v
 KIT_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -10,6 +11,11 @@ SCAN_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(foreach size,256x32 512x64 256x64,$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
 .PHONY: scan-sim
+
+# Write the stitched layout's netlist
+$(SCAN_DIR)/mwf_engine_placed.v: $(SCAN_LAYOUT) tests/scan/write_netlist.tcl
+	@mkdir -p $(SCAN_DIR)
+	SCAN_LAYOUT=$(SCAN_LAYOUT) SCAN_NETLIST=$@ $(PNR) -no_init -exit tests/scan/write_netlist.tcl
 
 # Shift a pattern through every chain of the stitched netlist
 scan-sim: SHELL := /bin/bash
