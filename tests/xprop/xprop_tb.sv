@@ -12,8 +12,8 @@ module xprop_tb;
 
   logic clk = 1'b0;
   logic clk_reg = 1'b0;
-  logic rst_n = 1'b0;
-  logic rst_reg_n = 1'b0;
+  logic rst_n;
+  logic rst_reg_n;
   logic smp_ready;
   logic wgt_rvalid;
   logic [63:0] wgt_rdata;
@@ -62,43 +62,48 @@ module xprop_tb;
   always @(posedge clk) clk_edges++;
   always @(posedge clk_reg) clk_reg_edges++;
 
-  task automatic report_unknown(input string name, input logic [8:0] value, input int cycle);
+  task automatic report_unknown(input string name, input string value, input int cycle);
     unknown_samples++;
     if (unknown_samples <= 20) begin
-      $error("xprop: %s is %b at %0t (cycle %0d of its clock)", name, value, $time, cycle);
+      $error("xprop: %s is %s at %0t (cycle %0d of its clock)", name, value, $realtime, cycle);
     end
   endtask
 
   // Sample the core's outputs between its edges
   always @(negedge clk) begin
     if (checking && clk_edges >= CHECK_FROM) begin
-      if ($isunknown(smp_ready)) report_unknown("smp_ready", 9'(smp_ready), clk_edges);
-      if ($isunknown(wgt_rvalid)) report_unknown("wgt_rvalid", 9'(wgt_rvalid), clk_edges);
-      if ($isunknown(wgt_update)) report_unknown("wgt_update", 9'(wgt_update), clk_edges);
-      if ($isunknown(scan_out)) report_unknown("scan_out", scan_out, clk_edges);
+      if ($isunknown(smp_ready)) report_unknown("smp_ready", $sformatf("%b", smp_ready), clk_edges);
+      if ($isunknown(wgt_rvalid)) report_unknown("wgt_rvalid", $sformatf("%b", wgt_rvalid), clk_edges);
+      if ($isunknown(wgt_update)) report_unknown("wgt_update", $sformatf("%b", wgt_update), clk_edges);
+      if ($isunknown(scan_out)) report_unknown("scan_out", $sformatf("%b", scan_out), clk_edges);
     end
   end
 
   // Sample the register port's acknowledge between its edges
   always @(negedge clk_reg) begin
     if (checking && clk_reg_edges >= CHECK_FROM) begin
-      if ($isunknown(reg_ack)) report_unknown("reg_ack", 9'(reg_ack), clk_reg_edges);
+      if ($isunknown(reg_ack)) report_unknown("reg_ack", $sformatf("%b", reg_ack), clk_reg_edges);
     end
   end
 
   initial begin
     unknown_samples = 0;
     $timeformat(-9, 1, " ns", 10);
-    $display("xprop: both resets asserted from time 0, checks from edge %0d of each clock", CHECK_FROM);
     checking = 1'b1;
+
+    // Assert both resets from X ahead of the first clock edge
+    # 1ns;
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    $display("xprop: both resets asserted at %0t, checks from edge %0d of each clock", $realtime, CHECK_FROM);
 
     // Hold both resets, then release them apart
     repeat (RESET_CYCLES) @(posedge clk);
     #(CLK_PERIOD / 3) rst_n = 1'b1;
-    $display("xprop: rst_n released at %0t", $time);
+    $display("xprop: rst_n released at %0t", $realtime);
     repeat (2) @(posedge clk_reg);
     #(CLK_REG_PERIOD / 3) rst_reg_n = 1'b1;
-    $display("xprop: rst_reg_n released at %0t", $time);
+    $display("xprop: rst_reg_n released at %0t", $realtime);
 
     // Idle with clocks running
     for (int cycle = 1; cycle <= IDLE_CYCLES; cycle++) begin
