@@ -162,9 +162,6 @@ module mwf_solver #(
         logic       valid;
         shift_t     shift;
         mode_t      mode;
-        logic       write;
-        logic       follow;
-        logic [5:0] dest;
         logic [1:0] row;
     } round_t;
 
@@ -440,11 +437,7 @@ module mwf_solver #(
     slot_t      sum_slot_q;
     slot_t      acc_slot_q;
     round_t     round_slot_q;
-    logic       result_valid_q;
-    mode_t      result_mode_q;
-    logic [1:0] result_row_q;
-    logic       result_floor_q;
-    logic [3:0] result_half_shift_q;
+    logic       acc_done;
 
     // Register file ports
     logic [23:0] a_data;
@@ -1247,24 +1240,19 @@ module mwf_solver #(
             sum_slot_q     <= '0;
             acc_slot_q     <= '0;
             round_slot_q   <= '0;
-            result_valid_q <= 1'b0;
-            result_mode_q  <= MODE_WRITE;
-            result_row_q   <= 2'd0;
         end else begin
             partial_slot_q <= read_slot_q;
             sum_slot_q     <= partial_slot_q;
             acc_slot_q     <= sum_slot_q;
             round_slot_q   <= '0;
-            if (acc_slot_q.valid && acc_slot_q.last) begin
+            if (acc_done) begin
                 round_slot_q <= '{valid: 1'b1, shift: acc_slot_q.shift, mode: acc_slot_q.mode,
-                                  write: acc_slot_q.write, follow: acc_slot_q.follow,
-                                  dest: acc_slot_q.dest, row: acc_slot_q.row};
+                                  row: acc_slot_q.row};
             end
-            result_valid_q <= round_slot_q.valid;
-            result_mode_q  <= round_slot_q.mode;
-            result_row_q   <= round_slot_q.row;
         end
     end
+
+    assign acc_done = acc_slot_q.valid && acc_slot_q.last;
 
     // Norm step: shift to 24 bits by an even amount and compare with the floor
     always_comb begin
@@ -1289,13 +1277,6 @@ module mwf_solver #(
     assign round_shift    = shift_amount(round_slot_q.shift, exponent_q, vector_shift_q, norm_shift);
     assign round_truncate = (round_slot_q.shift == SHIFT_GAIN) || (round_slot_q.shift == SHIFT_NORM);
 
-    always_ff @(posedge clk) begin
-        if (round_slot_q.valid) begin
-            result_floor_q      <= norm_below_floor;
-            result_half_shift_q <= norm_shift[4:1];
-        end
-    end
-
     mwf_solver_lane u_lane_re (
         .clk            (clk),
         .scan_en        (scan_en),
@@ -1311,7 +1292,6 @@ module mwf_solver #(
         .acc_add        (acc_slot_q.add),
         .acc_subtract   (acc_slot_q.sub_re),
         .acc            (acc0),
-        .round_enable   (round_slot_q.valid),
         .round_shift    (round_shift),
         .round_truncate (round_truncate),
         .shifted        (shifted0),
@@ -1334,7 +1314,6 @@ module mwf_solver #(
         .acc_add        (acc_slot_q.add),
         .acc_subtract   (acc_slot_q.sub_im),
         .acc            (),
-        .round_enable   (round_slot_q.valid),
         .round_shift    (round_shift),
         .round_truncate (round_truncate),
         .shifted        (),
@@ -1344,7 +1323,7 @@ module mwf_solver #(
 
     // Pair results: clamp the diagonal and form the gain
     assign diag_value = ($signed(result0) < 24'sd1) ? 24'd1 : result0;
-    assign main_data  = {result1, (result_mode_q == MODE_DIAG) ? diag_value : result0};
+    assign main_data  = {result1, (round_slot_q.mode == MODE_DIAG) ? diag_value : result0};
     assign gain_data  = above_one0 ? 24'd0 : (24'h400000 - shifted0);
 
     // Scale lane
@@ -1357,9 +1336,9 @@ module mwf_solver #(
         lane_slot_t partial_q;
         lane_slot_t sum_q;
         lane_slot_t acc_q;
-        lane_slot_t round_q;
-        logic       done_valid_q;
-        logic       done_imag_q;
+        logic       round_valid_q;
+        logic       round_imag_q;
+        logic [1:0] round_shift_q;
         logic [23:0] result;
         logic [23:0] re_q;
 
@@ -1373,9 +1352,9 @@ module mwf_solver #(
                 partial_q      <= '0;
                 sum_q          <= '0;
                 acc_q          <= '0;
-                round_q        <= '0;
-                done_valid_q <= 1'b0;
-                done_imag_q  <= 1'b0;
+                round_valid_q  <= 1'b0;
+                round_imag_q   <= 1'b0;
+                round_shift_q  <= 2'd0;
             end else begin
                 second_q <= issue_lane;
                 if (issue_lane) begin
@@ -1394,17 +1373,17 @@ module mwf_solver #(
                 partial_q      <= read_q;
                 sum_q          <= partial_q;
                 acc_q          <= sum_q;
-                round_q        <= acc_q;
-                done_valid_q <= round_q.valid;
-                done_imag_q  <= round_q.imag;
+                round_valid_q  <= acc_q.valid;
+                round_imag_q   <= acc_q.imag;
+                round_shift_q  <= acc_q.shift;
             end
         end
 
         assign lane_second_q    = second_q;
         assign scale_read_entry = issue_lane ? queue_head.entry : held_entry_q;
         assign scale_read_imag  = second_q;
-        assign lane_write_next  = round_q.valid && round_q.imag;
-        assign lane_write_dest  = round_q.dest;
+        assign lane_write_next  = acc_q.valid && acc_q.imag;
+        assign lane_write_dest  = acc_q.dest;
 
         mwf_solver_lane u_lane_scale (
             .clk            (clk),
@@ -1421,8 +1400,7 @@ module mwf_solver #(
             .acc_add        (1'b1),
             .acc_subtract   (acc_q.sub),
             .acc            (),
-            .round_enable   (round_q.valid),
-            .round_shift    (shift_amount(scale_shift_code(round_q.shift), exponent_q,
+            .round_shift    (shift_amount(scale_shift_code(round_shift_q), exponent_q,
                                           vector_shift_q, 5'd0)),
             .round_truncate (1'b0),
             .shifted        (),
@@ -1432,7 +1410,7 @@ module mwf_solver #(
 
         // Keep the real part until the imaginary part is rounded
         always_ff @(posedge clk) begin
-            if (done_valid_q && !done_imag_q) begin
+            if (round_valid_q && !round_imag_q) begin
                 re_q <= result;
             end
         end
@@ -1469,8 +1447,8 @@ module mwf_solver #(
         .eig_data           (eig_data),
         .push_index         (push_index_q[2:0]),
         .push_data          (push_data),
-        .main_write_next    (round_slot_q.valid && round_slot_q.write),
-        .main_address_next  (round_slot_q.dest),
+        .main_write_next    (acc_done && acc_slot_q.write),
+        .main_address_next  (acc_slot_q.dest),
         .main_data          (main_data),
         .scale_write_next   (lane_write_next),
         .scale_address_next (lane_write_dest),
@@ -1480,7 +1458,7 @@ module mwf_solver #(
         .vector_data        (vector_data),
         .root_write         (root_write),
         .root_data          (rsq_y),
-        .gain_write_next    (round_slot_q.valid && round_slot_q.mode == MODE_GAIN),
+        .gain_write_next    (acc_done && acc_slot_q.mode == MODE_GAIN),
         .gain_data          (gain_data)
     );
 
@@ -1508,11 +1486,11 @@ module mwf_solver #(
         real_set    = '0;
 
         // Pair results become readable in the cycle after the round stage
-        if (round_slot_q.valid && round_slot_q.write) begin
-            if (round_slot_q.follow) begin
-                scale_set[round_slot_q.dest] = 1'b1;
+        if (acc_done && acc_slot_q.write) begin
+            if (acc_slot_q.follow) begin
+                scale_set[acc_slot_q.dest] = 1'b1;
             end else begin
-                ready_set[round_slot_q.dest] = 1'b1;
+                ready_set[acc_slot_q.dest] = 1'b1;
             end
         end
         if (lane_write_next) begin
@@ -1541,7 +1519,7 @@ module mwf_solver #(
         if (rsq_done) begin
             real_set[root_target_q] = 1'b1;
         end
-        if (round_slot_q.valid && round_slot_q.mode == MODE_GAIN) begin
+        if (acc_done && acc_slot_q.mode == MODE_GAIN) begin
             real_set[REAL_GAIN] = 1'b1;
         end
     end
@@ -1650,18 +1628,18 @@ module mwf_solver #(
             end else if (rsq_done) begin
                 root_pending_q <= 1'b0;
             end
-            if (result_valid_q) begin
-                case (result_mode_q)
+            if (round_slot_q.valid) begin
+                case (round_slot_q.mode)
                     MODE_DIAG: begin
                         rsq_start     <= 1'b1;
                         rsq_x         <= diag_value;
-                        root_target_q <= {1'b0, result_row_q};
+                        root_target_q <= {1'b0, round_slot_q.row};
                     end
                     MODE_NORM: begin
                         norm_done_q    <= 1'b1;
-                        floor_q        <= result_floor_q;
-                        vector_shift_q <= {1'b0, result_half_shift_q};
-                        if (result_floor_q) begin
+                        floor_q        <= norm_below_floor;
+                        vector_shift_q <= {1'b0, norm_shift[4:1]};
+                        if (norm_below_floor) begin
                             root_pending_q <= 1'b0;
                         end else begin
                             rsq_start     <= 1'b1;

@@ -23,7 +23,6 @@ module mwf_solver_lane (
     output logic [47:0] acc,
 
     // Rounding
-    input  logic        round_enable,
     input  logic [4:0]  round_shift,
     input  logic        round_truncate,
     output logic [23:0] shifted,
@@ -71,9 +70,6 @@ module mwf_solver_lane (
     );
 
     mwf_solver_round u_round (
-        .clk       (clk),
-        .scan_en   (scan_en),
-        .enable    (round_enable),
         .value     (acc),
         .shift     (round_shift),
         .truncate  (round_truncate),

@@ -88,7 +88,7 @@ module mwf_solver_tb;
     logic [63:0] cov_out [4];
     logic        cov_read_q = 1'b0;
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         cov_read_q <= cov_ren;
         for (int n = 0; n < 4; n++) begin
             if (cov_ren) begin
@@ -105,7 +105,7 @@ module mwf_solver_tb;
     logic [63:0] eig_out;
     logic        eig_read_q = 1'b0;
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         eig_read_q <= eig_ren;
         if (eig_ren) begin
             eig_out <= eig_mem[eig_addr];
@@ -128,7 +128,7 @@ module mwf_solver_tb;
     int          eig_set_count;
     int          port_errors;
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (wgt_push) begin
             if (!wgt_push_ready) begin
                 $display("ERROR: push while the buffer is full");
@@ -160,7 +160,7 @@ module mwf_solver_tb;
     int unsigned stall_seed = 32'h1234_5678;
     bit          stall_pushes = 1'b0;
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         stall_seed <= stall_seed * 32'd1103515245 + 32'd12345;
         wgt_push_ready <= !stall_pushes || (stall_seed[17:16] != 2'b00);
     end

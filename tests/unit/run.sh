@@ -6,7 +6,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/solver_unit}
 mults=${SOLVER_MULTS_LIST:-"2 3"}
 
-sources="$root/tests/unit/mwf_clock_gate.sv
+sources="$root/tests/unit/mwf_solver_tb.sv
+$root/tests/unit/mwf_clock_gate.sv
 $root/rtl/mwf_solver_mult.sv
 $root/rtl/mwf_sat_acc.sv
 $root/rtl/mwf_solver_round.sv
@@ -14,8 +15,7 @@ $root/rtl/mwf_solver_lane.sv
 $root/rtl/mwf_solver_regfile.sv
 $root/rtl/mwf_solver_queue.sv
 $root/rtl/mwf_solver.sv
-$root/rtl/mwf_rsqrt.sv
-$root/tests/unit/mwf_solver_tb.sv"
+$root/rtl/mwf_rsqrt.sv"
 
 status=0
 for mults in $mults; do
