@@ -25,12 +25,15 @@ report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fan
   -digits 3 > $::env(FLOW_TO).paths.rpt
 
 # Name the unit of a pin or port
+# Flattened instance names join the levels with a dot or a slash.
 proc unit_of {name} {
-  set path [split [string map {\\ {}} $name] /]
-  if {[llength $path] == 1} {
+  set name [string map {\\ {}} $name]
+  set split [string last / $name]
+  if {$split < 0} {
     return port
   }
-  if {[llength $path] == 2} {
+  set path [split [string range $name 0 [expr {$split - 1}]] ./]
+  if {[llength $path] == 1} {
     return top
   }
   return [lindex $path 0]

@@ -30,8 +30,24 @@ if {[llength $untimed] > 0} {
   error "unconstrained endpoints, first [lindex $untimed 0], see $report"
 }
 
+# Keep the scan outputs' ties
+# The chains are stitched in place of the ties and buffers that hold scan_out
+# low, after this stage, so the placer's repairs leave them alone until then.
+set scan_out_nets [get_nets -of_objects [get_fanin -to [get_ports scan_out*] -flat -trace_arcs all]]
+set scan_out_cells {}
+foreach cell [get_fanin -to [get_ports scan_out*] -flat -only_cells -trace_arcs all] {
+  if {[get_full_name $cell] ne ""} {
+    lappend scan_out_cells $cell
+  }
+}
+set_dont_touch $scan_out_nets
+set_dont_touch $scan_out_cells
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
+
+unset_dont_touch $scan_out_nets
+unset_dont_touch $scan_out_cells
 
 write_db $::env(FLOW_TO).odb
 write_def $::env(FLOW_TO).def
