@@ -335,6 +335,10 @@ module mwf_solver #(
     logic [1:0] next_c;
     logic [ENTRIES-1:0] source_mask;
     logic       sources_ready;
+    logic       early_start;
+    logic [ENTRIES-1:0] first_mask;
+    logic       first_ready;
+    logic       seq_term_ready;
     logic       advance;
 
     // Scoreboard: final values, and results that wait for their scale
@@ -881,6 +885,33 @@ module mwf_solver #(
 
     assign sources_ready = &(ready_q | ~source_mask);
 
+    // Let a dot product start when its start value and first term are ready.
+    // With two multipliers only the norm and eigenvalue sums may do so: their later terms come from
+    // unscaled dot products, so the pair never waits for a scale queued behind the running step.
+    assign early_start = SCALE_LANE || (op_q == OP_NORM) || (op_q == OP_EIGEN);
+
+    always_comb begin
+        first_mask = '0;
+        if (step.init == INIT_ENTRY || step.init == INIT_CONJ || step.init == INIT_DIAG) begin
+            first_mask[step.init_entry] = 1'b1;
+        end
+        if (step.terms != 3'd0) begin
+            if (start_operands[11:6] < 6'(ENTRIES)) begin
+                first_mask[start_operands[11:6]] = 1'b1;
+            end
+            if (start_operands[5:0] < 6'(ENTRIES)) begin
+                first_mask[start_operands[5:0]] = 1'b1;
+            end
+        end
+    end
+
+    assign first_ready = &(ready_q | ~first_mask);
+
+    // Later terms of an early start wait in the sequencer
+    assign seq_term_ready = seq_half_q
+                          || ((seq_operands[11:6] >= 6'(ENTRIES) || ready_q[seq_operands[11:6]])
+                              && (seq_operands[5:0] >= 6'(ENTRIES) || ready_q[seq_operands[5:0]]));
+
     // Real registers count as ready in the cycle their root arrives
     always_comb begin
         real_ready = real_ready_q;
@@ -904,7 +935,7 @@ module mwf_solver #(
     // Start a dot product only when every term is ready.
     // A running dot product holds the pair, so a term that waited for a queued scale would never issue.
     assign dot_can_start = (step.kind == KIND_DOT)
-                         && sources_ready
+                         && (early_start ? first_ready : sources_ready)
                          && (!step.needs_root || real_ready[REAL_EIGEN])
                          && !(step.follow && queue_full)
                          && !(step.starts_root && root_pending_q)
@@ -917,7 +948,7 @@ module mwf_solver #(
         issue_pair_scale = 1'b0;
         issue_dot        = 1'b0;
         if (seq_active_q) begin
-            issue_seq = 1'b1;
+            issue_seq = seq_term_ready;
         end else if (step.kind == KIND_LOAD) begin
             issue_load = 1'b1;
         end else if (!SCALE_LANE && scale_ready && !port_b_blocked) begin
