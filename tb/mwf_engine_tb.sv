@@ -1045,6 +1045,13 @@ module mwf_engine_tb;
     register_expect(RegErrors, 32'h0, "ERRORS after the clean run");
   endtask
 
+  // Value of ID or of a configuration register as the case sets it
+  function automatic logic [31:0] register_value(input logic [7:0] address);
+    if (address == RegId)
+      return IdValue;
+    return case_config[2'(address - RegCtrl)][31:0] & field_mask(address);
+  endfunction
+
   // R5: rst_reg_n alone in mid-transfer while frames run
   task automatic test_reset_reg();
     logic [31:0] data;
@@ -1064,11 +1071,11 @@ module mwf_engine_tb;
           // Pick a transfer whose outcome the frames don't see
           case (step % 4)
             0: begin write = 1'b1; address = RegLoading; end
-            1: begin write = 1'b0; address = RegId; end
+            1: begin write = 1'b0; address = RegForget; end
             2: begin write = 1'b1; address = RegFloor; end
-            default: begin write = 1'b0; address = RegForget; end
+            default: begin write = 1'b0; address = RegId; end
           endcase
-          expected = (address == RegId) ? IdValue : case_config[2'(address - RegCtrl)][31:0];
+          expected = register_value(address);
           register_raise(write, address, write ? expected : 32'($urandom));
 
           // Assert the reset at a clk phase of the transfer
@@ -1076,14 +1083,14 @@ module mwf_engine_tb;
           register_reset_assert();
           tick_reg(1 + step % 3);
 
-          // Abandon every other request and start a new one at edge 3
-          if (step % 2 == 1) begin
+          // Abandon the request in every other round of four and read another register at edge 3
+          if ((step / 4) % 2 == 1) begin
             reg_req = 1'b0;
             register_reset_release();
             tick_reg(2);
             write = 1'b0;
-            address = RegId;
-            expected = IdValue;
+            address = (address == RegId) ? RegForget : RegId;
+            expected = register_value(address);
             register_raise(write, address, 32'($urandom));
           end else begin
             register_reset_release();
