@@ -72,7 +72,6 @@ module mwf_solver #(
         OP_LOAD_NN,
         OP_DIAG,
         OP_LOWER,
-        OP_READ_YY,
         OP_LOAD_YY,
         OP_FORWARD,
         OP_WHITEN,
@@ -490,6 +489,10 @@ module mwf_solver #(
     logic [3:0] weights_issued_q;
     logic       push_valid_q;
     logic       push_load;
+    logic       push_bypass;
+    logic [5:0] push_entry;
+    logic       round_write_q;
+    logic [5:0] round_dest_q;
     logic       eig_armed_q;
     logic [2:0] eig_index_q;
     logic [ENTRIES-1:0] settled;
@@ -593,20 +596,15 @@ module mwf_solver #(
                 next_i = i_q + 3'd1;
                 if (row == 2'd3) begin
                     if (c_q == 2'd0) begin
-                        next_op = OP_READ_YY;
+                        next_op = OP_LOAD_YY;
+                        next_i = 3'd0;
+                        next_c = 2'd0;
                     end else begin
                         next_op = OP_FORWARD;
                         next_i = {1'b0, c_q};
                         next_c = 2'd0;
                     end
                 end
-            end
-
-            OP_READ_YY: begin
-                step.kind = KIND_READ;
-                next_op = OP_LOAD_YY;
-                next_i = 3'd0;
-                next_c = 2'd0;
             end
 
             OP_FORWARD: begin
@@ -1628,7 +1626,8 @@ module mwf_solver #(
             if (op_q == OP_TRACE) begin
                 cov_ren  <= 1'b1;
                 cov_addr <= {bin, 3'd3 - {1'b0, c_q}};
-            end else if (op_q == OP_READ_YY) begin
+            end else if (issue_dot && op_q == OP_LOWER && i_q[1:0] == 2'd3 && c_q == 2'd0) begin
+                // Read the first Ryy slot as the last lower step of column 0 starts
                 cov_ren  <= 1'b1;
                 cov_addr <= {bin, 3'd0};
             end else if (issue_load && c_q[0] && i_q != 3'd4) begin
@@ -1726,10 +1725,22 @@ module mwf_solver #(
         end
     end
 
-    // Weight pushes
-    assign push_load = (push_index_q < weights_issued_q)
-                     && settled[ENTRY_WEIGHT + {3'd0, push_index_q[2:0]}]
-                     && (!push_valid_q || wgt_push_ready);
+    // Weight pushes, taken from the round stage when the word is written in that cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            round_write_q <= 1'b0;
+            round_dest_q  <= 6'd0;
+        end else begin
+            round_write_q <= acc_done && acc_slot_q.write;
+            round_dest_q  <= acc_slot_q.dest;
+        end
+    end
+
+    assign push_entry  = ENTRY_WEIGHT + {3'd0, push_index_q[2:0]};
+    assign push_bypass = round_write_q && (round_dest_q == push_entry);
+    assign push_load   = (push_index_q < weights_issued_q)
+                       && (settled[push_entry] || push_bypass)
+                       && (!push_valid_q || wgt_push_ready);
 
     assign wgt_push = push_valid_q && wgt_push_ready;
 
@@ -1753,12 +1764,13 @@ module mwf_solver #(
                 push_valid_q  <= 1'b1;
                 push_index_q  <= push_index_q + 4'd1;
                 wgt_push_addr <= {push_index_q[2], bin, push_index_q[1:0]};
-                wgt_push_data <= push_data;
+                wgt_push_data <= push_bypass ? main_data : push_data;
             end else if (wgt_push) begin
                 push_valid_q <= 1'b0;
             end
+            // Finish with the transfer of the last word
             if (op_q == OP_FINISH && !bin_done && push_index_q == 4'd8
-                && !push_valid_q && !eig_armed_q) begin
+                && (!push_valid_q || wgt_push) && !eig_armed_q) begin
                 bin_done <= 1'b1;
             end
         end

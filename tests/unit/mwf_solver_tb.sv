@@ -10,8 +10,9 @@ module mwf_solver_tb;
     localparam int OUT_WORDS = 13;
     localparam int MAX_VECTORS = 1000;
     localparam int TIMEOUT = 5000;
+    localparam int ROOT_LATENCY = 13;
 
-    logic        clk = 1'b0;
+    logic        clk;
     logic        rst_n = 1'b0;
     logic        bin_start = 1'b0;
     logic [5:0]  bin = 6'd0;
@@ -31,13 +32,19 @@ module mwf_solver_tb;
     logic        wgt_push;
     logic [8:0]  wgt_push_addr;
     logic [47:0] wgt_push_data;
-    logic        wgt_push_ready = 1'b1;
+    logic        wgt_push_ready;
     logic        rsq_start;
     logic [23:0] rsq_x;
     logic        rsq_done;
     logic [23:0] rsq_y;
 
-    always #4.3475 clk = ~clk;
+    // Core clock, 115 MHz
+    initial begin
+        clk = 1'b0;
+        forever begin
+            #4.3475 clk = ~clk;
+        end
+    end
 
     mwf_solver #(
         .SOLVER_MULTS (SOLVER_MULTS)
@@ -86,10 +93,17 @@ module mwf_solver_tb;
     // Covariance banks: macro output at the edge after the request, capture register one edge later
     logic [63:0] cov_mem [4][512];
     logic [63:0] cov_out [4];
-    logic        cov_read_q = 1'b0;
+    logic        cov_read_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cov_read_q <= 1'b0;
+        end else begin
+            cov_read_q <= cov_ren;
+        end
+    end
 
     always @(posedge clk) begin
-        cov_read_q <= cov_ren;
         for (int n = 0; n < 4; n++) begin
             if (cov_ren) begin
                 cov_out[n] <= cov_mem[n][cov_addr];
@@ -103,10 +117,17 @@ module mwf_solver_tb;
     // Eigenvector bank with the same read timing
     logic [63:0] eig_mem [256];
     logic [63:0] eig_out;
-    logic        eig_read_q = 1'b0;
+    logic        eig_read_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eig_read_q <= 1'b0;
+        end else begin
+            eig_read_q <= eig_ren;
+        end
+    end
 
     always @(posedge clk) begin
-        eig_read_q <= eig_ren;
         if (eig_ren) begin
             eig_out <= eig_mem[eig_addr];
         end
@@ -127,8 +148,25 @@ module mwf_solver_tb;
     int          eig_count;
     int          eig_set_count;
     int          port_errors;
+    int          root_errors;
 
-    always @(posedge clk) begin
+    // Collect the pushes and eigenvector writes of the running bin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_errors   <= 0;
+            push_count    <= 0;
+            eig_count     <= 0;
+            eig_set_count <= 0;
+        end else if (bin_start) begin
+            push_count    <= 0;
+            eig_count     <= 0;
+            eig_set_count <= 0;
+        end else begin
+            collect();
+        end
+    end
+
+    task automatic collect();
         if (wgt_push) begin
             if (!wgt_push_ready) begin
                 $display("ERROR: push while the buffer is full");
@@ -154,15 +192,47 @@ module mwf_solver_tb;
             $display("ERROR: eigenvector read and write in one cycle");
             port_errors <= port_errors + 1;
         end
+    endtask
+
+    // Root requests: one at a time, each answered a fixed number of cycles after its start
+    int root_age;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_age    <= -1;
+            root_errors <= 0;
+        end else if (rsq_start) begin
+            if (root_age >= 0) begin
+                $display("ERROR: root started while another is pending");
+                root_errors <= root_errors + 1;
+            end
+            root_age <= 1;
+        end else if (root_age >= 0) begin
+            root_age <= root_age + 1;
+        end
+        if (rst_n && rsq_done) begin
+            if (root_age != ROOT_LATENCY) begin
+                $display("ERROR: root done %0d cycles after its start, expected %0d", root_age, ROOT_LATENCY);
+                root_errors <= root_errors + 1;
+            end
+            if (!rsq_start) begin
+                root_age <= -1;
+            end
+        end
     end
 
     // Push back-pressure: ready drops on a pseudo-random pattern when enabled
-    int unsigned stall_seed = 32'h1234_5678;
+    int unsigned stall_seed;
     bit          stall_pushes = 1'b0;
 
-    always @(posedge clk) begin
-        stall_seed <= stall_seed * 32'd1103515245 + 32'd12345;
-        wgt_push_ready <= !stall_pushes || (stall_seed[17:16] != 2'b00);
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stall_seed     <= 32'h1234_5678;
+            wgt_push_ready <= 1'b1;
+        end else begin
+            stall_seed     <= stall_seed * 32'd1103515245 + 32'd12345;
+            wgt_push_ready <= !stall_pushes || (stall_seed[17:16] != 2'b00);
+        end
     end
 
     logic [63:0] vectors_in [MAX_VECTORS * IN_WORDS];
@@ -217,16 +287,15 @@ module mwf_solver_tb;
                 cov_mem[b][n] = 64'h0;
             end
         end
-        port_errors = 0;
         passed = 0;
         failed = 0;
         cycles_max = 0;
         cycles_min = TIMEOUT;
         cycles_sum = 0;
 
-        repeat (3) @(posedge clk);
-        rst_n <= 1'b1;
-        repeat (2) @(posedge clk);
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (2) @(negedge clk);
 
         for (int v = first_vector; v <= last_vector; v++) begin
             int base;
@@ -258,9 +327,6 @@ module mwf_solver_tb;
             eig_valid = vectors_in[base + 24][0];
             cfg_loading = vectors_in[base + 25][23:0];
             cfg_floor = vectors_in[base + 26][23:0];
-            push_count = 0;
-            eig_count = 0;
-            eig_set_count = 0;
             bin_start = 1'b1;
             @(negedge clk);
             bin_start = 1'b0;
@@ -323,16 +389,16 @@ module mwf_solver_tb;
             if (cycles < cycles_min) begin
                 cycles_min = cycles;
             end
-            cycles_sum += cycles;
+            cycles_sum += longint'(cycles);
             $display("vector %0d bin %0d: %0d cycles, %s", v, vector_bin, cycles,
                      (mismatches == 0) ? "pass" : "FAIL");
         end
 
-        if (port_errors != 0) begin
-            $display("ERROR: %0d port protocol errors", port_errors);
+        if (port_errors + root_errors != 0) begin
+            $display("ERROR: %0d port protocol errors", port_errors + root_errors);
             failed++;
         end
-        $display("cycles per bin: min %0d, max %0d, mean %0.1f", cycles_min, cycles_max,
+        $display("cycles from bin_start to bin_done: min %0d, max %0d, mean %0.1f", cycles_min, cycles_max,
                  real'(cycles_sum) / real'(last_vector - first_vector + 1));
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
