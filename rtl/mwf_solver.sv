@@ -307,9 +307,6 @@ module mwf_solver #(
         endcase
     endfunction
 
-    logic [4:0] exponent_q;
-    logic [4:0] vector_shift_q;
-
     function automatic logic [4:0] shift_amount(input shift_t code, input logic [4:0] exponent,
                                                 input logic [4:0] vector_shift, input logic [4:0] norm_shift);
         case (code)
@@ -337,7 +334,7 @@ module mwf_solver #(
     logic       early_start;
     logic [ENTRIES-1:0] first_mask;
     logic       first_ready;
-    logic       seq_term_ready;
+    logic       next_term_ready;
     logic       advance;
 
     // Scoreboard: final values, and results that wait for their scale
@@ -360,22 +357,24 @@ module mwf_solver #(
     logic [2:0] root_target_q;
     logic       start_valid_q;
     logic [5:0] vector_base;
+    logic [4:0] exponent_q;
+    logic [4:0] vector_shift_q;
     logic [33:0] trace_q;
     logic [2:0] trace_valid_q;
     logic [1:0] trace_index_q [3];
 
     // Dot product sequencer
-    logic       seq_active_q;
-    op_t        seq_op_q;
-    logic [1:0] seq_i_q;
-    logic [1:0] seq_c_q;
-    logic [1:0] seq_k_q;
-    logic       seq_half_q;
-    logic [1:0] seq_last_q;
-    logic       seq_conjb_q;
-    logic       seq_neg_q;
-    slot_t      seq_slot_q;
-    logic [11:0] seq_operands;
+    logic       run_active_q;
+    op_t        run_op_q;
+    logic [1:0] run_i_q;
+    logic [1:0] run_c_q;
+    logic [1:0] run_k_q;
+    logic       run_half_q;
+    logic [1:0] run_last_q;
+    logic       run_conjb_q;
+    logic       run_neg_q;
+    slot_t      run_slot_q;
+    logic [11:0] running_operands;
     logic [11:0] start_operands;
 
     // Operand capture of the next cycle
@@ -387,7 +386,7 @@ module mwf_solver #(
     logic       port_b_blocked;
 
     // Issue decisions
-    logic       issue_seq;
+    logic       issue_term;
     logic       issue_load;
     logic       issue_pair_scale;
     logic       issue_dot;
@@ -482,7 +481,7 @@ module mwf_solver #(
     logic       lane_second_q;
     logic       lane_write_next;
     logic [5:0] lane_write_dest;
-    logic        issue_lane;
+    logic       issue_lane;
 
     // Result writers
     logic [3:0] push_index_q;
@@ -883,9 +882,9 @@ module mwf_solver #(
 
     assign sources_ready = &(ready_q | ~source_mask);
 
-    // Let a dot product start when its start value and first term are ready.
-    // With two multipliers only the norm and eigenvalue sums may do so: their later terms come from
-    // unscaled dot products, so the pair never waits for a scale queued behind the running step.
+    // Start a dot product when all its terms are ready, or with three multipliers when its first term is.
+    // A running dot product holds the pair, so with two multipliers a term that waited for a queued scale
+    // would never issue. Only the norm and eigenvalue sums, whose later terms are unscaled, start early there.
     assign early_start = SCALE_LANE || (op_q == OP_NORM) || (op_q == OP_EIGEN);
 
     always_comb begin
@@ -906,9 +905,9 @@ module mwf_solver #(
     assign first_ready = &(ready_q | ~first_mask);
 
     // Later terms of an early start wait in the sequencer
-    assign seq_term_ready = seq_half_q
-                          || ((seq_operands[11:6] >= 6'(ENTRIES) || ready_q[seq_operands[11:6]])
-                              && (seq_operands[5:0] >= 6'(ENTRIES) || ready_q[seq_operands[5:0]]));
+    assign next_term_ready = run_half_q
+                           || ((running_operands[11:6] >= 6'(ENTRIES) || ready_q[running_operands[11:6]])
+                               && (running_operands[5:0] >= 6'(ENTRIES) || ready_q[running_operands[5:0]]));
 
     // Real registers count as ready in the cycle their root arrives
     always_comb begin
@@ -922,16 +921,15 @@ module mwf_solver #(
     assign scale_ready = !queue_empty && pending_scale_q[queue_head.entry] && real_ready[queue_head.real_index];
 
     // Operand addresses of the running and of a starting dot product
-    assign seq_operands   = term_operands(seq_op_q, seq_i_q, seq_c_q, seq_k_q, vector_base);
-    assign start_operands = term_operands(op_q, i_q[1:0], c_q, 2'd0, vector_base);
+    assign running_operands = term_operands(run_op_q, run_i_q, run_c_q, run_k_q, vector_base);
+    assign start_operands   = term_operands(op_q, i_q[1:0], c_q, 2'd0, vector_base);
 
     // A start value read through port B keeps that port for one cycle
     assign port_b_blocked = capture_pending_q
                           && (capture_init_q == INIT_ENTRY || capture_init_q == INIT_CONJ
                               || capture_init_q == INIT_DIAG);
 
-    // Start a dot product only when every term is ready.
-    // A running dot product holds the pair, so a term that waited for a queued scale would never issue.
+    // Start conditions of a dot product
     assign dot_can_start = (step.kind == KIND_DOT)
                          && (early_start ? first_ready : sources_ready)
                          && (!step.needs_root || real_ready[REAL_EIGEN])
@@ -941,12 +939,12 @@ module mwf_solver #(
 
     // Choose the pair's slot: running dot product, load, scale, then a new step
     always_comb begin
-        issue_seq        = 1'b0;
+        issue_term       = 1'b0;
         issue_load       = 1'b0;
         issue_pair_scale = 1'b0;
         issue_dot        = 1'b0;
-        if (seq_active_q) begin
-            issue_seq = seq_term_ready;
+        if (run_active_q) begin
+            issue_term = next_term_ready;
         end else if (step.kind == KIND_LOAD) begin
             issue_load = 1'b1;
         end else if (!SCALE_LANE && scale_ready && !port_b_blocked) begin
@@ -980,22 +978,22 @@ module mwf_solver #(
         issue_a_imag = 1'b0;
         issue_b      = 6'd0;
         issue_r      = queue_head.real_index;
-        if (issue_seq) begin
-            issue_slot       = seq_slot_q;
+        if (issue_term) begin
+            issue_slot       = run_slot_q;
             issue_slot.valid = 1'b1;
             issue_slot.first = 1'b0;
             issue_slot.add   = 1'b1;
-            issue_slot.last  = seq_half_q && (seq_k_q == seq_last_q);
-            issue_kind       = seq_half_q ? SLOT_TERM_IM : SLOT_TERM_RE;
-            issue_a          = seq_operands[11:6];
-            issue_a_imag     = seq_half_q;
-            issue_b          = seq_operands[5:0];
-            if (seq_half_q) begin
-                issue_slot.sub_re = !seq_conjb_q ^ seq_neg_q;
-                issue_slot.sub_im = seq_neg_q;
+            issue_slot.last  = run_half_q && (run_k_q == run_last_q);
+            issue_kind       = run_half_q ? SLOT_TERM_IM : SLOT_TERM_RE;
+            issue_a          = running_operands[11:6];
+            issue_a_imag     = run_half_q;
+            issue_b          = running_operands[5:0];
+            if (run_half_q) begin
+                issue_slot.sub_re = !run_conjb_q ^ run_neg_q;
+                issue_slot.sub_im = run_neg_q;
             end else begin
-                issue_slot.sub_re = seq_neg_q;
-                issue_slot.sub_im = seq_conjb_q ^ seq_neg_q;
+                issue_slot.sub_re = run_neg_q;
+                issue_slot.sub_im = run_conjb_q ^ run_neg_q;
             end
         end else if (issue_load || issue_dot) begin
             issue_slot.valid  = 1'b1;
@@ -1029,7 +1027,7 @@ module mwf_solver #(
     end
 
     // Scale lane issue: real part, then imaginary part
-    assign issue_lane        = SCALE_LANE && !lane_second_q && scale_ready;
+    assign issue_lane = SCALE_LANE && !lane_second_q && scale_ready;
 
     assign queue_pop = issue_pair_scale || issue_lane;
 
@@ -1066,16 +1064,16 @@ module mwf_solver #(
             i_q          <= 3'd0;
             c_q          <= 2'd0;
             busy_q       <= 1'b0;
-            seq_active_q <= 1'b0;
-            seq_op_q     <= OP_IDLE;
-            seq_i_q      <= 2'd0;
-            seq_c_q      <= 2'd0;
-            seq_k_q      <= 2'd0;
-            seq_half_q   <= 1'b0;
-            seq_last_q   <= 2'd0;
-            seq_conjb_q  <= 1'b0;
-            seq_neg_q    <= 1'b0;
-            seq_slot_q   <= '0;
+            run_active_q <= 1'b0;
+            run_op_q     <= OP_IDLE;
+            run_i_q      <= 2'd0;
+            run_c_q      <= 2'd0;
+            run_k_q      <= 2'd0;
+            run_half_q   <= 1'b0;
+            run_last_q   <= 2'd0;
+            run_conjb_q  <= 1'b0;
+            run_neg_q    <= 1'b0;
+            run_slot_q   <= '0;
         end else begin
             if (bin_start && !busy_q) begin
                 op_q   <= OP_TRACE;
@@ -1095,22 +1093,22 @@ module mwf_solver #(
 
             // Run the remaining slots of a dot product
             if (issue_dot && step.terms != 3'd0) begin
-                seq_active_q <= 1'b1;
-                seq_op_q     <= op_q;
-                seq_i_q      <= i_q[1:0];
-                seq_c_q      <= c_q;
-                seq_k_q      <= 2'd0;
-                seq_half_q   <= 1'b1;
-                seq_last_q   <= 2'(step.terms - 3'd1);
-                seq_conjb_q  <= step.conjb;
-                seq_neg_q    <= step.neg;
-                seq_slot_q   <= issue_slot;
-            end else if (issue_seq) begin
-                seq_half_q <= !seq_half_q;
-                if (seq_half_q) begin
-                    seq_k_q <= seq_k_q + 2'd1;
-                    if (seq_k_q == seq_last_q) begin
-                        seq_active_q <= 1'b0;
+                run_active_q <= 1'b1;
+                run_op_q     <= op_q;
+                run_i_q      <= i_q[1:0];
+                run_c_q      <= c_q;
+                run_k_q      <= 2'd0;
+                run_half_q   <= 1'b1;
+                run_last_q   <= 2'(step.terms - 3'd1);
+                run_conjb_q  <= step.conjb;
+                run_neg_q    <= step.neg;
+                run_slot_q   <= issue_slot;
+            end else if (issue_term) begin
+                run_half_q <= !run_half_q;
+                if (run_half_q) begin
+                    run_k_q <= run_k_q + 2'd1;
+                    if (run_k_q == run_last_q) begin
+                        run_active_q <= 1'b0;
                     end
                 end
             end
@@ -1223,8 +1221,15 @@ module mwf_solver #(
         endcase
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            init_stage_valid_q <= 1'b0;
+        end else begin
+            init_stage_valid_q <= read_capture_q;
+        end
+    end
+
     always_ff @(posedge clk) begin
-        init_stage_valid_q <= read_capture_q;
         if (read_capture_q) begin
             init_re_q    <= capture_re;
             init_im_q    <= capture_im;
@@ -1461,6 +1466,7 @@ module mwf_solver #(
         .SCALE_PORT (SCALE_LANE)
     ) u_regfile (
         .clk                (clk),
+        .rst_n              (rst_n),
         .scan_en            (scan_en),
         .a_address          (read_a_q),
         .a_imag             (read_a_imag_q),

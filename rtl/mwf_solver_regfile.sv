@@ -4,6 +4,7 @@ module mwf_solver_regfile #(
     parameter bit SCALE_PORT = 1'b0
 ) (
     input  logic        clk,
+    input  logic        rst_n,
     input  logic        scan_en,
 
     // Operand read ports
@@ -65,15 +66,25 @@ module mwf_solver_regfile #(
     logic        gain_write_q;
     logic [47:0] view [ENTRIES + 1];
 
-    // Register the write requests
-    always_ff @(posedge clk) begin
-        main_write_q    <= main_write_next;
-        main_address_q  <= main_address_next;
-        scale_write_q   <= scale_write_next && SCALE_PORT;
-        scale_address_q <= scale_address_next;
-        vector_write_q  <= vector_write_next;
-        vector_index_q  <= vector_index_next;
-        gain_write_q    <= gain_write_next;
+    // Register the write requests: they open the entries' clock gates
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            main_write_q    <= 1'b0;
+            main_address_q  <= 6'd0;
+            scale_write_q   <= 1'b0;
+            scale_address_q <= 6'd0;
+            vector_write_q  <= 1'b0;
+            vector_index_q  <= 2'd0;
+            gain_write_q    <= 1'b0;
+        end else begin
+            main_write_q    <= main_write_next;
+            main_address_q  <= main_address_next;
+            scale_write_q   <= scale_write_next && SCALE_PORT;
+            scale_address_q <= scale_address_next;
+            vector_write_q  <= vector_write_next;
+            vector_index_q  <= vector_index_next;
+            gain_write_q    <= gain_write_next;
+        end
     end
 
     // Complex entries, one clock gate each
