@@ -11,8 +11,13 @@
     "rtl/mwf_sequencer.sv",
     "rtl/mwf_update_lane.sv",
     "rtl/mwf_update.sv",
+    "rtl/mwf_bank_mux.sv",
     "rtl/mwf_solver_mult.sv",
     "rtl/mwf_sat_acc.sv",
+    "rtl/mwf_solver_round.sv",
+    "rtl/mwf_solver_lane.sv",
+    "rtl/mwf_solver_queue.sv",
+    "rtl/mwf_solver_regfile.sv",
     "rtl/mwf_solver.sv",
     "rtl/mwf_rsqrt.sv",
     "rtl/mwf_weight_port.sv",
@@ -22,16 +27,37 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "clk_reg", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low"}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low"
+    }
+  ],
   "bench": {
     "top": "mwf_engine_tb",
-    "files": ["tb/mwf_engine_tb.sv"],
+    "files": [
+      "tb/mwf_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
     "plusargs": [
       "+test=workload",
@@ -53,7 +79,18 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/mwf_engine.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/mwf_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
