@@ -1,7 +1,7 @@
 # Simulator commands
 
 # Run a testbench in four states
-# Cell and memory models run without their specify blocks, which hold only zero delays.
+# The cells' specify blocks hold only zero delays and checks, so the models run without them.
 SIM_THREADS ?= 3
 SIM ?= poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 SIM_FLAGS ?= -nospecify
