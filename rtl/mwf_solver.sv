@@ -350,6 +350,7 @@ module mwf_solver #(
     logic [6:0]         real_set;
 
     // Bin state
+    logic       begin_bin;
     logic       busy_q;
     logic       norm_done_q;
     logic       floor_q;
@@ -495,6 +496,9 @@ module mwf_solver #(
     logic       eig_armed_q;
     logic [2:0] eig_index_q;
     logic [ENTRIES-1:0] settled;
+
+    // A start pulse counts only while the solver is idle
+    assign begin_bin = bin_start && !busy_q;
 
     assign vector_base = floor_q ? ENTRY_START : ENTRY_POWER;
 
@@ -1048,7 +1052,7 @@ module mwf_solver #(
     ) u_queue (
         .clk       (clk),
         .rst_n     (rst_n),
-        .clear     (bin_start),
+        .clear     (begin_bin),
         .push      (queue_push),
         .push_data (queue_push_data),
         .pop       (queue_pop),
@@ -1075,7 +1079,7 @@ module mwf_solver #(
             run_neg_q    <= 1'b0;
             run_slot_q   <= '0;
         end else begin
-            if (bin_start && !busy_q) begin
+            if (begin_bin) begin
                 op_q   <= OP_TRACE;
                 i_q    <= 3'd0;
                 c_q    <= 2'd0;
@@ -1565,7 +1569,7 @@ module mwf_solver #(
             ready_delayed_q <= '0;
             pending_scale_q <= '0;
             real_ready_q    <= '0;
-        end else if (bin_start) begin
+        end else if (begin_bin) begin
             ready_q         <= '0;
             ready_delayed_q <= '0;
             pending_scale_q <= '0;
@@ -1600,7 +1604,7 @@ module mwf_solver #(
             if (op_q == OP_TRACE && c_q == 2'd0) begin
                 start_valid_q <= eig_valid;
             end
-            if (bin_start) begin
+            if (begin_bin) begin
                 trace_q <= 34'd0;
             end else if (trace_valid_q[2]) begin
                 if (trace_index_q[2] == 2'd0) begin
@@ -1655,7 +1659,7 @@ module mwf_solver #(
             vector_shift_q <= 5'd0;
         end else begin
             rsq_start <= 1'b0;
-            if (bin_start) begin
+            if (begin_bin) begin
                 norm_done_q <= 1'b0;
                 floor_q     <= 1'b0;
             end
@@ -1713,7 +1717,7 @@ module mwf_solver #(
                 eig_ren  <= 1'b1;
                 eig_addr <= {bin, c_q};
             end
-            if (bin_start) begin
+            if (begin_bin) begin
                 eig_armed_q <= 1'b0;
                 eig_index_q <= 3'd0;
             end else if (op_q == OP_VECTOR && issue_scale_push && i_q[1:0] == 2'd3) begin
@@ -1760,7 +1764,7 @@ module mwf_solver #(
             bin_done         <= 1'b0;
         end else begin
             bin_done <= 1'b0;
-            if (bin_start) begin
+            if (begin_bin) begin
                 push_index_q     <= 4'd0;
                 weights_issued_q <= 4'd0;
             end else if (issue_dot && op_q == OP_WEIGHT) begin

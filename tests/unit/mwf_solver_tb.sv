@@ -15,6 +15,7 @@ module mwf_solver_tb;
     logic        clk;
     logic        rst_n = 1'b0;
     logic        bin_start = 1'b0;
+    logic        clear_results = 1'b0;
     logic [5:0]  bin = 6'd0;
     logic        bin_done;
     logic [23:0] cfg_loading = 24'd0;
@@ -157,7 +158,7 @@ module mwf_solver_tb;
             push_count    <= 0;
             eig_count     <= 0;
             eig_set_count <= 0;
-        end else if (bin_start) begin
+        end else if (clear_results) begin
             push_count    <= 0;
             eig_count     <= 0;
             eig_set_count <= 0;
@@ -328,13 +329,18 @@ module mwf_solver_tb;
             cfg_loading = vectors_in[base + 25][23:0];
             cfg_floor = vectors_in[base + 26][23:0];
             bin_start = 1'b1;
+            clear_results = 1'b1;
             @(negedge clk);
             bin_start = 1'b0;
+            clear_results = 1'b0;
             cycles = 1;
             while (!bin_done && cycles < TIMEOUT) begin
+                // Every fifth bin gets a second start pulse, which a busy solver must ignore
+                bin_start = (v % 5 == 4) && (cycles == 150);
                 @(negedge clk);
                 cycles++;
             end
+            bin_start = 1'b0;
             @(negedge clk);
 
             // Compare the weights, the eigenvector and the written flag
