@@ -7,8 +7,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Repair slew, capacitance and fanout
+# The slew limit is kept well under the library's 2.5 ns, which lets long
+# datapath nets through with over a nanosecond of edge. scan_en and scan_mode
+# are held by case analysis, yet their nets still need buffers for the fanout
+# limit.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -case_ports
 global_connect
 
 # Legalize
@@ -21,7 +25,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_design_area
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} \
   -digits 3 > $::env(FLOW_TO).paths.rpt
 
 # Name the unit of a pin or port
@@ -40,10 +44,13 @@ proc unit_of {name} {
 }
 
 # Report the late paths by unit
-# Each failing endpoint counts once, under the units of its start and end.
+# Each endpoint within a nanosecond of failing counts once, under the units of
+# its start and end, so that units short of a pipeline stage show before they
+# fail.
+set near 1.0
 set by_unit [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0] {
+    -endpoint_path_count 1 -slack_max $near] {
   set key "[unit_of [get_full_name [$path_end startpoint]]] -> [unit_of [get_full_name [$path_end pin]]]"
   set slack [expr {[$path_end slack] * 1e9}]
   if {[dict exists $by_unit $key]} {
@@ -64,7 +71,7 @@ foreach key [lsort -command {apply {{a b} {
   puts $report [format "%-40s %8d %10.3f  %s" $key $count $worst $example]
 }
 close $report
-puts "Failing endpoints by unit:"
+puts "Endpoints under $near ns of slack by unit:"
 puts [read [set file [open $::env(FLOW_TO).units.rpt]]]
 close $file
 

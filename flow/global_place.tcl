@@ -30,6 +30,28 @@ if {[llength $untimed] > 0} {
   error "unconstrained endpoints, first [lindex $untimed 0], see $report"
 }
 
+# Thin out the north-west region
+# The memories block every vertical signal layer, so a net between the arm
+# and the north-west region runs round a bank unless it takes one of the two
+# openings. Left free, the placer fills the region with the solver and puts
+# cells of one path on both sides of a bank. A density cap there leaves room
+# for the sample input and the eigenvector bank's registers and little else.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set notch $box
+  }
+}
+set arm_top [expr {[$notch yMin] - ([$core yMin] - [$die yMin])}]
+set region_east [expr {[$notch xMin] - ([$core xMin] - [$die xMin])}]
+create_blockage -max_density $::env(PLACE_NORTH_WEST_DENSITY) -region [list \
+  [expr {double([$core xMin]) / $dbu}] [expr {double($arm_top) / $dbu}] \
+  [expr {double($region_east) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
+
 # Keep the scan outputs' ties
 # The chains are stitched in place of the ties and buffers that hold scan_out
 # low, after this stage, so the placer's repairs leave them alone until then.
