@@ -178,7 +178,7 @@ module mwf_rsqrt (
         .product        (product)
     );
 
-    // Sequence the steps
+    // Sequence the steps: done is high 13 cycles after start
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy_q <= 1'b0;
@@ -208,7 +208,8 @@ module mwf_rsqrt (
         end
     end
 
-    // Undo the scaling; y holds until the next start
+    // Undo the scaling
+    // y is formed from registers that hold until the next start, so it needs no register of its own.
     assign doubled = {refined, 1'b0};
 
     always_comb begin
