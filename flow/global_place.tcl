@@ -36,6 +36,7 @@ if {[llength $untimed] > 0} {
 # openings. Left free, the placer fills the region with the solver and puts
 # cells of one path on both sides of a bank. A density cap there leaves room
 # for the sample input and the eigenvector bank's registers and little else.
+# The cap guides this step only: the legalizer would take the area as closed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -48,9 +49,9 @@ foreach blockage [$block getBlockages] {
 }
 set arm_top [expr {[$notch yMin] - ([$core yMin] - [$die yMin])}]
 set region_east [expr {[$notch xMin] - ([$core xMin] - [$die xMin])}]
-create_blockage -max_density $::env(PLACE_NORTH_WEST_DENSITY) -region [list \
+set cap [create_blockage -max_density $::env(PLACE_NORTH_WEST_DENSITY) -region [list \
   [expr {double([$core xMin]) / $dbu}] [expr {double($arm_top) / $dbu}] \
-  [expr {double($region_east) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
+  [expr {double($region_east) / $dbu}] [expr {double([$core yMax]) / $dbu}]]]
 
 # Keep the scan outputs' ties
 # The chains are stitched in place of the ties and buffers that hold scan_out
@@ -70,6 +71,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
 
 unset_dont_touch $scan_out_nets
 unset_dont_touch $scan_out_cells
+odb::dbBlockage_destroy $cap
 
 write_db $::env(FLOW_TO).odb
 write_def $::env(FLOW_TO).def

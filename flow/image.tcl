@@ -11,6 +11,7 @@ foreach lef [glob $sram_dir/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef] {
 read_def $::env(IMAGE_DEF)
 
 # Draw cells, macros and pins
-# The supply nets are left out, since at this width their straps hide the cells.
-save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} \
+# A pixel is just under a row high: the viewer leaves out cells smaller than a
+# pixel. The supply nets are left out, since their straps would hide the cells.
+save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} $::env(IMAGE_PNG)
