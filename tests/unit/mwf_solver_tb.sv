@@ -8,7 +8,7 @@ module mwf_solver_tb;
 
     localparam int IN_WORDS = 28;
     localparam int OUT_WORDS = 13;
-    localparam int MAX_VECTORS = 1000;
+    localparam int MAX_VECTORS = 4096;
     localparam int TIMEOUT = 5000;
     localparam int ROOT_LATENCY = 13;
 
@@ -262,6 +262,9 @@ module mwf_solver_tb;
         for (int n = 0; n < MAX_VECTORS * IN_WORDS; n++) begin
             vectors_in[n] = '1;
         end
+        for (int n = 0; n < MAX_VECTORS * OUT_WORDS; n++) begin
+            vectors_out[n] = '1;
+        end
         $readmemh({cases, "/solver_unit.in.hex"}, vectors_in);
         $readmemh({cases, "/solver_unit.out.hex"}, vectors_out);
         count = 0;
@@ -270,6 +273,14 @@ module mwf_solver_tb;
         end
         if (count == 0) begin
             $display("ERROR: no vectors read from %s", cases);
+            $fatal(1);
+        end
+        if (count == MAX_VECTORS) begin
+            $display("ERROR: %s may hold more than the %0d vectors the testbench reads", cases, MAX_VECTORS);
+            $fatal(1);
+        end
+        if (vectors_out[count * OUT_WORDS - 1] > 64'd1) begin
+            $display("ERROR: the expected results in %s cover fewer than %0d vectors", cases, count);
             $fatal(1);
         end
         first_vector = 0;
