@@ -29,7 +29,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): SHELL := /bin/bash
 $(SYNTH_NETLIST): .SHELLFLAGS := -o pipefail -c
 $(SYNTH_NETLIST): tools/synth.tcl $(DESIGN_SDC) $(DESIGN_RTL) design.json
-	rm -rf $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/*.rpt $(SYNTH_DIR)/registers.tsv $(SYNTH_NETLIST)
 	mkdir -p $(SYNTH_DIR)
 	SOLVER_MULTS=$(SOLVER_MULTS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
 		gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(DESIGN_RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
