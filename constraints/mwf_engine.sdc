@@ -110,20 +110,19 @@ set_output_delay {*}$reg_outside -max $reg_budget $reg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 
 # Scan chains
-# Chains 0 to 7 shift on clk and chain 8 on clk_reg. In func mode scan_en and scan_mode cut every path through them.
-if {$sdc_mode eq "shift"} {
-    set scan_budget 10.0
-    set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-    set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-    set_input_delay {*}$clk_outside -max $scan_budget $clk_scan_in
-    set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
-    set_output_delay {*}$clk_outside -max $scan_budget $clk_scan_out
-    set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
-    set_input_delay {*}$reg_outside -max $scan_budget [get_ports {scan_in[8]}]
-    set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[8]}]
-    set_output_delay {*}$reg_outside -max $scan_budget [get_ports {scan_out[8]}]
-    set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[8]}]
-}
+# Chains 0 to 7 shift on clk and chain 8 on clk_reg. The shift budget holds in func mode too, where scan_en and
+# scan_mode cut every path through the chains, so that every port of the stitched netlist has a delay.
+set scan_budget 10.0
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$clk_outside -max $scan_budget $clk_scan_in
+set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
+set_output_delay {*}$clk_outside -max $scan_budget $clk_scan_out
+set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
+set_input_delay {*}$reg_outside -max $scan_budget [get_ports {scan_in[8]}]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$reg_outside -max $scan_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # Crossings between clk and clk_reg
 # The clocks have no fixed phase. The register request and the core acknowledge each pass a two-flop synchronizer,
