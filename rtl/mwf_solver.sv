@@ -408,6 +408,8 @@ module mwf_solver #(
     scale_t     queue_push_data;
     logic       queue_pop;
     logic       scale_ready;
+    logic [63:0] pending_scale_wide;
+    logic [7:0]  real_ready_wide;
 
     // Read stage
     slot_t      read_slot_q;
@@ -922,7 +924,10 @@ module mwf_solver #(
     end
 
     // Scale queue head
-    assign scale_ready = !queue_empty && pending_scale_q[queue_head.entry] && real_ready[queue_head.real_index];
+    assign pending_scale_wide = {{(64 - ENTRIES){1'b0}}, pending_scale_q};
+    assign real_ready_wide    = {1'b0, real_ready};
+    assign scale_ready        = !queue_empty && pending_scale_wide[queue_head.entry]
+                              && real_ready_wide[queue_head.real_index];
 
     // Operand addresses of the running and of a starting dot product
     assign running_operands = term_operands(run_op_q, run_i_q, run_c_q, run_k_q, vector_base);
