@@ -8,11 +8,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Repair slew, capacitance and fanout
 # The slew limit is kept well under the library's 2.5 ns, which lets long
-# datapath nets through with over a nanosecond of edge. scan_en and scan_mode
-# are held by case analysis, yet their nets still need buffers for the fanout
-# limit.
+# datapath nets through with over a nanosecond of edge. The func constraints
+# hold scan_en and scan_mode at 0, and repair leaves a net under case analysis
+# with all its loads, over the fanout limit. The case analysis is lifted for
+# the repair and set again, as the constraints set it, for the reports.
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
 estimate_parasitics -placement
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -case_ports
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+set_case_analysis 0 $test_ports
 global_connect
 
 # Legalize

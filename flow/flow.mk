@@ -47,7 +47,6 @@ export PDN_MACRO_OFFSET ?= 4
 export MIN_ROUTING_LAYER ?= Metal2
 export MAX_ROUTING_LAYER ?= Metal5
 export PLACE_DENSITY ?= 0.60
-export PLACE_SEED ?= 1
 export REPAIR_SLEW_MARGIN ?= 80
 export PLACE_NORTH_WEST_DENSITY ?= 20
 export DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2

@@ -66,8 +66,7 @@ foreach cell [get_fanin -to [get_ports scan_out*] -flat -only_cells -trace_arcs 
 set_dont_touch $scan_out_nets
 set_dont_touch $scan_out_cells
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
-  -random_seed $::env(PLACE_SEED)
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 unset_dont_touch $scan_out_nets
 unset_dont_touch $scan_out_cells
