@@ -340,14 +340,16 @@ Column by column (``c = 0`` to 3), and within a column row by row
    * - ``X(i,c)``
      - ``B(i,c)``, 12
      - ``L(i,k) * X(k,c)``
-     - DOT 8, SCALE 22
+     - DOT 12, SCALE 18
    * - ``W(i,c)``
      - ``conj(X(c,i))``, 16
      - ``L(i,k) * W(k,c)``
-     - DOT 8, SCALE 22
+     - DOT 16, SCALE 14
 
-The DOT result is scaled by ``invL(i)``. All of ``X`` is computed before
-``W``. ``conj(X(c,i))`` is ``(X(c,i).re, sat(-X(c,i).im, 24))``.
+The DOT result is scaled by ``invL(i)``. The DOT result of the forward solve
+is kept in Q0 and that of the whitening in Q4, so that neither holds more
+fraction bits than the division by ``L(i,i)`` can use, and neither saturates
+before ``W`` does. All of ``X`` is computed before ``W``. ``conj(X(c,i))`` is ``(X(c,i).re, sat(-X(c,i).im, 24))``.
 
 Power step
 ----------
@@ -503,23 +505,20 @@ Limits of the arithmetic
 ========================
 
 The formats hold for a bin whose whitened principal eigenvalue (one plus the
-output SNR of the best beamformer) stays below about 16, with a noise
+output SNR of the best beamformer) stays below about ``2^11``, with a noise
 covariance that is well conditioned. Outside that range several
 intermediates saturate, and the weights follow the saturated arithmetic, not
 the Wiener filter. The RTL has to reproduce these saturations exactly, and the
 engine cases exercise them heavily.
 
 Forward solve and whitening headroom
-   The DOT result in the forward solve holds ``B * 16`` before it is divided by
-   the diagonal of ``L``, so it saturates when a component of ``B`` reaches
-   ``2^19``. The DOT result in the whitening holds ``X`` in Q12, about
-   ``lam * sqrt(A(i,i)) * 2^12``, so it saturates when the eigenvalue exceeds
-   about 16 (about 8 when one microphone holds most of the noise power). Speech
-   at 20 dB SNR gives eigenvalues of several hundred, so voiced bins normally
-   saturate here. In the self-checks' sweep the largest weight error against
-   floating point is 1.8e-3 below eigenvalue 16, while from 32 to 64 the median
-   error is 6.6e-2 and above 128 the median lies between 0.4 and 0.6 of the
-   largest weight.
+   The DOT results of the forward solve and the whitening hold ``B`` and
+   ``X`` without extra fraction bits, so the first intermediate to saturate
+   is ``W`` itself, whose Q12 format ends at a whitened eigenvalue of about
+   ``2^11`` (33 dB). The committed self-checks compare against floating point
+   only below eigenvalue 8. The intermediate formats were set after a sweep
+   of the earlier formats (DOT shifts of 8 with SCALE shifts of 22), in which
+   these two DOT results saturated above eigenvalue 16.
 
 Small or rank-deficient Rnn
    With a zero Rnn trace the exponent is 0 and ``B`` is Ryy clipped to 24

@@ -256,16 +256,16 @@ def solve_bin(cov, eig_words, eig_valid, loading, floor, trace=None):
     for c in range(MICS):
         for i in range(MICS):
             terms = [(lower[i][k], x[k][c], 0, 1) for k in range(i)]
-            u = dot(b[i][c], 12, terms, 8)
-            x[i][c] = scale(u, inv_l[i], 22)
+            u = dot(b[i][c], 12, terms, 12)
+            x[i][c] = scale(u, inv_l[i], 18)
 
     # Whiten W = L^-1 X^H
     w = [[(0, 0)] * MICS for _ in range(MICS)]
     for c in range(MICS):
         for i in range(MICS):
             terms = [(lower[i][k], w[k][c], 0, 1) for k in range(i)]
-            u = dot(conj24(x[c][i]), 16, terms, 8)
-            w[i][c] = scale(u, inv_l[i], 22)
+            u = dot(conj24(x[c][i]), 16, terms, 16)
+            w[i][c] = scale(u, inv_l[i], 14)
 
     # Take one power step from the stored or unit vector
     if eig_valid:

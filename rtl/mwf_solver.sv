@@ -106,10 +106,12 @@ module mwf_solver #(
         INIT_BANK
     } init_t;
 
-    typedef enum logic [2:0] {
+    typedef enum logic [3:0] {
         SHIFT_8,
+        SHIFT_12,
         SHIFT_14,
         SHIFT_16,
+        SHIFT_18,
         SHIFT_22,
         SHIFT_EXP,
         SHIFT_VECTOR,
@@ -132,7 +134,7 @@ module mwf_solver #(
         SLOT_SCALE
     } slot_kind_t;
 
-    // Scale descriptor: entry, real register, shift (0: 22, 1: 14, 2: vector), conjugate
+    // Scale descriptor: entry, real register, shift (0: 22, 1: 14, 2: vector, 3: 18), conjugate
     typedef struct packed {
         logic [5:0] entry;
         logic [2:0] real_index;
@@ -303,6 +305,7 @@ module mwf_solver #(
         case (code)
             2'd1: return SHIFT_14;
             2'd2: return SHIFT_VECTOR;
+            2'd3: return SHIFT_18;
             default: return SHIFT_22;
         endcase
     endfunction
@@ -311,8 +314,10 @@ module mwf_solver #(
                                                 input logic [4:0] vector_shift, input logic [4:0] norm_shift);
         case (code)
             SHIFT_8: return 5'd8;
+            SHIFT_12: return 5'd12;
             SHIFT_14: return 5'd14;
             SHIFT_16: return 5'd16;
+            SHIFT_18: return 5'd18;
             SHIFT_22: return 5'd22;
             SHIFT_EXP: return exponent;
             SHIFT_VECTOR: return vector_shift;
@@ -623,11 +628,11 @@ module mwf_solver #(
                     step.init = INIT_CONJ;
                     step.init_entry = ENTRY_B + lower_entry(row, c_q);
                 end
-                step.shift = SHIFT_8;
+                step.shift = SHIFT_12;
                 step.write = 1'b1;
                 step.follow = 1'b1;
                 step.dest = xw_entry(row, c_q);
-                step.scale = '{entry: xw_entry(row, c_q), real_index: {1'b0, row}, shift: 2'd0, conj: 1'b0};
+                step.scale = '{entry: xw_entry(row, c_q), real_index: {1'b0, row}, shift: 2'd3, conj: 1'b0};
                 step.neg = 1'b1;
                 source_mask[step.init_entry] = 1'b1;
                 for (int k = 0; k < 4; k++) begin
@@ -655,11 +660,11 @@ module mwf_solver #(
                 step.init = INIT_CONJ;
                 step.init_entry = xw_entry(c_q, row);
                 step.init_shift = 2'd3;
-                step.shift = SHIFT_8;
+                step.shift = SHIFT_16;
                 step.write = 1'b1;
                 step.follow = 1'b1;
                 step.dest = xw_entry(c_q, row);
-                step.scale = '{entry: xw_entry(c_q, row), real_index: {1'b0, row}, shift: 2'd0, conj: 1'b0};
+                step.scale = '{entry: xw_entry(c_q, row), real_index: {1'b0, row}, shift: 2'd1, conj: 1'b0};
                 step.neg = 1'b1;
                 for (int k = 0; k < 4; k++) begin
                     if (k <= row) begin
