@@ -2,8 +2,18 @@
 
 PYTHON ?= python3
 BUILD := build
+SIGNOFF_CONFIG := signoff/mwf_engine.toml
+SIGNOFF_CORES ?= 8
 
-.PHONY: cases check-cases
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+include tests/scan/scan.mk
+include tests/xprop/xprop.mk
+
+.PHONY: all cases check-cases model-test seed-check solver-unit bench bench-ci early ci
+
+all: place
 
 # Regenerate the bench's expected results
 cases:
@@ -14,3 +24,31 @@ check-cases:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py $(BUILD)/cases
 	diff -r tests/cases $(BUILD)/cases
+
+# Check the model against its own hand-worked and floating-point cases
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Compare the root unit's seed table with the model's
+seed-check:
+	$(PYTHON) tests/check_seed_table.py
+
+# Run the solver's unit vectors with two and three multipliers
+solver-unit:
+	sh tests/unit/run.sh
+
+# Run the testbench on the RTL through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# The same with coverage and the mutants
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+
+# Judge the placed design's constraints before routing
+early: $(FLOW_DIR)/8_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/8_detail_place.def --out $(BUILD)/signoff-early
+
+# Everything that runs on every landing
+ci:
+	$(PYTHON) scripts/run_ci.py
