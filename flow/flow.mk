@@ -86,5 +86,5 @@ check_floorplan: $(FLOW_DIR)/8_detail_place.odb
 layout_picture: doc/layout_placed.png
 
 doc/layout_placed.png: $(FLOW_DIR)/8_detail_place.odb flow/image.tcl
-	IMAGE_DEF=$(FLOW_DIR)/8_detail_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=3.7 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(FLOW_DIR)/8_detail_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=3.75 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/image.tcl

@@ -10,8 +10,11 @@ foreach lef [glob $sram_dir/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells, macros and pins
+# Draw the outlines of cells and macros, and the pins
 # A pixel is just under a row high: the viewer leaves out cells smaller than a
-# pixel. The supply nets are left out, since their straps would hide the cells.
-save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} $::env(IMAGE_PNG)
+# pixel. The supply straps and the shapes inside the cells are left out, since
+# they would hide the placement and double the file.
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Blockages false} \
+  $::env(IMAGE_PNG)
