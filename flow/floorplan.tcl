@@ -36,7 +36,8 @@ puts [format "Cells %.0f um2, scan growth %.0f um2, memories %.0f um2" \
 set space_x $::env(CORE_SPACE_X)
 set space_y $::env(CORE_SPACE_Y)
 set notch $::env(FLOOR_NOTCH)
-set bank_length [expr {double([[[find_macro u_wgt_bank] getMaster] getWidth]) / $dbu}]
+set bank [[find_macro u_wgt_bank] getMaster]
+set bank_length [expr {double(max([$bank getWidth], [$bank getHeight])) / $dbu}]
 set arm_rows [expr {int(ceil(($bank_length + 2 * $::env(FLOOR_ARM_MARGIN)) / $row_height))}]
 set notch_y [expr {$arm_rows * $row_height + 2 * $space_y}]
 set core_rows [expr {int(round(($notch_y / (1 - $notch) - 2 * $space_y) / $row_height))}]
