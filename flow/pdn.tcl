@@ -9,6 +9,30 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 
+# Place a box of a master as its instance is turned
+proc placed_box {inst box} {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set origin [$inst getBBox]
+  set xs {}
+  set ys {}
+  foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    switch [$inst getOrient] {
+      R0 { set point [list $x $y] }
+      MX { set point [list $x [expr {$height - $y}]] }
+      MY { set point [list [expr {$width - $x}] $y] }
+      R180 { set point [list [expr {$width - $x}] [expr {$height - $y}]] }
+      R90 { set point [list [expr {$height - $y}] $x] }
+      R270 { set point [list $y [expr {$width - $x}]] }
+      default { error "[$inst getName] is turned [$inst getOrient]" }
+    }
+    lappend xs [expr {[lindex $point 0] + [$origin xMin]}]
+    lappend ys [expr {[lindex $point 1] + [$origin yMin]}]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
 # Align the TopMetal1 straps with the weight bank
 # The turned bank's VDD! pins near its signal edge form a band narrower than
 # the strap pitch, so the straps are shifted until a VDD strap crosses the
@@ -22,11 +46,9 @@ foreach mpin [[[$bank getMaster] findMTerm VDD!] getMPins] {
     if {[$box yMax] - [$box yMin] >= $bank_length} {
       continue
     }
-    set rect [odb::Rect]
-    $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    [$bank getTransform] apply $rect
-    set band_x0 [expr {min($band_x0, double([$rect xMin]) / $dbu)}]
-    set band_x1 [expr {max($band_x1, double([$rect xMax]) / $dbu)}]
+    lassign [placed_box $bank $box] x0 - x1
+    set band_x0 [expr {min($band_x0, double($x0) / $dbu)}]
+    set band_x1 [expr {max($band_x1, double($x1) / $dbu)}]
   }
 }
 set tm1_width $::env(PDN_TM1_WIDTH)
