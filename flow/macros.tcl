@@ -87,7 +87,9 @@ proc place_memory {wrapper x y side {snap down}} {
   set y [expr {$core_y0 + $rows * $row_height}]
   set inst [find_macro $wrapper]
   set orient [facing $wrapper $side]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
   puts [format "%-12s %-32s at %9.2f %9.2f %-4s pins %s" \
     $wrapper [[$inst getMaster] getName] $x $y $orient $side]
