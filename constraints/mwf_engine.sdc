@@ -1,7 +1,7 @@
 # MWF engine timing constraints
 
 # Pick the mode
-# Sign-off names the mode in SIGNOFF_MODE; the flow can name it in the environment as TIMING_MODE.
+# Sign-off names the mode in SIGNOFF_MODE. The flow can name it in the environment as TIMING_MODE.
 set sdc_mode func
 if {[info exists ::env(TIMING_MODE)]} {
     set sdc_mode $::env(TIMING_MODE)
@@ -140,7 +140,7 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 
 # Resets
 # rst_n and rst_reg_n assert asynchronously and release through reset synchronizers on both clocks. In func mode
-# they reach only the synchronizers' clears; in shift mode the bypass takes them to every flop's clear.
+# they reach only the synchronizers' clears. In shift mode the bypass takes them to every flop's clear.
 set reset_pins [get_ports {rst_n rst_reg_n}]
 # Bound the reset pins to one core period, so that a clear reaches every flop within one cycle of the pin.
 set_max_delay -ignore_clock_latency -from $reset_pins $crossing_bound
