@@ -104,7 +104,7 @@ exceptions. The resets are timed by their bound alone, with no port budget.
 Equivalence
 -----------
 
-The netlist at 2 multipliers was proved equal to the RTL by ``make eqcheck``,
+The netlist at 2 multipliers was proved equal to the RTL by the equivalence check,
 in 27 s with 4 threads, with the scan outputs taken off and ``scan_en`` held
 at 0. The proof lets an unknown value of the RTL take any value. The solver
 has two reads that can pass the end of a word (the pending-scale flags and the
