@@ -4,11 +4,8 @@ PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 TOOL_THREADS ?= 4
 
-# Commands
+# Layout tool
 PNR ?= laypnr
-SIM ?= poppy sim
-SIM_FLAGS ?= -nospecify
-SIM_TOP ?= --top
 
 # Design
 SOLVER_MULTS ?= 2
