@@ -47,6 +47,9 @@ module mwf_engine #(
     logic         solver_clk;
     logic         rsqrt_clk;
     logic         bank_clk;
+    logic         update_gate_enable;
+    logic         solve_gate_enable;
+    logic         bank_gate_enable;
 
     logic [1:0]   buffer_write;
     logic [7:0]   buffer_addr;
@@ -180,30 +183,36 @@ module mwf_engine #(
     );
 
     // Unit clock gates
+    // A simulator applies an asynchronous reset only on an edge, and a reset that is low
+    // from power-up gives none, so each unit gate opens during reset.
+    assign update_gate_enable = update_clock_en | ~core_rst_n;
+    assign solve_gate_enable = solve_clock_en | ~core_rst_n;
+    assign bank_gate_enable = bank_clock_en | ~core_rst_n;
+
     mwf_clock_gate u_update_gate (
         .clk       (clk),
-        .enable    (update_clock_en),
+        .enable    (update_gate_enable),
         .scan_en   (scan_en),
         .clk_gated (update_clk)
     );
 
     mwf_clock_gate u_solver_gate (
         .clk       (clk),
-        .enable    (solve_clock_en),
+        .enable    (solve_gate_enable),
         .scan_en   (scan_en),
         .clk_gated (solver_clk)
     );
 
     mwf_clock_gate u_rsqrt_gate (
         .clk       (clk),
-        .enable    (solve_clock_en),
+        .enable    (solve_gate_enable),
         .scan_en   (scan_en),
         .clk_gated (rsqrt_clk)
     );
 
     mwf_clock_gate u_bank_gate (
         .clk       (clk),
-        .enable    (bank_clock_en),
+        .enable    (bank_gate_enable),
         .scan_en   (scan_en),
         .clk_gated (bank_clk)
     );

@@ -56,6 +56,7 @@ module mwf_reg_file (
     logic [7:0]  addr_q;
     logic [23:0] wdata_q;
 
+    logic        config_enable;
     logic        config_clk;
     logic        solve_quarter_q;
     logic [7:0]  forget_q;
@@ -121,9 +122,13 @@ module mwf_reg_file (
     end
 
     // Write the configuration
+    // A simulator applies an asynchronous reset only on an edge, and a reset that is low
+    // from power-up gives none, so each gate in front of reset flops opens during reset.
+    assign config_enable = write_q | ~rst_n;
+
     mwf_clock_gate u_config_gate (
         .clk       (clk),
-        .enable    (write_q),
+        .enable    (config_enable),
         .scan_en   (scan_en),
         .clk_gated (config_clk)
     );
@@ -146,7 +151,7 @@ module mwf_reg_file (
     end
 
     // Count frames and weight sets
-    assign frames_enable = frame_done | weights_done;
+    assign frames_enable = frame_done | weights_done | ~rst_n;
 
     mwf_clock_gate u_frames_gate (
         .clk       (clk),
@@ -168,7 +173,7 @@ module mwf_reg_file (
     // Count errors, cleared by any write
     // An event in the cycle of the clearing write is kept as the first count.
     assign errors_clear = write_q & (addr_q == ADDR_ERRORS);
-    assign errors_enable = beat_dropped | frame_aborted | write_q;
+    assign errors_enable = beat_dropped | frame_aborted | write_q | ~rst_n;
 
     mwf_clock_gate u_errors_gate (
         .clk       (clk),

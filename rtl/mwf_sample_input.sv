@@ -111,7 +111,9 @@ module mwf_sample_input (
         end
     end
 
-    assign control_enable = accept | hold_valid_q;
+    // A simulator applies an asynchronous reset only on an edge, and a reset that is low
+    // from power-up gives none, so each gate in front of reset flops opens during reset.
+    assign control_enable = accept | hold_valid_q | ~rst_n;
 
     mwf_clock_gate u_control_gate (
         .clk       (clk),
@@ -172,7 +174,7 @@ module mwf_sample_input (
         end
     end
 
-    assign state_enable = decide | frame_take | frame_release;
+    assign state_enable = decide | frame_take | frame_release | ~rst_n;
 
     mwf_clock_gate u_state_gate (
         .clk       (clk),

@@ -76,9 +76,11 @@ module mwf_sequencer (
     logic        bin_start_q;
     logic        frame_release_q;
 
+    logic        clear_enable;
     logic        clear_clk;
     logic [8:0]  clear_addr_q;
 
+    logic        frame_enable;
     logic        frame_clk;
     logic        active_buffer_q;
     logic        voice_q;
@@ -93,6 +95,7 @@ module mwf_sequencer (
     logic        bin_clk;
     logic [5:0]  bin_q;
 
+    logic        eig_enable;
     logic        eig_clk;
     logic [63:0] eig_valid_q;
 
@@ -153,9 +156,13 @@ module mwf_sequencer (
     end
 
     // Count the clear addresses
+    // A simulator applies an asynchronous reset only on an edge, and a reset that is low
+    // from power-up gives none, so each gate in front of reset flops opens during reset.
+    assign clear_enable = clear_q | ~rst_n;
+
     mwf_clock_gate u_clear_gate (
         .clk       (clk),
-        .enable    (clear_q),
+        .enable    (clear_enable),
         .scan_en   (scan_en),
         .clk_gated (clear_clk)
     );
@@ -170,10 +177,11 @@ module mwf_sequencer (
 
     // Latch the frame at its start
     assign start_voice = buffer_voice[frame_buffer];
+    assign frame_enable = launch_update_q | ~rst_n;
 
     mwf_clock_gate u_frame_gate (
         .clk       (clk),
-        .enable    (launch_update_q),
+        .enable    (frame_enable),
         .scan_en   (scan_en),
         .clk_gated (frame_clk)
     );
@@ -199,7 +207,7 @@ module mwf_sequencer (
     end
 
     // Count the solved bins
-    assign bin_enable = launch_solve_q | bin_done;
+    assign bin_enable = launch_solve_q | bin_done | ~rst_n;
 
     mwf_clock_gate u_bin_gate (
         .clk       (clk),
@@ -219,9 +227,11 @@ module mwf_sequencer (
     end
 
     // Keep one eigenvector valid flag a bin
+    assign eig_enable = eig_set | ~rst_n;
+
     mwf_clock_gate u_eig_gate (
         .clk       (clk),
-        .enable    (eig_set),
+        .enable    (eig_enable),
         .scan_en   (scan_en),
         .clk_gated (eig_clk)
     );

@@ -54,12 +54,14 @@ module mwf_weight_port (
     logic [2:0]  write_ptr_q;
     logic [2:0]  read_ptr_q;
     logic [3:0]  count_q;
+    logic        pointer_enable;
     logic        pointer_clk;
     logic        store;
     logic        drain;
     logic [8:0]  head_addr;
     logic [47:0] head_data;
 
+    logic        flag_enable;
     logic        flag_clk;
     logic [127:0] valid_q;
     logic        update_q;
@@ -164,9 +166,13 @@ module mwf_weight_port (
         assign entry_data[i] = data_q;
     end
 
+    // A simulator applies an asynchronous reset only on an edge, and a reset that is low
+    // from power-up gives none, so each gate in front of reset flops opens during reset.
+    assign pointer_enable = store | drain | ~rst_n;
+
     mwf_clock_gate u_pointer_gate (
         .clk       (clk),
-        .enable    (store | drain),
+        .enable    (pointer_enable),
         .scan_en   (scan_en),
         .clk_gated (pointer_clk)
     );
@@ -197,9 +203,11 @@ module mwf_weight_port (
     assign bank_wdata = {16'd0, head_data};
 
     // Mark a group valid when its mic 3 word is written
+    assign flag_enable = drain | ~rst_n;
+
     mwf_clock_gate u_flag_gate (
         .clk       (clk),
-        .enable    (drain),
+        .enable    (flag_enable),
         .scan_en   (scan_en),
         .clk_gated (flag_clk)
     );
