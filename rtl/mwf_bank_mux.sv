@@ -63,7 +63,7 @@ module mwf_bank_mux (
     logic [3:0] lane_owns;
 
     // Give each covariance bank to the clear, a lane or the solver
-    // Banks 0 and 1 hold Ryy, banks 2 and 3 Rnn; lane 0 takes the even banks.
+    // Banks 0 and 1 hold Ryy and banks 2 and 3 Rnn, and lane 0 takes the even banks.
     assign lane_owns[0] = phase_update & update_voice;
     assign lane_owns[1] = phase_update & update_voice;
     assign lane_owns[2] = phase_update & ~update_voice;
