@@ -153,7 +153,6 @@ module mwf_engine_tb;
   logic [1:0] case_voice [0:7];
   logic [128:0] case_beats [0:511];
   logic [64:0] case_weights [0:4095];
-  string case_name;
   int case_frames;
   int case_sets;
 
@@ -170,9 +169,10 @@ module mwf_engine_tb;
   int update_edges [$];
   int frame_first_edge [0:7];
   int frame_last_edge [0:7];
-  int taken_edge = 0;
   int beat_wait = 0;
   int read_mismatches = 0;
+  int reads_first = 0;
+  int reads_second = 0;
   bit seen_second [0:511];
 
   typedef struct {
@@ -227,7 +227,6 @@ module mwf_engine_tb;
   task automatic load_case(input string name);
     string path;
     int expected_sets;
-    case_name = name;
     for (int i = 0; i < 4; i++)
       case_config[i] = {1'b1, 32'b0};
     for (int i = 0; i < 8; i++)
@@ -365,10 +364,14 @@ module mwf_engine_tb;
     if (wgt_rdata !== request.first && wgt_rdata !== request.second)
       problem = "unexpected word";
     else if (request.ordered && request.first != request.second) begin
-      if (wgt_rdata == request.second)
+      if (wgt_rdata == request.second) begin
         seen_second[request.address] = 1'b1;
-      else if (seen_second[request.address])
+        reads_second++;
+      end else if (seen_second[request.address]) begin
         problem = "old word after the new one";
+      end else begin
+        reads_first++;
+      end
     end
     if (problem != "") begin
       read_mismatches++;
@@ -463,7 +466,7 @@ module mwf_engine_tb;
   task automatic start_run();
     note($sformatf("clk %0.3f ns, clk_reg %0.1f ns", period_ns, RegisterPeriod));
 
-    // Run both reset synchronizers high first: flops behind closed clock gates reset only on an edge of their reset net.
+    // Run both reset synchronizers high before asserting the pins. Flops behind closed clock gates reset only on an edge of their reset net.
     tick_reg(4);
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -780,7 +783,6 @@ module mwf_engine_tb;
   // Frame sequences
 
   int play_base = 0;
-  bit play_done = 1'b0;
 
   // Play the case, offering each last beat at the previous frame's wgt_update
   task automatic play_paced();
@@ -788,7 +790,6 @@ module mwf_engine_tb;
     if (case_config[0][0])
       fail("paced play needs every frame solved");
     play_base = base;
-    play_done = 1'b0;
     fork
       begin
         for (int f = 0; f < case_frames; f++) begin
@@ -803,7 +804,6 @@ module mwf_engine_tb;
         end
       end
     join
-    play_done = 1'b1;
   endtask
 
   // Longest wgt_update interval and longest latency of the last paced play
@@ -1056,55 +1056,66 @@ module mwf_engine_tb;
   task automatic test_reset_reg();
     logic [31:0] data;
     logic [31:0] expected;
+    logic [7:0] target;
     logic [7:0] address;
     logic write;
-    int step = 0;
+    logic reading;
+    bit abandon;
+    int delay;
     load_case("short");
     start_run();
     configure();
     fork
       play_paced();
       begin
-        while (!play_done) begin
+        // Cut each of eight transfer kinds at every clk delay from 0 to 40 cycles
+        for (int step = 0; step < 8 * 41; step++) begin
           tick_reg();
 
           // Pick a transfer whose outcome the frames don't see
           case (step % 4)
-            0: begin write = 1'b1; address = RegLoading; end
-            1: begin write = 1'b0; address = RegForget; end
-            2: begin write = 1'b1; address = RegFloor; end
-            default: begin write = 1'b0; address = RegId; end
+            0: begin write = 1'b1; target = RegLoading; end
+            1: begin write = 1'b0; target = RegForget; end
+            2: begin write = 1'b1; target = RegFloor; end
+            default: begin write = 1'b0; target = RegId; end
           endcase
-          expected = register_value(address);
-          register_raise(write, address, write ? expected : 32'($urandom));
+          abandon = (step / 4) % 2 == 1;
+          delay = step / 8;
+          register_raise(write, target, write ? register_value(target) : 32'($urandom));
 
           // Assert the reset at a clk phase of the transfer
-          tick((step * 3) % 64);
+          tick(delay);
           register_reset_assert();
           tick_reg(1 + step % 3);
 
-          // Abandon the request in every other round of four and read another register at edge 3
-          if ((step / 4) % 2 == 1) begin
+          // Hold the request through the reset, or abandon it and read another register at edge 3
+          reading = !write;
+          address = target;
+          if (abandon) begin
             reg_req = 1'b0;
             register_reset_release();
             tick_reg(2);
-            write = 1'b0;
-            address = (address == RegId) ? RegForget : RegId;
-            expected = register_value(address);
-            register_raise(write, address, 32'($urandom));
+            reading = 1'b1;
+            address = (target == RegId) ? RegForget : RegId;
+            register_raise(1'b0, address, 32'($urandom));
           end else begin
             register_reset_release();
           end
+          expected = register_value(address);
           register_finish(data);
-          if (!write && data !== expected)
+          if (reading && data !== expected)
             fail($sformatf("register %02h read across rst_reg_n gives %08h, expected %08h",
                            address, data, expected));
-          step++;
-          tick($urandom_range(1500, 200));
+
+          // Check that a write cut by the reset took place whole or not at all
+          if (write)
+            register_expect(target, register_value(target),
+                            $sformatf("register after a write cut %0d cycles in", delay));
+          tick($urandom_range(120, 20));
         end
+        note("328 register transfers cut by rst_reg_n at clk delays 0 to 40");
       end
     join
-    note($sformatf("%0d register transfers completed across rst_reg_n", step));
     expect_configuration("configuration after the register resets");
     register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after the register resets");
     register_expect(RegErrors, 32'h0, "ERRORS after the register resets");
@@ -1285,6 +1296,8 @@ module mwf_engine_tb;
     // Read against the rewrite of every group
     for (int a = 0; a < 512; a++)
       seen_second[a] = 1'b0;
+    reads_first = 0;
+    reads_second = 0;
     collide_stop = 1'b0;
     fork
       read_collisions(0, 1);
@@ -1297,6 +1310,10 @@ module mwf_engine_tb;
     join
     drain_reads();
     check_reads("reads against solver writes");
+    note($sformatf("reads against solver writes: %0d old words, %0d new words", reads_first,
+                   reads_second));
+    if (reads_first == 0 || reads_second == 0)
+      fail("reads against solver writes saw only one set");
     latency = update_edges[base + 1] - frame_last_edge[1];
     note($sformatf("frame 1 latency %0d cycles under reads", latency));
     if (latency > LatencyLimit)
