@@ -56,7 +56,13 @@ set cap [create_blockage -max_density $::env(PLACE_NORTH_WEST_DENSITY) -region [
 # Keep the scan outputs' ties
 # The chains are stitched in place of the ties and buffers that hold scan_out
 # low, after this stage, so the placer's repairs leave them alone until then.
-set scan_out_nets [get_nets -of_objects [get_fanin -to [get_ports scan_out*] -flat -trace_arcs all]]
+set scan_out_nets {}
+foreach object [get_fanin -to [get_ports scan_out*] -flat -trace_arcs all] {
+  set net [get_nets -quiet -of_objects $object]
+  if {$net ni {"" NULL}} {
+    lappend scan_out_nets $net
+  }
+}
 set scan_out_cells {}
 foreach cell [get_fanin -to [get_ports scan_out*] -flat -only_cells -trace_arcs all] {
   if {[get_full_name $cell] ne ""} {
