@@ -123,6 +123,12 @@ set_input_delay {*}$reg_outside -max $scan_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$reg_outside -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[8]}]
+# Drop the setup check from the scan inputs in func mode. The library states the SCD setup check only while SCE is
+# high, and case analysis holds scan_en, which drives every SCE, at 0 here, but the timer does not apply that
+# condition. The hold check stays.
+if {$sdc_mode eq "func"} {
+    set_false_path -setup -from [get_ports scan_in*]
+}
 
 # Crossings between clk and clk_reg
 # The clocks have no fixed phase. The register request and the core acknowledge each pass a two-flop synchronizer,
