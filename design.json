@@ -68,7 +68,8 @@
       "+test=stream",
       "+test=collide",
       "+test=regs",
-      "+test=onset"
+      "+test=onset",
+      "+test=queue"
     ]
   },
   "spec": "doc/specification.rst",

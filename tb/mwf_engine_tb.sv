@@ -37,12 +37,12 @@ module mwf_engine_tb;
   localparam logic [63:0] UnitWord = 64'h0000_0000_0010_0000;
 
   // Runs
-  localparam int Tests = 9;
+  localparam int Tests = 10;
   localparam string TestNames [Tests] = '{
-    "workload", "partial", "idle", "reset_core", "reset_reg", "stream", "collide", "regs", "onset"
+    "workload", "partial", "idle", "reset_core", "reset_reg", "stream", "collide", "regs", "onset", "queue"
   };
   localparam int TestCycles [Tests] = '{
-    260000, 340000, 30000, 140000, 110000, 120000, 120000, 150000, 180000
+    260000, 340000, 30000, 140000, 110000, 120000, 120000, 150000, 180000, 180000
   };
 
   string test;
@@ -1464,6 +1464,44 @@ module mwf_engine_tb;
     register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after onset");
   endtask
 
+  // Frames queued behind a solve, taken oldest first from either buffer
+  task automatic test_queue();
+    logic [31:0] status;
+    int base;
+    load_case("onset");
+    start_run();
+    configure();
+    base = update_count;
+    fork
+      begin
+        plan_frame(0, 1'b0, 0);
+        send_plan(0, 0);
+
+        // Queue frames 1 and 2 so that both wait complete during the solve of frame 0, the older in buffer 1
+        plan_frame(1, 1'b0, 0);
+        send_plan(1, 0);
+        plan_frame(2, 1'b0, 0);
+        send_plan(2, 0);
+        register_read(RegStatus, status);
+        if (status != (StatusBusy | StatusSolving | StatusBuffer0 | StatusBuffer1)
+            && status != (StatusBusy | StatusSolving | StatusBuffer0 | StatusBuffer1 | StatusPending))
+          fail($sformatf("STATUS %02h with two frames waiting during a solve", status));
+        note("frames 1 and 2 wait complete in both buffers");
+
+        // Refill buffer 1 behind frame 2, which is now the older
+        plan_frame(3, 1'b0, 0);
+        send_plan(3, 0);
+      end
+      begin
+        for (int s = 0; s < case_sets; s++) begin
+          wait_updates(base + s + 1);
+          read_set(s, $sformatf("weights after frame %0d", s));
+        end
+      end
+    join
+    register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after the queue");
+  endtask
+
   // Watchdog
   initial begin : watchdog
     select_test();
@@ -1492,6 +1530,7 @@ module mwf_engine_tb;
       "collide": test_collide();
       "regs": test_regs();
       "onset": test_onset();
+      "queue": test_queue();
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain_reads();
