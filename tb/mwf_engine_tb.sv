@@ -576,12 +576,11 @@ module mwf_engine_tb;
   endfunction
 
   // Write the case's configuration and read it back
-  task automatic configure();
+  task automatic configure(input bit verify = 1'b1);
     for (int i = 0; i < 4; i++)
       register_write(RegCtrl + 8'(i), case_config[i][31:0]);
-    for (int i = 0; i < 4; i++)
-      register_expect(RegCtrl + 8'(i), case_config[i][31:0] & field_mask(RegCtrl + 8'(i)),
-                      "configuration");
+    if (verify)
+      expect_configuration("configuration");
     note($sformatf("configured CTRL %0h FORGET %02h LOADING %06h FLOOR %06h",
                    case_config[0][31:0], case_config[1][31:0], case_config[2][31:0],
                    case_config[3][31:0]));
@@ -1470,12 +1469,20 @@ module mwf_engine_tb;
     int base;
     load_case("onset");
     start_run();
-    configure();
+    configure(1'b0);
     base = update_count;
     fork
       begin
+        // Complete frame 0 in the clear phase, where it waits full
         plan_frame(0, 1'b0, 0);
         send_plan(0, 0);
+        register_read(RegStatus, status);
+        if (clk_edges >= core_ready_edge + 500)
+          fail("frame 0 completed too late to wait for the clear phase");
+        if (status != (StatusClearing | StatusBuffer0))
+          fail($sformatf("STATUS %02h with frame 0 waiting for the clear phase", status));
+        note("frame 0 waits full for the clear phase");
+        expect_configuration("configuration");
 
         // Queue frames 1 and 2 so that both wait complete during the solve of frame 0, the older in buffer 1
         plan_frame(1, 1'b0, 0);
