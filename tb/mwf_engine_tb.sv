@@ -65,7 +65,8 @@ module mwf_engine_tb;
   logic clk = 1'b0;
   logic clk_reg = 1'b0;
 
-  // Keep both clocks on a 5 ps grid with clk_reg 2 ps off it, so no edge of one meets an event of the other.
+  // Keep clk events on a 5 ps grid and clk_reg events 2 ps off it.
+  // No edge of one clock then meets an event of the other.
   initial begin : core_clock
     int period_ps;
     int high_ps;
@@ -466,7 +467,8 @@ module mwf_engine_tb;
   task automatic start_run();
     note($sformatf("clk %0.3f ns, clk_reg %0.1f ns", period_ns, RegisterPeriod));
 
-    // Run both reset synchronizers high before asserting the pins. Flops behind closed clock gates reset only on an edge of their reset net.
+    // Run both reset synchronizers high before asserting the pins.
+    // Flops behind closed clock gates reset only on an edge of their reset net.
     tick_reg(4);
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -698,7 +700,7 @@ module mwf_engine_tb;
     end
   endtask
 
-  // Send the planned frame; hold its last beat until a number of weight sets, if given
+  // Send the planned frame, holding its last beat until a number of weight sets if given
   task automatic send_plan(input int frame, input int hold_until_updates);
     int previous;
     for (int i = 0; i < plan.size(); i++) begin
