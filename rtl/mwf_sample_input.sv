@@ -194,6 +194,9 @@ module mwf_sample_input (
         end else begin
             state_q[0] <= state_d[0];
             state_q[1] <= state_d[1];
+            if (frame_take) begin
+                oldest_q <= ~frame_buffer;
+            end
             if (decide && decide_keep) begin
                 mask_q[decide_target] <= mask_next;
                 if (hold_start_q) begin
