@@ -160,11 +160,11 @@ module mwf_engine #(
         .rst_n_out (core_rst_n)
     );
 
-    mwf_reset_sync u_core_port_reset (
-        .clk       (clk),
-        .rst_n_in  (rst_reg_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (core_reg_rst_n)
+    mwf_sync u_core_port_sync (
+        .clk   (clk),
+        .rst_n (core_rst_n),
+        .d     (rst_reg_n),
+        .q     (core_reg_rst_n)
     );
 
     // Register port resets, own and from the core
@@ -524,7 +524,7 @@ module mwf_engine #(
     mwf_reg_file u_reg_file (
         .clk               (clk),
         .rst_n             (core_rst_n),
-        .rst_reg_n         (core_reg_rst_n),
+        .host_active       (core_reg_rst_n),
         .scan_en           (scan_en),
         .request           (request),
         .command_we        (command_we),

@@ -3,7 +3,7 @@
 module mwf_reg_file (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        rst_reg_n,
+    input  logic        host_active,
     input  logic        scan_en,
 
     // Host side crossing
@@ -45,7 +45,6 @@ module mwf_reg_file (
     localparam logic [7:0] ADDR_ERRORS = 8'h07;
     localparam logic [31:0] ID_VALUE = 32'h4D57_4631;
 
-    logic        handshake_rst_n;
     logic        request_sync;
     logic        capture_q;
     logic        write_q;
@@ -78,20 +77,24 @@ module mwf_reg_file (
     logic [31:0] read_value;
     logic [31:0] rdata_q;
 
-    // Hold the handshake while either domain is in reset
-    assign handshake_rst_n = rst_n & rst_reg_n;
-
     // Bring the request over
     mwf_sync u_request_sync (
         .clk   (clk),
-        .rst_n (handshake_rst_n),
+        .rst_n (rst_n),
         .d     (request),
         .q     (request_sync)
     );
 
     // Capture, perform once, answer
-    always_ff @(posedge clk or negedge handshake_rst_n) begin
-        if (!handshake_rst_n) begin
+    // The register port's reset clears these flops at a clock edge, through a plain synchronizer, so that
+    // a write that it cuts is performed whole or not at all.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_q <= 1'b0;
+            write_q <= 1'b0;
+            read_q <= 1'b0;
+            answer_q <= 1'b0;
+        end else if (!host_active) begin
             capture_q <= 1'b0;
             write_q <= 1'b0;
             read_q <= 1'b0;
