@@ -1,0 +1,47 @@
+`timescale 1ps / 1ps
+
+// Power run harness
+
+module power_harness;
+
+  localparam longint CheckDelay = 1000;
+
+  mwf_engine_tb bench ();
+
+  longint stop_ps;
+  longint edge_ps;
+  int edges = 0;
+  bit ready_before = 1'b0;
+  bit read_before = 1'b0;
+  bit ack_before = 1'b0;
+
+  // End the run at the close of the activity window
+  initial begin : window_end
+    if ($value$plusargs("power_stop_ps=%d", stop_ps)) begin
+      #(stop_ps);
+      $display("POWER stop time %0d edges %0d", $time, edges);
+      $finish;
+    end
+  end
+
+  // Log the port events of each core clock edge
+  // The ports are read 1 ns after the edge, where the outputs it launched have settled and the inputs it took
+  // still stand, as the testbench itself reads them.
+  always @(posedge bench.clk) begin
+    edges++;
+    edge_ps = $time;
+    #(CheckDelay);
+    if (bench.smp_valid && ready_before && bench.smp_frame_start)
+      $display("POWER frame_start edge %0d time %0d", edges, edge_ps);
+    if (bench.wgt_update)
+      $display("POWER update edge %0d time %0d", edges, edge_ps);
+    if (bench.wgt_ren && !read_before)
+      $display("POWER read edge %0d time %0d", edges, edge_ps);
+    if (!bench.reg_ack && ack_before)
+      $display("POWER register_done edge %0d time %0d", edges, edge_ps);
+    ready_before = bench.smp_ready;
+    read_before = bench.wgt_ren;
+    ack_before = bench.reg_ack;
+  end
+
+endmodule
