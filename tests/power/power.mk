@@ -1,0 +1,89 @@
+# Power runs and clock-gating share
+
+include tools/power.mk
+
+POWER_DIR ?= build/power
+POWER_RUNS := workload partial idle
+POWER_SCOPE := power_harness/bench/dut
+POWER_BENCH := tb/mwf_engine_tb.sv
+POWER_HARNESS := tests/power/power_harness.sv
+POWER_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+KIT_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+POWER_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach size,256x32 512x64 256x64,$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+
+# Pick the netlist
+# The routed layout's netlist is taken once it exists, then the placed one, then the synthesized one.
+ifneq ($(wildcard $(FLOW_DIR)/final.def),)
+POWER_STAGE ?= routed
+else ifneq ($(wildcard $(FLOW_DIR)/8_detail_place.odb),)
+POWER_STAGE ?= placed
+else
+POWER_STAGE ?= synth
+endif
+
+POWER_OUT := $(POWER_DIR)/$(POWER_STAGE)
+ifeq ($(POWER_STAGE),routed)
+POWER_NETLIST ?= $(FLOW_DIR)/final.v
+POWER_LAYOUT ?= $(FLOW_DIR)/final.def
+POWER_SPEF := $(POWER_OUT)/final.spef
+else ifeq ($(POWER_STAGE),placed)
+POWER_NETLIST ?= $(SCAN_DIR)/mwf_engine_placed.v
+POWER_LAYOUT ?= $(FLOW_DIR)/8_detail_place.def
+else
+POWER_NETLIST ?= $(SYNTH_NETLIST)
+endif
+
+.PHONY: power-runs
+.PRECIOUS: $(POWER_OUT)/%.full.log $(POWER_OUT)/%.window $(POWER_OUT)/%.saif
+
+POWER_SIM = $(SIM) $(SIM_FLAGS) +define+FUNCTIONAL $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) \
+	$(POWER_HARNESS) $(SIM_TOP) power_harness +period_ns=$(POWER_PERIOD_NS)
+
+# Run the whole testbench run on the netlist
+# Its log must end in a pass and gives the events that place the window.
+$(POWER_OUT)/%.full.log: SHELL := /bin/bash
+$(POWER_OUT)/%.full.log: .SHELLFLAGS := -o pipefail -c
+$(POWER_OUT)/%.full.log: $(POWER_NETLIST) $(POWER_BENCH) $(POWER_HARNESS) $(wildcard tests/cases/*.hex)
+	@mkdir -p $(POWER_OUT)
+	@echo "power: $* run on the $(POWER_STAGE) netlist $(POWER_NETLIST)"
+	$(POWER_SIM) +test=$* 2>&1 | tee $@.part
+	mv $@.part $@
+
+# Place the activity window
+$(POWER_OUT)/%.window: $(POWER_OUT)/%.full.log tests/power/power_window.py
+	$(PYTHON) tests/power/power_window.py pick $* $< $@.part
+	mv $@.part $@
+
+# Run again up to the window's end, writing the activity from its start
+$(POWER_OUT)/%.saif: SHELL := /bin/bash
+$(POWER_OUT)/%.saif: .SHELLFLAGS := -o pipefail -c
+$(POWER_OUT)/%.saif: $(POWER_OUT)/%.window
+	from=$$(awk '$$1 == "from_ps" {print $$2}' $<); stop=$$(awk '$$1 == "stop_ps" {print $$2}' $<); \
+	$(POWER_SIM) +test=$* +power_stop_ps=$$stop $(call SIM_ACTIVITY,$@.part,$$from,$(subst /,.,$(POWER_SCOPE))) \
+		2>&1 | tee $(POWER_OUT)/$*.window.log
+	$(PYTHON) tests/power/power_window.py check $* $(POWER_OUT)/$*.full.log $< $(POWER_OUT)/$*.window.log \
+		$@.part $(POWER_SCOPE)
+	mv $@.part $@
+
+# Extract the routed layout's parasitics
+$(POWER_OUT)/final.spef: $(POWER_LAYOUT) tests/power/extract.tcl
+	@mkdir -p $(POWER_OUT)
+	POWER_LAYOUT=$(POWER_LAYOUT) POWER_SPEF=$@ $(PNR) -no_init -exit tests/power/extract.tcl
+
+# Compute a run's power at the typical corner
+$(POWER_OUT)/%.power.json: SHELL := /bin/bash
+$(POWER_OUT)/%.power.json: .SHELLFLAGS := -o pipefail -c
+$(POWER_OUT)/%.power.json: $(POWER_OUT)/%.saif tests/power/power.tcl $(DESIGN_SDC) $(POWER_LAYOUT) $(POWER_SPEF)
+	POWER_RUN=$* POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$< POWER_SCOPE=$(POWER_SCOPE) POWER_RESULT=$@ \
+	POWER_SDC=$(DESIGN_SDC) POWER_NETLIST=$(POWER_NETLIST) POWER_LAYOUT=$(POWER_LAYOUT) POWER_SPEF=$(POWER_SPEF) \
+		$(PNR) -no_init -exit tests/power/power.tcl 2>&1 | tee $(POWER_OUT)/$*.power.log
+
+# Check the idle and partial-load ratios
+power-runs: SHELL := /bin/bash
+power-runs: .SHELLFLAGS := -o pipefail -c
+power-runs: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).power.json) tests/power/power_ratios.py
+	$(PYTHON) tests/power/power_ratios.py $(POWER_OUT) $(POWER_OUT)/summary.txt
+

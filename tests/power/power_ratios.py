@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+# Power ratios against full load
+
+import json
+import sys
+
+RUNS = ("workload", "partial", "idle")
+GROUPS = ("Sequential", "Combinational", "Clock")
+KINDS = ("internal", "switching", "leakage", "total")
+TARGETS = {"idle": 15.0, "partial": 45.0}
+LABELS = {"workload": "Sustained", "partial": "Partial load", "idle": "Idle"}
+
+
+def fail(message):
+    print(f"power ratios: FAIL {message}")
+    sys.exit(1)
+
+
+# Read one run's result and check its sections
+def read_result(folder, run):
+    path = f"{folder}/{run}.power.json"
+    try:
+        with open(path) as handle:
+            result = json.load(handle)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    except json.JSONDecodeError as error:
+        fail(f"{path} is not readable: {error}")
+    for key in ("run", "stage", "netlist", "netlist_sha256", "duration_ns", "mw"):
+        if key not in result:
+            fail(f"{path} has no {key}")
+    if result["run"] != run:
+        fail(f"{path} holds run {result['run']}")
+    for group in GROUPS + ("Macro", "Cells"):
+        for kind in KINDS:
+            if not isinstance(result["mw"].get(group, {}).get(kind), (int, float)):
+                fail(f"{path} has no {kind} figure of {group}")
+    return result
+
+
+def main(argv):
+    if len(argv) != 3:
+        print("usage: power_ratios.py FOLDER SUMMARY")
+        sys.exit(2)
+    folder, summary = argv[1], argv[2]
+    results = {run: read_result(folder, run) for run in RUNS}
+
+    # Check that the three runs share one netlist
+    hashes = {result["netlist_sha256"] for result in results.values()}
+    stages = {result["stage"] for result in results.values()}
+    if len(hashes) != 1 or len(stages) != 1:
+        fail("the three runs come from different netlists")
+    stage = stages.pop()
+
+    # Check that the groups add up to the standard-cell total
+    for run, result in results.items():
+        cells = result["mw"]["Cells"]["total"]
+        groups = sum(result["mw"][group]["total"] for group in GROUPS)
+        if abs(groups - cells) > 1e-3 * max(cells, 1e-6):
+            fail(f"{run}: groups add up to {groups:.4f} mW, standard cells {cells:.4f} mW")
+
+    # Write the table
+    lines = [f"Standard-cell power, {stage} netlist {results['workload']['netlist']}", ""]
+    lines.append(f"{'run':<14}{'window us':>11}{'internal':>11}{'switching':>11}{'leakage':>11}"
+                 f"{'seq':>9}{'comb':>9}{'clock':>9}{'total mW':>10}{'share':>8}")
+    full = results["workload"]["mw"]["Cells"]["total"]
+    if full <= 0:
+        fail(f"full-load standard-cell power is {full} mW")
+    shares = {}
+    for run in RUNS:
+        mw = results[run]["mw"]
+        shares[run] = 100.0 * mw["Cells"]["total"] / full
+        lines.append(f"{LABELS[run]:<14}{results[run]['duration_ns'] * 1e-3:>11.1f}"
+                     f"{mw['Cells']['internal']:>11.4f}{mw['Cells']['switching']:>11.4f}"
+                     f"{mw['Cells']['leakage']:>11.4f}{mw['Sequential']['total']:>9.4f}"
+                     f"{mw['Combinational']['total']:>9.4f}{mw['Clock']['total']:>9.4f}"
+                     f"{mw['Cells']['total']:>10.4f}{shares[run]:>7.1f}%")
+    lines.append("")
+
+    # Check the targets
+    misses = []
+    for run, limit in TARGETS.items():
+        verdict = "met" if shares[run] <= limit else "MISSED"
+        lines.append(f"{LABELS[run]} against full load: {shares[run]:.1f}% (at most {limit:.0f}%) {verdict}")
+        if shares[run] > limit:
+            misses.append(f"{run} {shares[run]:.1f}% above {limit:.0f}%")
+    with open(summary, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if misses:
+        fail(", ".join(misses))
+    print(f"power ratios: PASS idle {shares['idle']:.1f}%, partial {shares['partial']:.1f}% of full load")
+
+
+if __name__ == "__main__":
+    main(sys.argv)
