@@ -36,7 +36,7 @@ else
 POWER_NETLIST ?= $(SYNTH_NETLIST)
 endif
 
-.PHONY: power-runs
+.PHONY: power-runs gated-share
 .PRECIOUS: $(POWER_OUT)/%.full.log $(POWER_OUT)/%.window $(POWER_OUT)/%.saif
 
 POWER_SIM = $(SIM) $(SIM_FLAGS) +define+FUNCTIONAL $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) \
@@ -87,3 +87,8 @@ power-runs: .SHELLFLAGS := -o pipefail -c
 power-runs: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).power.json) tests/power/power_ratios.py
 	$(PYTHON) tests/power/power_ratios.py $(POWER_OUT) $(POWER_OUT)/summary.txt
 
+# Count the flops behind clock gates
+gated-share: $(POWER_NETLIST) tests/power/gated_share.tcl
+	@mkdir -p $(POWER_OUT)
+	GATED_NETLIST=$(POWER_NETLIST) GATED_REPORT=$(POWER_OUT)/gated_share.rpt \
+		$(PNR) -no_init -exit tests/power/gated_share.tcl
