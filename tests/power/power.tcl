@@ -82,6 +82,7 @@ set duration 0
 set saif_path {}
 set nets 0
 set missing {}
+set matched [dict create]
 set annotated [dict create]
 set port_density [dict create]
 set unknown_time 0
@@ -117,6 +118,7 @@ while {[gets $channel line] >= 0} {
     continue
   }
   incr nets
+  dict set matched $name 1
   incr unknown_time $unknown
   set density [expr {$toggles / ($duration * 1e-3)}]
   set duty [expr {($low + $high) > 0 ? double($high) / ($low + $high) : 0.5}]
@@ -142,14 +144,18 @@ if {$nets == 0} {
 if {[llength $missing] > 0} {
   fail "[llength $missing] nets of $activity are not in the design, first [lrange $missing 0 4]"
 }
-set min_annotated 0.95
-set pin_count [llength [get_pins *]]
-set share [expr {double([dict size $annotated]) / $pin_count}]
-puts [format "power %s: %d nets over %.1f us, %d of %d pins annotated (%.1f%%)" $run $nets \
-  [expr {$duration * 1e-6}] [dict size $annotated] $pin_count [expr {100.0 * $share}]]
-if {$share < $min_annotated} {
-  fail [format "only %.1f%% of the pins have activity from %s" [expr {100.0 * $share}] $activity]
+set silent {}
+foreach net [get_nets *] {
+  if {![dict exists $matched [get_full_name $net]] && [llength [get_pins -quiet -of_objects $net]] > 0} {
+    lappend silent [get_full_name $net]
+  }
 }
+if {[llength $silent] > 0} {
+  fail "[llength $silent] nets of the design have no activity in $activity, first [lrange $silent 0 4]"
+}
+set pin_count [llength [get_pins *]]
+puts [format "power %s: %d nets over %.1f us, %d of %d pins annotated" $run $nets [expr {$duration * 1e-6}] \
+  [dict size $annotated] $pin_count]
 set unknown_share [expr {100.0 * $unknown_time / (double($nets) * $duration)}]
 puts [format "power %s: nets unknown for %.3f%% of the window" $run $unknown_share]
 
