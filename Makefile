@@ -10,8 +10,10 @@ include tools/sim.mk
 include flow/flow.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
+include flow/route.mk
+include tests/power/power.mk
 
-.PHONY: all cases check-cases model-test seed-check solver-unit bench bench-ci early ci
+.PHONY: all cases check-cases model-test seed-check solver-unit bench bench-ci early ci signoff check_floorplan_final
 
 all: place
 
@@ -52,3 +54,12 @@ early: $(FLOW_DIR)/8_detail_place.odb
 # Everything that runs on every landing
 ci:
 	$(PYTHON) scripts/run_ci.py
+
+# Hold the routed design to the floorplan and scan targets
+check_floorplan_final: $(FLOW_DIR)/final.def
+	CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SDC=$(FLOW_SDC) \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Build to GDS, run every sign-off check and the project's own checks
+signoff:
+	$(PYTHON) scripts/run_signoff.py

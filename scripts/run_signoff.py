@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+"""Sign-off run and the project's own checks"""
+
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+cores = os.environ.get("SIGNOFF_CORES", "8")
+final_netlist = "build/flow/final.v"
+
+# Steps in order: name, command, whether the rest needs it
+STEPS = [
+    ("layout to GDS", ["make", "final"], True),
+    ("sign-off command, every check", ["signoff", "run", "signoff/mwf_engine.toml", "-j", cores], False),
+    ("scan shift through all nine chains", ["make", "scan-sim", f"SCAN_NETLIST={final_netlist}"], False),
+    ("four-state reset simulation", ["make", "xprop", f"XPROP_NETLIST={final_netlist}"], False),
+    ("power runs: sustained, partial load, idle", ["make", "power-runs", "POWER_STAGE=routed"], False),
+    ("flops behind clock gates", ["make", "gated-share", "POWER_STAGE=routed"], False),
+    ("utilization over the L and floorplan targets", ["make", "check_floorplan_final"], False),
+]
+
+log_dir = pathlib.Path("build/signoff-steps")
+log_dir.mkdir(parents=True, exist_ok=True)
+failed = []
+passed = 0
+verdict = "no verdict"
+
+# Run each step, keep its log
+for number, (name, command, needed) in enumerate(STEPS, 1):
+    log = log_dir / f"{number:02d}_{command[1]}.log"
+    print(f"signoff: step {number} of {len(STEPS)}: {name} ({' '.join(command)})", flush=True)
+    start = time.time()
+    with open(log, "w") as out:
+        status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+    text = log.read_text(errors="replace")
+    seconds = time.time() - start
+    if command[0] == "signoff":
+        lines = [line for line in text.splitlines() if line.startswith("SIGNOFF ")]
+        verdict = lines[-1] if lines else "no verdict line"
+        for line in text.splitlines():
+            if re.match(r"(FAIL|ERROR|OPEN)\s", line) or line.startswith("figures:"):
+                print(f"signoff:   {line}")
+        status = 0 if verdict.startswith("SIGNOFF PASS") else 1
+    if status == 0:
+        passed += 1
+        print(f"signoff:   passed in {seconds:.0f} s", flush=True)
+    else:
+        failed.append(name)
+        print(f"signoff:   FAILED (exit {status}) in {seconds:.0f} s; last lines of {log}:", flush=True)
+        for line in text.splitlines()[-15:]:
+            print(f"signoff:   | {line}")
+        if needed:
+            break
+
+# Close with the verdict and the count
+print(f"signoff: verdict: {verdict}")
+for name in failed:
+    print(f"signoff: failed: {name}")
+print(f"{passed} passed, {len(failed)} failed")
+sys.exit(1 if failed else 0)
