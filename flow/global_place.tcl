@@ -9,7 +9,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Stop on untimed endpoints
 # A register or output that no clock or delay reaches would be placed blind.
 # Pins on no net are left out: the scan inputs float until the chains are
-# stitched after this stage.
+# stitched after this stage. A pin that a maximum delay bounds is kept out as
+# well, since the check counts only clocked paths as constraints, while the
+# timer reports that path (the synchronizer of the register port's reset).
 set report $::env(FLOW_TO).setup.rpt
 check_setup -unconstrained_endpoints -verbose > $report
 set untimed {}
@@ -20,6 +22,9 @@ foreach line [split [read [set file [open $report]]] \n] {
   }
   set pin [get_pins -quiet $name]
   if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    continue
+  }
+  if {$pin ne "" && [llength [find_timing_paths -to $pin]] > 0} {
     continue
   }
   lappend untimed $name
