@@ -159,6 +159,7 @@ module mwf_engine_tb;
 
   // Bench state
   int clk_edges = 0;
+  real clk_edge_time = 0.0;
   int reg_edges = 0;
   real reg_edge_time = 0.0;
   bit armed = 1'b0;
@@ -291,6 +292,7 @@ module mwf_engine_tb;
 
   always @(posedge clk) begin
     clk_edges <= clk_edges + 1;
+    clk_edge_time <= $realtime;
   end
 
   always @(posedge clk_reg) begin
@@ -406,6 +408,12 @@ module mwf_engine_tb;
   endfunction
 
   // Resets
+
+  // Tell whether now is within 1 ns of a clk edge
+  function automatic bit near_clk_edge();
+    real since = $realtime - clk_edge_time;
+    return since < 1.0 || period_ns - since < 1.0;
+  endfunction
 
   // Tell whether now is within 1 ns of a clk_reg edge
   function automatic bit near_reg_edge();
@@ -636,6 +644,9 @@ module mwf_engine_tb;
   // Offer one beat, hold it until it is taken and return after the taking edge
   task automatic send_beat(input logic [127:0] data, input logic [5:0] bin, input logic start,
                            input logic voice);
+    // Keep the beat away from a clk edge when the caller comes from the register clock
+    while (near_clk_edge())
+      #0.5;
     beat_wait = 0;
     smp_valid = 1'b1;
     smp_data = data;
