@@ -69,7 +69,8 @@
       "+test=collide",
       "+test=regs",
       "+test=onset",
-      "+test=queue"
+      "+test=queue",
+      "+test=loud"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,12 +37,13 @@ module mwf_engine_tb;
   localparam logic [63:0] UnitWord = 64'h0000_0000_0010_0000;
 
   // Runs
-  localparam int Tests = 10;
+  localparam int Tests = 11;
   localparam string TestNames [Tests] = '{
-    "workload", "partial", "idle", "reset_core", "reset_reg", "stream", "collide", "regs", "onset", "queue"
+    "workload", "partial", "idle", "reset_core", "reset_reg", "stream", "collide", "regs", "onset", "queue",
+    "loud"
   };
   localparam int TestCycles [Tests] = '{
-    260000, 340000, 30000, 140000, 110000, 120000, 120000, 150000, 180000, 180000
+    260000, 340000, 30000, 140000, 110000, 120000, 120000, 150000, 180000, 180000, 180000
   };
 
   string test;
@@ -150,12 +151,13 @@ module mwf_engine_tb;
   );
 
   // Case data, with a marker bit above each word to find the end of a file
-  logic [32:0] case_config [0:3];
+  logic [32:0] case_config [0:35];
   logic [1:0] case_voice [0:7];
   logic [128:0] case_beats [0:511];
   logic [64:0] case_weights [0:4095];
   int case_frames;
   int case_sets;
+  bit case_config_per_frame;
 
   // Bench state
   int clk_edges = 0;
@@ -229,7 +231,7 @@ module mwf_engine_tb;
   task automatic load_case(input string name);
     string path;
     int expected_sets;
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 36; i++)
       case_config[i] = {1'b1, 32'b0};
     for (int i = 0; i < 8; i++)
       case_voice[i] = 2'b10;
@@ -249,22 +251,35 @@ module mwf_engine_tb;
     case_sets = 0;
     while (case_sets < 8 && !case_weights[case_sets * 512][64])
       case_sets++;
-    for (int i = 0; i < 4; i++)
-      if (case_config[i][32])
-        fail($sformatf("case %s: configuration file is short", name));
     if (case_frames == 0)
       fail($sformatf("case %s: no frames", name));
+
+    // Take one configuration for the case, or one for every frame
+    case_config_per_frame = !case_config[4][32];
+    for (int i = 0; i < (case_config_per_frame ? 4 * case_frames : 4); i++)
+      if (case_config[i][32])
+        fail($sformatf("case %s: configuration file ends at line %0d", name, i));
+    if (case_config_per_frame && !case_config[4 * case_frames][32])
+      fail($sformatf("case %s: configuration file longer than %0d frames", name, case_frames));
     for (int i = 0; i < case_frames * 64; i++)
       if (case_beats[i][128])
         fail($sformatf("case %s: beat file ends at line %0d", name, i));
     for (int i = 0; i < case_sets * 512; i++)
       if (case_weights[i][64])
         fail($sformatf("case %s: weight file ends at line %0d", name, i));
-    expected_sets = case_config[0][0] ? (case_frames + 3) / 4 : case_frames;
+    expected_sets = 0;
+    for (int f = 0; f < case_frames; f++)
+      if (!frame_config(f, RegCtrl)[0] || f % 4 == 0)
+        expected_sets++;
     if (case_sets != expected_sets)
       fail($sformatf("case %s: %0d weight sets for %0d frames", name, case_sets, case_frames));
     note($sformatf("case %s: %0d frames, %0d weight sets", name, case_frames, case_sets));
   endtask
+
+  // Value of a configuration register for a frame of the case
+  function automatic logic [31:0] frame_config(input int frame, input logic [7:0] address);
+    return case_config[(case_config_per_frame ? 4 * frame : 0) + int'(address - RegCtrl)][31:0];
+  endfunction
 
   function automatic logic [63:0] set_word(input int set, input int address);
     return case_weights[set * 512 + address][63:0];
@@ -585,20 +600,21 @@ module mwf_engine_tb;
     endcase
   endfunction
 
-  // Write the case's configuration and read it back
-  task automatic configure(input bit verify = 1'b1);
+  // Write the case's configuration for a frame and read it back
+  task automatic configure(input bit verify = 1'b1, input int frame = 0);
     for (int i = 0; i < 4; i++)
-      register_write(RegCtrl + 8'(i), case_config[i][31:0]);
+      register_write(RegCtrl + 8'(i), frame_config(frame, RegCtrl + 8'(i)));
     if (verify)
-      expect_configuration("configuration");
-    note($sformatf("configured CTRL %0h FORGET %02h LOADING %06h FLOOR %06h",
-                   case_config[0][31:0], case_config[1][31:0], case_config[2][31:0],
-                   case_config[3][31:0]));
+      expect_configuration("configuration", frame);
+    note($sformatf("configured CTRL %0h FORGET %02h LOADING %06h FLOOR %06h for frame %0d",
+                   frame_config(frame, RegCtrl), frame_config(frame, RegForget),
+                   frame_config(frame, RegLoading), frame_config(frame, RegFloor), frame));
   endtask
 
-  task automatic expect_configuration(input string label);
+  task automatic expect_configuration(input string label, input int frame = 0);
     for (int i = 0; i < 4; i++)
-      register_expect(RegCtrl + 8'(i), case_config[i][31:0] & field_mask(RegCtrl + 8'(i)), label);
+      register_expect(RegCtrl + 8'(i), frame_config(frame, RegCtrl + 8'(i)) & field_mask(RegCtrl + 8'(i)),
+                      label);
   endtask
 
   // Poll STATUS until the clear phase has ended
@@ -718,6 +734,8 @@ module mwf_engine_tb;
       previous = sent_edge;
       if (i == plan.size() - 1 && hold_until_updates > 0) begin
         wait_updates(hold_until_updates);
+        if (case_config_per_frame)
+          configure(1'b1, frame);
         send_beat(plan[i].data, plan[i].bin, plan[i].start, case_voice_of(frame));
       end else begin
         send_beat(plan[i].data, plan[i].bin, plan[i].start, case_voice_of(frame));
@@ -799,8 +817,9 @@ module mwf_engine_tb;
   // Play the case, offering each last beat at the previous frame's wgt_update
   task automatic play_paced();
     int base = update_count;
-    if (case_config[0][0])
-      fail("paced play needs every frame solved");
+    for (int f = 0; f < case_frames; f++)
+      if (frame_config(f, RegCtrl)[0])
+        fail("paced play needs every frame solved");
     play_base = base;
     fork
       begin
@@ -1061,7 +1080,7 @@ module mwf_engine_tb;
   function automatic logic [31:0] register_value(input logic [7:0] address);
     if (address == RegId)
       return IdValue;
-    return case_config[2'(address - RegCtrl)][31:0] & field_mask(address);
+    return frame_config(0, address) & field_mask(address);
   endfunction
 
   // R5: rst_reg_n alone in mid-transfer while frames run
@@ -1437,7 +1456,7 @@ module mwf_engine_tb;
     read_set(0, "weights of frame 0 after a LOADING write during its solve");
 
     // Write LOADING back and offer the last beat once reg_ack is seen
-    register_raise(1'b1, RegLoading, case_config[2][31:0]);
+    register_raise(1'b1, RegLoading, frame_config(0, RegLoading));
     register_wait_ack(data);
     fork
       begin
@@ -1474,6 +1493,19 @@ module mwf_engine_tb;
     if (nonzero == 0)
       fail("last weight set is zero");
     register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after onset");
+  endtask
+
+  // Full-scale samples, saturated covariances and a configuration written before each frame
+  task automatic test_loud();
+    load_case("loud");
+    if (!case_config_per_frame)
+      fail("case loud has one configuration for all frames");
+    start_run();
+    configure();
+    play_paced();
+    expect_configuration("configuration of the last frame", case_frames - 1);
+    register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after loud");
+    register_expect(RegErrors, 32'h0, "ERRORS after loud");
   endtask
 
   // Frames queued behind a solve, taken oldest first from either buffer
@@ -1551,6 +1583,7 @@ module mwf_engine_tb;
       "regs": test_regs();
       "onset": test_onset();
       "queue": test_queue();
+      "loud": test_loud();
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain_reads();
