@@ -329,7 +329,7 @@ module mwf_engine_tb;
   function automatic void check_core_outputs();
     read_t request;
 
-    if (scan_out !== 9'd0)
+    if (!scan_mode && scan_out !== 9'd0)
       fail($sformatf("scan_out is %03h with scan_mode low", scan_out));
 
     // Check the input rate after every taken beat
@@ -1014,6 +1014,21 @@ module mwf_engine_tb;
     // R2: every port in the first cycle after the reset
     first_cycle_accesses();
 
+    // Reset during an update phase
+    wait_clear();
+    plan_frame(0, 1'b0, 0);
+    send_plan(0, 0);
+    tick(100);
+    register_expect(RegStatus, StatusBusy | StatusBuffer0, "STATUS in the update of frame 0");
+    core_reset_assert();
+    note("rst_n asserted during an update");
+    tick(3);
+    core_reset_release();
+    register_expect(RegStatus, StatusClearing, "STATUS after a reset during an update");
+    wait_clear();
+    register_expect(RegStatus, 32'h0, "STATUS after the clear that follows a reset during an update");
+    register_expect(RegFrames, 32'h0, "FRAMES after a reset during an update");
+
     // Reset during a solve with reads and a register write in flight
     configure();
     for (int a = 0; a < 512; a++)
@@ -1074,6 +1089,45 @@ module mwf_engine_tb;
     play_paced();
     register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after the clean run");
     register_expect(RegErrors, 32'h0, "ERRORS after the clean run");
+    scan_mode_resets();
+  endtask
+
+  // Reset both domains in test mode, where each pin drives its reset directly
+  task automatic scan_mode_resets();
+    logic [31:0] data;
+    scan_mode = 1'b1;
+    tick(2);
+    core_reset_assert();
+    register_reset_assert();
+    tick_reg(2);
+
+    // Release rst_reg_n, then rst_n with a register read waiting
+    register_raise(1'b0, RegId, 32'($urandom));
+    register_reset_release();
+    reg_ready_port = reg_edges + 1 + int'(near_reg_edge());
+    tick(3);
+    rst_n = 1'b1;
+    #0.2;
+    if (smp_ready !== 1'b1)
+      fail("smp_ready not high at once when rst_n rises in scan mode");
+    core_ready_edge = clk_edges + 1;
+    reg_ready_core = reg_edges + 1 + int'(near_reg_edge());
+
+    // Take a beat at edge 1 and finish the register read
+    send_beat(noise_data(), 6'($urandom), 1'b0, 1'b0);
+    if (sent_edge != core_ready_edge)
+      fail($sformatf("beat taken at edge %0d after rst_n rises in scan mode, not edge 1",
+                     sent_edge - core_ready_edge + 1));
+    register_finish(data);
+    if (data !== IdValue)
+      fail($sformatf("ID read across the resets in scan mode gives %08h", data));
+
+    // Return to functional mode once both synchronizers are released
+    tick_reg(3);
+    scan_mode = 1'b0;
+    register_expect(RegErrors, 32'h0000_0001, "ERRORS after a beat in scan mode");
+    register_expect(RegStatus, StatusClearing, "STATUS in the clear phase after a reset in scan mode");
+    note("resets in scan mode act at once, a beat taken at edge 1");
   endtask
 
   // Value of ID or of a configuration register as the case sets it
