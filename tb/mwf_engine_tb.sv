@@ -18,6 +18,10 @@ module mwf_engine_tb;
   localparam int UpdateWaitLimit = 80000;
   localparam int Never = 32'h7fff_ffff;
 
+  // Frame time and latency that the workload run measured at two solver multipliers.
+  // Its frames take the same cycles on every run, so the run fails when a change makes either figure larger.
+  localparam int FrameCyclesRecorded = 25554;
+
   // Register map
   localparam logic [7:0] RegId = 8'h00;
   localparam logic [7:0] RegCtrl = 8'h01;
@@ -866,6 +870,13 @@ module mwf_engine_tb;
       fail($sformatf("frame_cycles %0d above %0d", frame_cycles, FrameCyclesLimit));
     if (latency > LatencyLimit)
       fail($sformatf("weight_latency_cycles %0d above %0d", latency, LatencyLimit));
+
+    // Check the figures against the recorded schedule
+    if (frame_cycles > FrameCyclesRecorded || latency > FrameCyclesRecorded)
+      fail($sformatf("frame_cycles %0d or weight_latency_cycles %0d above the recorded %0d", frame_cycles,
+                     latency, FrameCyclesRecorded));
+    if (frame_cycles < FrameCyclesRecorded)
+      note($sformatf("frame_cycles %0d below the recorded %0d", frame_cycles, FrameCyclesRecorded));
     register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after the workload");
     register_expect(RegErrors, 32'h0, "ERRORS after the workload");
     register_expect(RegStatus, 32'h0, "STATUS after the workload");
