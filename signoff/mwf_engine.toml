@@ -88,3 +88,25 @@ reason = "the upper 16 bits of a weight word are zero by the interface; a weight
 what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a writable field above bit 23"
+
+# coverage points that no input reaches
+[[coverage.exclude]]
+module = "mwf_update_lane"
+text = ["return value[34] ? 32'sh8000_0000"]
+reason = "an update moves an entry from its stored value toward the outer product, and neither is below -2^31 (the smallest product component is -2^31 + 2^15), so the sum never saturates low; the exclusion takes the whole line, whose high arm the loud run reaches"
+
+[[coverage.exclude]]
+module = "mwf_solver"
+text = ["end else if (loaded[25]) begin"]
+reason = "the loaded diagonal is a normalized Rnn diagonal, which the update never makes negative, plus the unsigned LOADING, so it never falls below -2^23"
+
+[[coverage.exclude]]
+module = "mwf_solver_regfile"
+text = ["if (scale_hit) begin", "c_data = c_imag ?"]
+reason = "the scale lane's write and read ports exist only with three solver multipliers, and the bench runs the default of two; the exclusion takes each whole line"
+
+[[coverage.exclude]]
+module = "mwf_solver_regfile"
+text = ["a_word = (a_address <= 6'(ROOT_VIEW))", "b_data = (b_address <= 6'(ROOT_VIEW))", "r_data = (r_address < 3'd7)"]
+reason = "the schedule names complex operands up to ROOT_VIEW (44) and real registers 0 to 6 only, so the zero arms for other addresses are never read; the exclusion takes each whole line"
+
