@@ -110,3 +110,18 @@ module = "mwf_solver_regfile"
 text = ["a_word = (a_address <= 6'(ROOT_VIEW))", "b_data = (b_address <= 6'(ROOT_VIEW))", "r_data = (r_address < 3'd7)"]
 reason = "the schedule names complex operands up to ROOT_VIEW (44) and real registers 0 to 6 only, so the zero arms for other addresses are never read; the exclusion takes each whole line"
 
+# faults the bench must catch
+# The voice flag taken from the other buffer updates the wrong covariance when the buffers' flags differ.
+[[fault]]
+patch = "tests/faults/voice_wrong_buffer.patch"
+fails = "bench"
+
+# A weight valid flag set at the push lets a read return the bank's old word while the new one waits in the write buffer.
+[[fault]]
+patch = "tests/faults/weight_flag_on_push.patch"
+fails = "bench"
+
+# A write-data register cleared by rst_reg_n lets the core side write zero after that reset.
+[[fault]]
+patch = "tests/faults/write_data_reset.patch"
+fails = "bench"
