@@ -8,6 +8,16 @@ source [file join [file dirname [info script]] timing.tcl]
 check_placement
 check_antennas -report_file $::env(FLOW_TO).antenna.rpt
 
+# Count the hold cells
+# Hold repair names its cells hold and a number, in every stage.
+set others [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    dict set others [$inst getName] 1
+  }
+}
+report_hold_cells $others
+
 # Write the layout
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.
