@@ -54,6 +54,14 @@ set needed [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
 set core_height [expr {$die_height - 2 * $space_y}]
 set die_width [expr {($needed + 2 * $space_x * $core_height) / ($core_height - $notch * $notch_height)}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+
+# Keep the frozen outline
+# From RTL freeze the width is fixed, and the netlist's area only moves the
+# utilization that it gives.
+if {[info exists ::env(FLOOR_DIE_WIDTH)] && $::env(FLOOR_DIE_WIDTH) ne ""} {
+  puts [format "Width %.2f um from the utilization, %.2f um frozen" $die_width $::env(FLOOR_DIE_WIDTH)]
+  set die_width $::env(FLOOR_DIE_WIDTH)
+}
 set notch_x [expr {round((1 - $notch) * $die_width / $site_width) * $site_width}]
 set notch_width [expr {$die_width - $notch_x}]
 set core_l [expr {($die_width - 2 * $space_x) * $core_height - $notch_width * $notch_height}]

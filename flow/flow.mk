@@ -14,6 +14,9 @@ export FLOW_NETLIST FLOW_SDC FLOW_THREADS
 # cells, counted with scan flops, and the memories to the utilization over the
 # L-shaped core.
 export FLOOR_UTILIZATION ?= 54
+# The outline frozen with the RTL: 54% over the L with the frozen netlist's
+# cells, scan growth and memories gave this width.
+export FLOOR_DIE_WIDTH ?= 2724.00
 export FLOOR_NOTCH ?= 0.4
 export FLOOR_ARM_MARGIN ?= 30
 export CORE_SPACE_X ?= 4.80

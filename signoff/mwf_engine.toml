@@ -125,3 +125,14 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/write_data_reset.patch"
 fails = "bench"
+
+# Outline frozen with the RTL: the die's bounding box, less the notch at the northeast
+[[goal]]
+figure = "die_width_um"
+min = 2724.0
+max = 2724.0
+
+[[goal]]
+figure = "die_height_um"
+min = 1425.06
+max = 1425.06
