@@ -12,8 +12,10 @@ one right-ear weight vector, which the filter-and-sum unit reads through a
 dedicated port. A host sets the forgetting factors, the diagonal loading and
 the solve interval through a register port.
 
-The block is one flat level on IHP SG13G2. It has about 32,000 standard
-cells and eight SRAM macros, and it is closed at 115 MHz at the slow corner.
+The block is one flat level on IHP SG13G2. It was planned at about 32,000
+standard cells and has 47,081 after synthesis (44,557 without buffers and
+ties), with two solver multipliers, and eight SRAM macros. It is closed at
+115 MHz at the slow corner.
 Its ports, registers and the outcome of every collision are given in the
 document "Interface". The bit-exact arithmetic is given in the document
 "Arithmetic".
@@ -366,10 +368,17 @@ and macros together.
      - about 3.29 mm2
 
 A rectangle of 3.29 mm2 at a height of 1,440 um is 2,285 um wide, rounded to
-about 2,300 um. The outline is then about 2,300 by 1,440 um, the notch about
-920 by 576 um, and the northwest region 1,380 um wide and 576 um tall. These
-figures are estimates from the macro sizes and the planned cell area, and
-they will be updated from the first synthesis and placement.
+about 2,300 um. These were the plan's estimates from the macro sizes and the
+planned cell area.
+
+The synthesized netlist has 0.704 mm2 of cells before scan, and scan flops
+add 0.095 mm2, so 0.799 mm2 of cells and 0.943 mm2 of memories must fit at
+54%. The floorplan script takes an arm of 224 rows (846.72 um) for the
+rotated bank, which gives a die height of 1,425.06 um and a notch 570.78 um
+tall. The width that brings the L to 54% is 2,716 to 2,724 um, depending on
+the netlist. The outline was frozen with the RTL at 2,724.00 by 1,425.06 um,
+with a notch of 1,089.60 by 570.78 um, and the floorplan script keeps that
+width from then on.
 
 Regions
 -------
@@ -604,7 +613,8 @@ compares every weight word with the model's output. It has these runs.
      - What it checks
    * - ``workload``
      - Six solved frames, voiced and unvoiced back to back, against the
-       model, and the two figures
+       model, and the two figures. The run also fails when a frame takes
+       longer than the 25,554 cycles measured at freeze.
    * - ``partial``
      - Weights every fourth frame, and the partial-load activity
    * - ``idle``
@@ -621,8 +631,32 @@ compares every weight word with the model's output. It has these runs.
    * - ``regs``
      - Register map, reset values and configuration timing
    * - ``reset_core``
-     - ``rst_n`` alone in mid-traffic, and accesses in the first cycle after
-       it
+     - ``rst_n`` alone in mid-traffic and during an update, accesses in the
+       first cycle after it, and both resets released in scan mode
    * - ``reset_reg``
      - ``rst_reg_n`` alone in mid-transfer, and accesses in the first cycle
        after it
+   * - ``queue``
+     - Two complete frames waiting behind a solve, taken oldest first from
+       either buffer
+   * - ``loud``
+     - Full-scale samples that saturate the covariances, a noise trace of
+       exactly 2^31 and a normalization that rounds up to the 24-bit limit,
+       with the configuration changed between frames
+
+Three planted faults (a voice flag taken from the other buffer, a weight
+valid flag set at the push, write data cleared by ``rst_reg_n``) are listed
+in the sign-off configuration, and each must fail the testbench. The runs
+cover every line and branch of the RTL but the points listed as unreachable
+there, each with its reason.
+
+RTL freeze
+==========
+
+The RTL is frozen. The frozen design has two solver multipliers
+(``SOLVER_MULTS = 2``), 47,081 cells after synthesis (44,557 without
+buffers and ties, 6,561 flops), and the outline of 2,724.00 by 1,425.06 um
+given under Floorplan. Two solver multipliers were chosen because they come
+nearest the planned 32,000 cells (three give 51,213 cells without buffers and
+ties). From freeze on, a change to the RTL needs a reason from a report, a
+review or a failing test, and its run record names it.
