@@ -61,5 +61,6 @@ check_floorplan_final: $(FLOW_DIR)/final.def
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Build to GDS, run every sign-off check and the project's own checks
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff:
 	$(PYTHON) scripts/run_signoff.py

@@ -9,12 +9,13 @@ import sys
 import time
 
 cores = os.environ.get("SIGNOFF_CORES", "8")
+record = ["--record"] if os.environ.get("SIGNOFF_RECORD") == "1" else []
 final_netlist = "build/flow/final.v"
 
 # Steps in order: name, command, whether the rest needs it
 STEPS = [
     ("layout to GDS", ["make", "final"], True),
-    ("sign-off command, every check", ["signoff", "run", "signoff/mwf_engine.toml", "-j", cores], False),
+    ("sign-off command, every check", ["signoff", "run", "signoff/mwf_engine.toml", "-j", cores, *record], False),
     ("scan shift through all nine chains", ["make", "scan-sim", f"SCAN_NETLIST={final_netlist}"], False),
     ("four-state reset simulation", ["make", "xprop", f"XPROP_NETLIST={final_netlist}"], False),
     ("power runs: sustained, partial load, idle", ["make", "power-runs", "POWER_STAGE=routed"], False),

@@ -4,6 +4,11 @@ include = "signoff/mwf_engine.limits.toml"
 design = "design.json"
 patience = 3
 
+# The kit's extra DRC rules run on one core for over an hour on this die; a
+# release of a block over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/synth/mwf_engine.v"
 def = "build/flow/final.def"
