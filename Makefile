@@ -43,9 +43,9 @@ solver-unit:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-# The same with coverage and the mutants
+# The same with coverage and the mutants, as CI runs it
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # Judge the placed design's constraints before routing
 early: $(FLOW_DIR)/8_detail_place.odb

@@ -12,7 +12,7 @@ STEPS = [
     ("model self-checks", ["model-test"]),
     ("root seed table", ["seed-check"]),
     ("solver unit vectors", ["solver-unit"]),
-    ("testbench and mutants", ["bench-ci"]),
+    ("testbench, coverage and mutants", ["bench-ci"]),
     ("synthesis to detailed placement", ["place"]),
     ("floorplan and scan targets", ["check_floorplan"]),
     ("placed netlist equals the RTL", ["eqcheck", "EQ_NETLIST=build/scan/mwf_engine_placed.v"]),
