@@ -91,3 +91,57 @@ is the file of its name in this folder.
      - -
      - 0.860 mm2 cells, 56.1% of the L
      - scan inputs' conditional SCD setup timed in func mode; setup dropped from scan_in in func mode
+   * - route-01
+     - clock tree (copy of the place-07 database)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - no cluster span limit (1,259 tree buffers against 2,600 at 60 um); memory clocks led over buffer chains from a tap chosen by arrival and distance
+   * - route-02
+     - GDS; sign-off slack, electrical, clocks
+     - +1.332
+     - 0
+     - +0.048
+     - 0 (80 edges over the reduced capacity, all with free tracks)
+     - 0 router
+     - 0.889 mm2 cells
+     - port_buffers failed on 36 ports; a buffer on every port that meets logic
+   * - route-03
+     - GDS; sign-off of ten groups including drc with the extra rules and lvs
+     - +0.955
+     - 0
+     - +0.056
+     - 0 (81 edges over the reduced capacity, all with free tracks)
+     - 0 router, 0 deck
+     - 0.894 mm2 cells, 47.9% of the core box
+     - all pass; 495 hold cells, 198 ahead of memory inputs (finding R10)
+   * - route-04
+     - GDS on the frozen outline, flow timing only
+     - +0.901
+     - 0
+     - +0.104
+     - 0 (161 edges over the reduced capacity, all with free tracks)
+     - 0 router
+     - -
+     - no change needed on the frozen outline
+   * - power-01
+     - gate-level power runs on the routed netlist of 8f73817
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - idle 7.0% and partial load 32.0% of 17.22 mW full-load standard-cell power (typical corner); 99.4% of flops behind clock gates
+   * - rtl-01
+     - RTL changes before freeze
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - solver intermediate formats, frame order with both buffers full, core-side clear of the register port (R14)
