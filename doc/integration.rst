@@ -17,32 +17,101 @@ by the measured figure together with the run that produced it.
 Views
 =====
 
-The Makefile builds every view from the repository.
+``make handoff`` writes the views below into ``build/handoff/`` from the
+routed layout (``build/flow/final.odb``) and then checks them. The GDS is
+made earlier by ``make final`` and copied. Set ``HANDOFF_LAYOUT_DIR`` to take
+the layout from another folder. ``make handoff_check`` repeats the checks
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - File
+     - Contents
+     - Made by
+   * - ``mwf_engine.gds``
+     - The routed block with the SRAM macros merged in
+     - A copy of ``build/flow/final.gds``
+   * - ``mwf_engine.lef``
+     - Outline, signal pins, supply pins ``VDD`` and ``VSS`` on TopMetal1,
+       and obstructions. Metal1 to TopMetal1 are blocked over the whole die,
+       and TopMetal2 over the notch only.
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``mwf_engine_slow.lib``
+     - Timing model of the func mode at 1.08 V, 125 C
+     - ``write_timing_model``
+   * - ``mwf_engine_fast.lib``
+     - Timing model of the func mode at 1.32 V, -40 C (memories at -55 C)
+     - ``write_timing_model``
+   * - ``mwf_engine.v``
+     - The scan-inserted, routed netlist without fill cells
+     - ``write_verilog``
+   * - ``mwf_engine_slow.spef``, ``mwf_engine_fast.spef``
+     - Parasitics of the routed block
+     - ``extract_parasitics`` with the kit's extraction rules
+   * - ``mwf_engine_func.sdc``, ``mwf_engine_shift.sdc``
+     - The block's constraints for the functional and the shift mode
+     - ``write_sdc``
+   * - Power report
+     - Standard-cell power of the sustained, partial-load and idle runs and
+       their ratios
+     - The power runs
+
+Each timing model is written in a session of its own with only its corner's
+libraries loaded, because a second corner in the session gives the fast model
+the slow clock-to-output. The models read the functional constraints without
+their ``set_driving_cell`` line, which would add the driving cell's delay to
+every arc. The layout tool warns that the models leave out path exceptions
+with ``-through`` or ``-to``, so they may be tighter than the block.
+
+The kit's extraction rules hold one model, so the slow and the fast SPEF
+carry the same nominal resistance and capacitance. Sign-off extracts its own
+parasitics with the slow corner's at their maximum and the fast corner's at
+their minimum.
+
+The written constraints time each port against the clock pin of a register
+inside the block. Use them with the netlist and its SPEF, not with the
+Liberty models.
+
+The abstract blocks TopMetal2 only where the layout does, over the notch. The
+tool's option blocks every layer in use over the whole die, so the session
+puts the layout's own TopMetal2 obstructions back in place of that box.
+
+The checks read each view once and fail on a missing file or section. The
+first run of ``make handoff`` was on the routed layout at the 2716.32 um
+outline, before the outline was frozen. It took about a minute and every
+check passed:
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - View
-     - Contents
-   * - GDS
-     - The routed block with the SRAM macros merged in
+     - What the check found
    * - Abstract LEF
-     - Outline, pins, supply pins and routing obstructions on Metal1 to
-       Metal5 and TopMetal1. TopMetal2 carries no obstruction.
-   * - Liberty, slow corner
-     - Timing model at 1.08 V, 125 C
-   * - Liberty, fast corner
-     - Timing model at 1.32 V, -40 C
+     - Size 2716.32 by 1425.06 um as the die, 313 of 313 signal pins on their
+       edges (``smp_*`` west, ``wgt_*`` east, the rest south), 36 shapes each
+       of ``VDD`` and ``VSS`` on TopMetal1, Metal1 to TopMetal1 blocked over
+       the die and TopMetal2 over the notch only
+   * - Liberty
+     - Every port of the netlist at both corners. The late clock-to-output
+       from ``clk`` to ``wgt_rdata[0]`` at the smallest slew and load is
+       2.234 ns slow and 0.970 ns fast.
    * - Netlist
-     - The scan-inserted, routed Verilog netlist
+     - 313 port bits with ``scan_en``, ``scan_mode``, ``scan_in`` and
+       ``scan_out``, 6,555 scan flops, 8 memories, no fill cells
    * - SPEF
-     - Parasitics of the routed block
+     - 56,958 nets in each file
    * - SDC
-     - The block's constraints for the functional and the shift mode
-   * - Power report
-     - Standard-cell power of the sustained, partial-load and idle runs and
-       their ratios
+     - Clocks ``clk`` and ``clk_reg``, ``scan_mode`` held at 0 in func and
+       at 1 in shift, 614 port delays in each
+   * - GDS
+     - Equal to the final layout
+
+The check failed, as it should, on a copy of the views with one pin moved off
+its edge, the supply pins on Metal5 and the slow model copied as the fast
+one, and on a copy without the netlist.
 
 Outline and pins
 ================
