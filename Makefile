@@ -11,6 +11,7 @@ include flow/flow.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include flow/route.mk
+include flow/handoff.mk
 include tests/power/power.mk
 
 .PHONY: all cases check-cases model-test seed-check solver-unit bench bench-ci early ci signoff check_floorplan_final
