@@ -21,6 +21,7 @@ STEPS = [
     ("power runs: sustained, partial load, idle", ["make", "power-runs", "POWER_STAGE=routed"], False),
     ("flops behind clock gates", ["make", "gated-share", "POWER_STAGE=routed"], False),
     ("utilization over the L and floorplan targets", ["make", "check_floorplan_final"], False),
+    ("hand-off views", ["make", "handoff"], False),
 ]
 
 log_dir = pathlib.Path("build/signoff-steps")
