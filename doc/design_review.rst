@@ -90,6 +90,7 @@ named by their ``+test`` argument.
        Configuration, flags and frame state are gated by writes and frame
        events.
      - Gated-flop count, ``idle``, ``partial`` and ``workload`` power runs
+       (power-01: 99.4% of flops gated, idle 7.0% and partial load 32.0%)
    * - R10
      - The 512x64 macro needs up to 1.05 ns of input hold at the slow corner,
        about one delay cell per driven bit (520 to 970 cells).
@@ -97,6 +98,8 @@ named by their ``+test`` argument.
      - SRAM clock pins on an early branch, about 0.6 to 0.8 ns, and delay
        cells for the rest.
      - Hold at both corners in sign-off, hold buffer count in the run record
+       (route-03: 495 hold cells, 198 of them ahead of memory inputs; the
+       five memories behind the bank gate lead by only 0.20 to 0.41 ns)
    * - R11
      - Buffer 1 is active and buffer 0 takes its 64th bin at edge n. If the
        frame counts as complete only when the beat's last word is written, a
