@@ -52,3 +52,17 @@ Own checks
 The scan shift through all nine chains passed (chains 0 to 7 on ``clk`` with
 810 or 811 flops, chain 8 on ``clk_reg`` with 74), and so did the four-state
 reset simulation on the RTL and on the routed netlist.
+
+The power runs on the routed netlist of this run (standard cells, typical
+corner) gave::
+
+   run             window us   internal  switching    leakage      seq     comb    clock  total mW   share
+   Sustained          1111.0     9.9437     6.7716     0.0117   6.3308   5.5576   4.8385   16.7269  100.0%
+   Partial load        864.1     3.1981     2.1585     0.0116   1.7651   1.4950   2.1080    5.3681   32.1%
+   Idle                 26.0     0.7180     0.4557     0.0116   0.0852   0.0061   1.0940    1.1853    7.1%
+
+Idle is 7.1% of full load (at most 15%) and partial load 32.1% (at most 45%).
+6,521 of 6,561 flops (99.4%) are behind clock gates, 6,456 of 6,487 on
+``clk`` and 65 of 74 on ``clk_reg``. The floorplan check passed on the routed
+layout, with 56.8% utilization over the L-shaped core of 3.226 mm2 (cells
+0.891 mm2, memories 0.943 mm2).
