@@ -15,7 +15,7 @@ DESIGN_SDC := constraints/mwf_engine.sdc
 SLOW_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach size,256x32 512x64 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: synth synth-power eqcheck
+.PHONY: synth synth-power equivalence
 
 # Synthesis
 SYNTH_DIR ?= build/synth
@@ -50,8 +50,8 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_DIR := $(shell readlink -f build)/eqcheck
 
-eqcheck: SHELL := /bin/bash
-eqcheck: $(EQ_NETLIST)
+equivalence: SHELL := /bin/bash
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp $(SLOW_LIBS) $(EQ_DIR)/in/
