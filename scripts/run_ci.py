@@ -15,7 +15,7 @@ STEPS = [
     ("testbench, coverage and mutants", ["bench-ci"]),
     ("synthesis to detailed placement", ["place"]),
     ("floorplan and scan targets", ["check_floorplan"]),
-    ("placed netlist equals the RTL", ["eqcheck", "EQ_NETLIST=build/scan/mwf_engine_placed.v"]),
+    ("placed netlist equals the RTL", ["equivalence", "EQ_NETLIST=build/scan/mwf_engine_placed.v"]),
     ("early sign-off on the placed layout", ["early"]),
 ]
 
@@ -30,7 +30,7 @@ for number, (name, arguments) in enumerate(STEPS, 1):
     print(f"ci: step {number} of {len(STEPS)}: {name} (make {' '.join(arguments)})", flush=True)
     start = time.time()
     with open(log, "w") as out:
-        if arguments[0] == "eqcheck":
+        if arguments[0] == "equivalence":
             prepare = subprocess.run(["make", "build/scan/mwf_engine_placed.v"], stdout=out, stderr=subprocess.STDOUT)
             status = prepare.returncode or subprocess.run(["make", *arguments], stdout=out, stderr=subprocess.STDOUT).returncode
         else:
