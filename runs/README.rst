@@ -145,3 +145,21 @@ is the file of its name in this folder.
      - -
      - -
      - solver intermediate formats, frame order with both buffers full, core-side clear of the register port (R14)
+   * - signoff-01
+     - GDS; every sign-off check, extra DRC rules included; own checks
+     - +1.322
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 0.891 mm2 cells, 56.8% over the L
+     - 28 checks pass; record waits for runs/signoff.csv; idle 7.1%, partial 32.1%, 99.4% gated
+   * - signoff-02
+     - GDS on the frozen outline; every sign-off check; own checks
+     - +1.322
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 0.891 mm2 cells
+     - SIGNOFF PASS, 30 checks; figures recorded in runs/signoff.csv
