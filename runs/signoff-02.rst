@@ -13,11 +13,11 @@ Verdict
 
 ::
 
-   PASS  lock         2 of 2 items passed
-   PASS  bench        15 of 15 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  slack        39 of 39 items passed
-   PASS  gatesim      22 of 22 items passed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 201 s
+   PASS  coverage     10 of 10 items passed, 296 s
+   PASS  slack        39 of 39 items passed, 417 s
+   PASS  gatesim      22 of 22 items passed, 1393 s
    PASS  mutants      2 of 2 items passed, 1983 s
    PASS  lvs          12 of 12 items passed, 2248 s
    PASS  drc          3 of 3 items passed, 2281 s
