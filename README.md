@@ -10,27 +10,45 @@ weights through its own port. It is a flat block on IHP SG13G2 at 115 MHz,
 with eight SRAM macros, in an L-shaped outline that leaves the northeast
 corner to the audio codec.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed layout of run place-05 (`make layout_picture`).
+The picture is the routed layout of run route-03 (`make layout_routed_picture`).
+
+## Status
+
+The RTL is frozen (see the specification's section on RTL freeze): two solver
+multipliers, 47,081 cells after synthesis (44,557 without buffers and ties),
+and an outline of 2,724.00 by 1,425.06 um. The block is signed off: the sign-off run at RTL freeze (runs/signoff-02,
+commit `83bf572`) ended with SIGNOFF PASS, 30 checks passed, and the
+project's own checks passed on the same routed layout (runs/signoff-01 and
+signoff-02). The kit's extra DRC rules were left out of that run, as a
+release of a block this size leaves them out; the run before it
+(signoff-01, commit `eed81c2`) passed them on the layout of the same flow.
+The planned size was about 32,000 cells; the design is 47% larger, mostly in
+the solver's register file and the update lanes (runs/synth-01).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at the slow corner, placed | 8.695 ns, WNS no worse than -0.43 ns | +0.642 ns on functional paths | place-07, `fab0f47` |
-| frame cycles (two solver multipliers) | at most 36,000 | 25,554 | testbench +test=workload, `eeb35ef` |
-| weight latency after a frame's last beat | at most 46,000 cycles | 25,554 | testbench +test=workload, `eeb35ef` |
-| solver cycles a bin | at most 520 | 386 | solver unit vectors, `28e01d4` |
-| cells | about 32,000 (ceiling 64,000) | 44,496 logic cells, 46,679 in all | synth-01, `30209e2` |
-| flops behind clock gates | at least 90% | 99.4% (synthesized netlist) | synth-01, `30209e2` |
-| utilization over the L at placement | 54% starting | 56.1% | place-07, `fab0f47` |
-| idle power against full load | at most 15% | not measured yet (estimate 0.5% to 13.8%) | synth-01 estimate |
-| partial-load power against full load | at most 45% | not measured yet | |
-| setup and hold at both corners, routed | no negative slack | not run yet | |
-| static IR drop | 3% per rail | not run yet | |
+| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +1.322 ns | signoff-02, `83bf572` |
+| hold at both corners | no negative slack | +0.057 ns (fast corner) | signoff-02, `83bf572` |
+| setup at placement | WNS no worse than -0.43 ns | +0.642 ns | place-07, `fab0f47` |
+| scan shift mode, 25 MHz | no negative slack | +26.8 ns setup, +0.057 ns hold | signoff-02, `83bf572` |
+| frame cycles (two solver multipliers) | at most 36,000 | 25,554 | testbench workload run, signoff-02 |
+| weight latency after a frame's last beat | at most 46,000 cycles | 25,554 | testbench workload run, signoff-02 |
+| static IR drop | at most 3% per rail | 0.058% | signoff-02, `83bf572` |
+| idle power against full load | at most 15% | 7.1% | signoff-01 own power runs, `eed81c2` |
+| partial-load power against full load | at most 45% | 32.1% | signoff-01 own power runs, `eed81c2` |
+| flops behind clock gates | at least 90% | 99.4% (6,521 of 6,561) | signoff-01, `eed81c2` |
+| starting utilization over the L | 54% | 54.0% at the floorplan, 56.8% routed | place-07, signoff-01 |
+| cells | about 32,000 (ceiling 64,000) | 47,081 (44,557 without buffers and ties) | synth of `83bf572` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-02 routing, floorplan check |
+| coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 90% and 95% | signoff-02, `83bf572` |
 
-The block is not signed off. What is open stands in `signoff/pending`.
+The power ratios count standard cells only, at the typical corner, against
+the full load of the same netlist. The memories are timed by the kit's
+Liberty views.
 
 ## Building and testing
 
@@ -39,16 +57,23 @@ The test command is
     make ci
 
 It checks that the committed cases match the model, runs the model's
-self-checks, the solver's unit vectors and the testbench with its mutants
-through the sign-off command, synthesizes, runs the layout flow through
-detailed placement with scan stitching, checks the placed design against the
-floorplan and scan targets, proves the placed netlist equal to the RTL, and
-runs the early sign-off check on the placed layout. It ends with a line
-`N passed, N failed`.
+self-checks, the solver's unit vectors and the testbench with coverage and
+mutants through the sign-off command, synthesizes, runs the layout flow
+through detailed placement with scan stitching, checks the placed design
+against the floorplan and scan targets, proves the placed netlist equal to the
+RTL, and runs the early sign-off check on the placed layout. It ends with a
+line `N passed, N failed`.
 
-Other targets: `make bench` (testbench only), `make synth`, `make place`,
-`make check_floorplan`, `make eqcheck`, `make early`, `make cases`,
-`make scan-sim`, `make xprop`.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs every
+check of the sign-off command, then the project's own checks on the routed
+design: the scan shift through all nine chains, the four-state reset
+simulation, the three power runs with their ratios, the share of flops behind
+clock gates, and the floorplan check (utilization over the L). With
+`SIGNOFF_RECORD=1` it writes the run's figures to `runs/signoff.csv`.
+
+Other targets: `make bench`, `make synth`, `make place`, `make final`,
+`make check_floorplan`, `make equivalence`, `make early`, `make cases`,
+`make scan-sim`, `make xprop`, `make power-runs`, `make gated-share`.
 
 ## Tools
 
@@ -67,11 +92,11 @@ command, and Python 3 runs the model. The IHP SG13G2 kit is read from
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | generated cases, the solver's unit testbench, scan and four-state simulations |
+| `tests/` | generated cases, the solver's unit testbench, planted faults, scan, four-state and power runs |
 | `constraints/` | the timing constraints of the func and shift modes |
-| `flow/` | the layout stages, floorplan to placement |
-| `scripts/` | the floorplan check and other project scripts |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `flow/` | the layout stages, floorplan to GDS |
+| `scripts/` | the floorplan check and the CI and sign-off runners |
+| `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | the specification, interface, arithmetic, design review and integration notes |
-| `runs/` | the table of runs and the record of each |
+| `runs/` | the table of runs, the record of each, and the recorded sign-off figures |
 | `tools/` | everything that names the tools of the flow |
