@@ -116,11 +116,13 @@ one, and on a copy without the netlist.
 Outline and pins
 ================
 
-The outline is an L, a rectangle of about 2,300 by 1,440 um (planned) less a
-notch of about 920 by 576 um at the northeast corner. The notch is kept empty
-for the audio codec's converters and references. The block places no cell,
-pin, wire or supply metal inside it, so you can place the codec there and
-route to it on any layer.
+The outline is an L, a rectangle of 2,724.00 by 1,425.06 um less a notch of
+1,089.60 by 570.78 um at the northeast corner, frozen with the RTL. The notch
+is kept empty for the audio codec's converters and references. The block
+places no cell, pin, wire or supply metal inside it. The abstract LEF
+describes the block as its rectangle with the notch obstructed on every
+layer, so your floorplan must let the codec overlap the block's bounding box
+in the notch.
 
 .. list-table::
    :header-rows: 1
