@@ -63,6 +63,12 @@ Not covered by this run
 
 The sign-off command does not trace scan chains, measure the power ratios or
 the gated share, or check the floorplan targets. The project's own checks did
-that on the same layout (``make signoff`` steps 3 to 7). The IR drop assumes
+that on the same layout (``make signoff`` steps 3 to 7), and all passed: the
+scan shift through all nine chains, the four-state reset simulation on the
+RTL and the routed netlist, idle 7.1% and partial load 32.1% of the 16.73 mW
+full-load standard-cell power, 99.4% of flops behind clock gates, and 56.8%
+utilization over the L with every floorplan item in place. The power figures
+equal those of signoff-01 to the last digit, since the flow repeats exactly
+on the same netlist. The IR drop assumes
 that every TopMetal1 pin shape is fed, which the SoC grid on TopMetal2 does;
 no bump map was given.

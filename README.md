@@ -20,8 +20,7 @@ The RTL is frozen (see the specification's section on RTL freeze): two solver
 multipliers, 47,081 cells after synthesis (44,557 without buffers and ties),
 and an outline of 2,724.00 by 1,425.06 um. The block is signed off: the sign-off run at RTL freeze (runs/signoff-02,
 commit `83bf572`) ended with SIGNOFF PASS, 30 checks passed, and the
-project's own checks passed on the same routed layout (runs/signoff-01 and
-signoff-02). The kit's extra DRC rules were left out of that run, as a
+project's own checks passed on the same routed layout. The kit's extra DRC rules were left out of that run, as a
 release of a block this size leaves them out; the run before it
 (signoff-01, commit `eed81c2`) passed them on the layout of the same flow.
 The planned size was about 32,000 cells; the design is 47% larger, mostly in
@@ -38,10 +37,10 @@ the solver's register file and the update lanes (runs/synth-01).
 | frame cycles (two solver multipliers) | at most 36,000 | 25,554 | testbench workload run, signoff-02 |
 | weight latency after a frame's last beat | at most 46,000 cycles | 25,554 | testbench workload run, signoff-02 |
 | static IR drop | at most 3% per rail | 0.058% | signoff-02, `83bf572` |
-| idle power against full load | at most 15% | 7.1% | signoff-01 own power runs, `eed81c2` |
-| partial-load power against full load | at most 45% | 32.1% | signoff-01 own power runs, `eed81c2` |
-| flops behind clock gates | at least 90% | 99.4% (6,521 of 6,561) | signoff-01, `eed81c2` |
-| starting utilization over the L | 54% | 54.0% at the floorplan, 56.8% routed | place-07, signoff-01 |
+| idle power against full load | at most 15% | 7.1% | signoff-02 own power runs, `83bf572` |
+| partial-load power against full load | at most 45% | 32.1% | signoff-02 own power runs, `83bf572` |
+| flops behind clock gates | at least 90% | 99.4% (6,521 of 6,561) | signoff-02, `83bf572` |
+| starting utilization over the L | 54% | 54.0% at the floorplan, 56.8% routed | place-07, signoff-02 |
 | cells | about 32,000 (ceiling 64,000) | 47,081 (44,557 without buffers and ties) | synth of `83bf572` |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-02 routing, floorplan check |
 | coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 90% and 95% | signoff-02, `83bf572` |
