@@ -79,8 +79,8 @@ tool's option blocks every layer in use over the whole die, so the session
 puts the layout's own TopMetal2 obstructions back in place of that box.
 
 The checks read each view once and fail on a missing file or section. The
-first run of ``make handoff`` was on the routed layout at the 2716.32 um
-outline, before the outline was frozen. It took about a minute and every
+run of ``make handoff`` on the routed layout of the sign-off run at RTL
+freeze (run signoff-02, 2,724.00 um outline) took about a minute, and every
 check passed:
 
 .. list-table::
@@ -90,19 +90,19 @@ check passed:
    * - View
      - What the check found
    * - Abstract LEF
-     - Size 2716.32 by 1425.06 um as the die, 313 of 313 signal pins on their
+     - Size 2724.00 by 1425.06 um as the die, 313 of 313 signal pins on their
        edges (``smp_*`` west, ``wgt_*`` east, the rest south), 36 shapes each
        of ``VDD`` and ``VSS`` on TopMetal1, Metal1 to TopMetal1 blocked over
        the die and TopMetal2 over the notch only
    * - Liberty
      - Every port of the netlist at both corners. The late clock-to-output
        from ``clk`` to ``wgt_rdata[0]`` at the smallest slew and load is
-       2.234 ns slow and 0.970 ns fast.
+       2.425 ns slow and 1.054 ns fast.
    * - Netlist
      - 313 port bits with ``scan_en``, ``scan_mode``, ``scan_in`` and
-       ``scan_out``, 6,555 scan flops, 8 memories, no fill cells
+       ``scan_out``, 6,561 scan flops, 8 memories, no fill cells
    * - SPEF
-     - 56,958 nets in each file
+     - 57,211 nets in each file
    * - SDC
      - Clocks ``clk`` and ``clk_reg``, ``scan_mode`` held at 0 in func and
        at 1 in shift, 614 port delays in each
