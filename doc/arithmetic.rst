@@ -394,6 +394,14 @@ Weights
 The eight weight words go to addresses ``{ear, bin, mic}`` as
 ``{16'b0, im[23:0], re[23:0]}``, ear 0 first, microphones in ascending order.
 
+They are written only when the bin's Rnn trace is positive (``T > 0``) and
+its power step reached the floor (``n2acc >= FLOOR``). Otherwise the bin
+writes no weight word and its two groups keep their stored words, or the
+default words if they have none. A zero Rnn gives no exponent, and a zero
+or near-zero power step gives a zero gain, so in either case the computed
+weights would replace a usable filter with a meaningless one. The
+computation itself runs the same way in both cases.
+
 Operation count
 ---------------
 
@@ -471,8 +479,9 @@ A frame solves when ``CTRL.SOLVE_QUARTER`` is 0, or when the count of started
 frames since reset is a multiple of four at its start. A weight read returns
 the stored word when the valid flag of its ear and bin is set. Otherwise it
 returns the default, ``re = 2^20`` on ear 0 microphone 0 and on ear 1
-microphone 2, and zero everywhere else. A solve writes all 128 groups, so
-defaults are visible only before the first solve.
+microphone 2, and zero everywhere else. A solve writes the two groups of
+every bin that passes the rule under `Weights`_, so a bin's defaults stay
+visible until its first solve with both covariances in use.
 
 Choices made in the model
 =========================
@@ -496,8 +505,8 @@ them, because the unit vectors exercise each of them.
        but a word with one is not cleared by the solver (unit vectors 196 to
        199 carry one).
    * - ``FLOOR = 0``
-     - A zero power step is then written as a zero eigenvector. Keep
-       ``FLOOR`` at 1 or more.
+     - A zero power step is then written as a zero eigenvector, and zero
+       weights follow. Keep ``FLOOR`` at 1 or more.
    * - Eigenvector words with the valid flag clear
      - Ignored. The unit vectors put arbitrary values there.
 

@@ -83,6 +83,13 @@ a rising edge, apart from the asynchronous effect of a reset described under
      - 1
      - ``clk``
      - Weight read request.
+   * - ``wgt_ready``
+     - out
+     - 1
+     - ``clk``
+     - The block takes a read at a rising edge where ``wgt_ren`` and
+       ``wgt_ready`` are both high. Low only during and just after a core
+       reset.
    * - ``wgt_addr``
      - in
      - 9
@@ -102,7 +109,7 @@ a rising edge, apart from the asynchronous effect of a reset described under
      - out
      - 1
      - ``clk``
-     - One-cycle pulse, a whole weight set has been written.
+     - One-cycle pulse, a solve has ended and its weights are in the bank.
    * - ``reg_req``
      - in
      - 1
@@ -179,6 +186,10 @@ and edge 3 is the first edge at which a port takes a transfer. This count
 holds when the pin rises at least 1 ns away from a rising edge. Closer to the
 edge it can be one edge later.
 
+Hold each reset pin low for at least 100 ns, two periods of ``clk_reg``. The
+other clock domain sees a reset only through a two-flop synchronizer, and a
+shorter pulse can be missed there.
+
 Asserting ``rst_n`` alone does the following:
 
 * It returns every register on ``clk`` to its reset value, including the
@@ -186,24 +197,35 @@ Asserting ``rst_n`` alone does the following:
   ``CTRL.SOLVE_QUARTER``.
 * It frees both sample buffers, discards the beat being written and every
   partial or complete frame, and stops the frame being processed.
-* It clears every eigenvector and weight valid flag and empties the weight
-  write buffer. A read in flight never returns, so ``wgt_rvalid`` and
-  ``wgt_update`` stay low until new reads and weights arrive.
-* It takes ``smp_ready`` and ``reg_ack`` low at once.
+* It clears every eigenvector valid flag, returns every weight group to its
+  default words and empties the weight write buffer. Reads in flight are cancelled and never return, so
+  ``wgt_rvalid`` and ``wgt_update`` stay low until new reads and weights
+  arrive. Reissue any read that has not returned.
+* It takes ``smp_ready`` and ``wgt_ready`` low at once.
+* The ``clk_reg`` side of the register port sees ``rst_n`` through a
+  two-flop synchronizer on ``clk_reg``, on assertion as well as release, and
+  clears its handshake at a rising edge of ``clk_reg``. Counting edges of
+  ``clk_reg`` from the fall of ``rst_n`` as above, ``reg_ack`` is low after
+  edge 3, and it never changes between edges of ``clk_reg``. Until then a
+  transfer whose access the ``clk`` side performed before the reset can
+  still be acknowledged.
 * After release the block zeroes the covariance banks in a clear phase of 512
   cycles (``STATUS.CLEARING``). Beats, weight reads and register transfers are
   taken during the clear phase. A frame that completes meanwhile waits until
   the clear phase ends.
 
 Asserting ``rst_reg_n`` alone resets only the register port. It takes
-``reg_ack`` low at once and abandons the transfer in flight. The
-configuration, frames and weights are not affected, and the sample stream and
-weight port go on working.
+``reg_ack`` low at once and abandons the transfer in flight. The ``clk``
+side of the register port sees ``rst_reg_n`` through a two-flop synchronizer
+on ``clk`` and clears its handshake at a rising edge of ``clk``, so a write
+that the reset cuts is performed whole or not at all. The configuration,
+frames and weights are not affected, and the sample stream and weight port
+go on working.
 
 No port takes a transfer while the logic behind it is in reset. The register
 port needs both sides, so it is held idle while either reset is asserted and
-until both synchronized resets are released. The first edges that take a
-transfer are these.
+until both sides have seen both resets released. The first edges that take
+a transfer are these.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +238,8 @@ transfer are these.
      - Edge 3 of ``clk``. ``smp_ready`` is high from edge 2.
      - Not affected.
    * - Weight port
-     - Edge 3 of ``clk``. The read returns a default word.
+     - Edge 4 of ``clk``. ``wgt_ready`` is high from edge 3. The read
+       returns a default word.
      - Not affected.
    * - Register port
      - Edge 3 of ``clk_reg``, counted from ``rst_n`` rising.
@@ -226,6 +249,13 @@ A beat taken at edge 3 after ``rst_n`` is dropped and counted in
 ``ERRORS.DROPPED`` unless it carries ``smp_frame_start``, in which case it
 opens a frame in buffer 0. A register transfer started at edge 3 completes
 normally.
+
+Outputs on ``clk`` change only after a rising edge of ``clk``, apart from
+``smp_ready``, ``wgt_ready``, ``wgt_rvalid`` and ``wgt_update`` falling at
+once when ``rst_n`` is asserted. ``rst_reg_n`` changes none of them. If a
+source or reader stays out of reset while the block is reset, assert
+``rst_n`` in step with ``clk``, as a reset controller on ``clk`` does, so
+that it never sees these outputs change between edges.
 
 Sample stream
 =============
@@ -332,24 +362,29 @@ and they match the reference model bit for bit.
 Read timing
 -----------
 
-A read is requested by holding ``wgt_ren`` high at a rising edge, with the
-address in ``wgt_addr``. You can request a read at every edge, and a read is
-never refused. The read latency is 3. If a read is requested at edge n,
-``wgt_rvalid`` is high and ``wgt_rdata`` holds the word between edges n+3 and
-n+4, so a monitor that samples at rising edges sees them at edge n+4. Results
-return in request order.
+A read is taken at a rising edge at which ``wgt_ren`` and ``wgt_ready`` are
+both high, with the address in ``wgt_addr``. ``wgt_ready`` is low only while
+the block is in reset and until edge 3 after ``rst_n`` rises, so outside a
+reset you can request a read at every edge and no read is refused. A request
+at an edge where ``wgt_ready`` is low is ignored and gives no
+``wgt_rvalid``. The read latency is 3. If a read is taken at edge n,
+``wgt_rvalid`` is high and ``wgt_rdata`` holds the word between edges n+3
+and n+4, so a monitor that samples at rising edges sees them at edge n+4.
+Results return in request order.
 
-The word returned is the one in the weight bank at edge n+1, when the read
-accesses the bank, with the valid flag of its group taken at the same edge.
+The read accesses the bank at edge n+1. It returns the word of the group's
+current version at that edge, as defined below.
 
-Valid flags and default words
------------------------------
+Groups and versions
+-------------------
 
-The block keeps one valid flag for each ear and bin (a group of four words).
-All 128 flags are cleared by ``rst_n`` and by nothing else. A flag is set when
-the last word of its group (microphone 3) is written into the weight bank.
-While a group's flag is clear, a read of that group returns a default word,
-which is a unit weight on the ear's reference microphone.
+The four words of one ear and bin (a group) form one weight vector. The
+solver writes a group's four words together, and a new version of a group
+becomes current at the edge at which its microphone 0 word is written into
+the bank. From that edge on, a read of any word of the group returns the new
+version, whether or not that word has reached the bank yet. A group that has
+had no version since ``rst_n`` returns default words, which give a unit
+weight on the ear's reference microphone.
 
 .. list-table::
    :header-rows: 1
@@ -364,19 +399,31 @@ which is a unit weight on the ear's reference microphone.
    * - Every other address
      - ``0x0000_0000_0000_0000``
 
+No word reaches the bank in a cycle in which a read holds it, so a group
+cannot change between reads taken at consecutive edges. Read the four words
+of a vector at four consecutive edges, in any order, and you get one version
+of it. Reads of a group that are further apart can come from different
+versions, each of them whole.
+
 Write buffer and ``wgt_update``
 -------------------------------
 
 The solver writes each bin's eight words in the order ear 0 microphones 0 to
-3, then ear 1 microphones 0 to 3, and bins in order 0 to 63. The words pass
-through a write buffer of eight entries. The head of the buffer is written
-into the bank in any cycle in which no read accesses the bank, so reads
-always take precedence, and the solver waits while the buffer is full.
-``STATUS.WBUF_PENDING`` is high while the buffer holds a word.
+3, then ear 1 microphones 0 to 3, and bins in order 0 to 63. A bin whose
+noise covariance is zero, or whose power step stays below ``FLOOR``, is not
+written, and its groups keep their current versions ("Arithmetic" gives the
+exact rule). The words pass through a write buffer that holds two groups.
+The head of the buffer is written into the bank in any cycle in which no
+read accesses the bank, so reads always take precedence, and the solver
+waits while the buffer is full. A group leaves the buffer when its
+microphone 3 word has been written. ``STATUS.WBUF_PENDING`` is high while
+the buffer holds a group.
 
-``wgt_update`` pulses for one cycle, one cycle after the last word of a weight
-set (ear 1, bin 63, microphone 3) is written into the bank. A read requested
-at or after the edge at which you see ``wgt_update`` high returns the new set.
+``wgt_update`` pulses for one cycle once a solve has ended and every word it
+wrote is in the bank: one cycle after the later of the edge at which the
+solver finishes bin 63 and the edge at which the buffer's last word is
+written. A solve that writes no bin still gives its pulse. A read taken at
+or after the edge at which you see ``wgt_update`` high returns the new set.
 The first word of the next set cannot reach the bank before the next
 frame's update phase, at least 768 cycles long, has ended, and no write
 reaches the bank while reads take every cycle. If you read all 512 words on
@@ -422,9 +469,13 @@ Transfers and resets
 --------------------
 
 A reset abandons the transfer in flight. ``reg_ack`` goes low, or stays low,
-and ``reg_rdata`` is not valid. If you still hold ``reg_req`` high once both
-resets are released, the transfer is carried out again from the start and
-acknowledged once. What happens to the access itself depends on the reset:
+and ``reg_rdata`` is not valid, at once for ``rst_reg_n`` and after edge 3 of
+``clk_reg`` for ``rst_n`` (see `Resets`_). A transfer that the ``clk`` side
+had already answered when ``rst_n`` fell can be acknowledged in between, and
+its ``reg_ack`` then falls at that edge whether or not ``reg_req`` is still
+high. If you still hold ``reg_req`` high once both resets are released, the
+transfer is carried out again from the start and acknowledged once. What
+happens to the access itself depends on the reset:
 
 .. list-table::
    :header-rows: 1
@@ -591,16 +642,22 @@ buffer or register. Where the order is free it says so.
    * - Case
      - Outcome
    * - Weight read and a buffered write of the same address
-     - The read takes the bank and returns the word that was there at its
-       access, or the default word if the group's flag was clear. A write
-       still in the buffer is not forwarded. The write follows later.
-   * - Weight read of a group while the solver rewrites it
-     - Each word is either the old or the new one, whichever was in the bank
-       at its access, so reads of one group can mix two sets. Read after
-       ``wgt_update`` for a whole set.
-   * - Weight read at the edge at which a group's last word is written
-     - The read wins and is served first, with the flag still clear or the
-       old word. Word and flag always come from the same access.
+     - The read returns its group's current version at its access. If that
+       version's word is still in the buffer, the read takes it from there.
+       A version whose microphone 0 word has not been written is not seen.
+   * - Weight reads of a group while the solver rewrites it
+     - Reads at consecutive edges see one version. Reads further apart can
+       see the old version and then the new one, and never the new one and
+       then the old.
+   * - Weight read at the edge at which a group's microphone 0 word would be
+       written
+     - The read wins and sees the old version. The new version becomes
+       current when the word is written at a later edge.
+   * - Weight read requested while ``wgt_ready`` is low
+     - Ignored. No ``wgt_rvalid`` follows.
+   * - Solve in which a bin is not written
+     - Its two groups keep their current versions, or the default words
+       after reset. ``wgt_update`` still follows the solve.
    * - Weight reads on every cycle during a solve
      - No weight is written. The solver stops when the buffer is full and
        resumes when reads leave a cycle free.
@@ -647,10 +704,10 @@ buffer or register. Where the order is free it says so.
      - The beat and its frame are discarded. Buffer contents left behind are
        never used, because the written-bin masks are cleared.
    * - ``rst_n`` with a weight read in flight
-     - The read is lost and ``wgt_rvalid`` stays low.
+     - The read is cancelled and ``wgt_rvalid`` stays low. Reissue it once
+       ``wgt_ready`` is high.
    * - ``rst_n`` with weight words in the write buffer
-     - The words are discarded and the valid flags cleared, so reads return
-       default words.
+     - The words are discarded and every group returns default words.
    * - ``rst_n`` or ``rst_reg_n`` with a register transfer in flight
      - See `Transfers and resets`_.
    * - ``rst_reg_n`` during frames
