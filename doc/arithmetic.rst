@@ -506,7 +506,8 @@ them, because the unit vectors exercise each of them.
        199 carry one).
    * - ``FLOOR = 0``
      - A zero power step is then written as a zero eigenvector, and zero
-       weights follow. Keep ``FLOOR`` at 1 or more.
+       weights follow when the Rnn trace is positive. Keep ``FLOOR`` at 1 or
+       more.
    * - Eigenvector words with the valid flag clear
      - Ignored. The unit vectors put arbitrary values there.
 
@@ -590,6 +591,11 @@ to fail on a deliberately altered copy of the model.
    * - Eigenvector floor
      - A zero Ryy never writes an eigenvector, and ``FLOOR`` equal to
        ``n2acc`` writes while one more does not
+   * - Weight write rule
+     - A zero or negative Rnn trace and a power step below ``FLOOR`` write no
+       weight word and keep the default or previous words, while ``FLOOR``
+       equal to ``n2acc`` and a trace of ``2^33 - 4`` write. An unvoiced first
+       frame keeps every default word.
    * - Engine
      - Default words, the solve schedule of ``SOLVE_QUARTER`` and the register
        field masks

@@ -178,8 +178,12 @@ def norm_acc(values, weights=None):
 
 # Exponent and normalization
 
+def rnn_trace(diagonal):
+    return sum(c[0] for c in diagonal)
+
+
 def trace_exponent(diagonal):
-    total = sum(c[0] for c in diagonal)
+    total = rnn_trace(diagonal)
     if total <= 0:
         return 0
     return max(0, bitlen(total) - 16)
@@ -200,7 +204,9 @@ def full_matrix(words):
 def load_matrices(cov, loading):
     rnn = full_matrix((cov["nn0"], cov["nn1"]))
     ryy = full_matrix((cov["yy0"], cov["yy1"]))
-    e = trace_exponent([rnn[(i, i)] for i in range(MICS)])
+    diagonal = [rnn[(i, i)] for i in range(MICS)]
+    total = rnn_trace(diagonal)
+    e = trace_exponent(diagonal)
 
     # Normalize the lower triangle of Rnn and load its diagonal
     a = [[None] * MICS for _ in range(MICS)]
@@ -220,15 +226,15 @@ def load_matrices(cov, loading):
                 b[i][j] = normalize(ryy[(i, j)], e)
             else:
                 b[i][j] = conj24(normalize(ryy[(j, i)], e))
-    return e, a, b
+    return total, e, a, b
 
 
 # Per-bin solver
 
 def solve_bin(cov, eig_words, eig_valid, loading, floor, trace=None):
-    """Return (weight words, eigenvector words, written)."""
+    """Return (weight words, eigenvector words, eigenvector written, weights written)."""
     calls = []
-    e, a, b = load_matrices(cov, loading)
+    total, e, a, b = load_matrices(cov, loading)
 
     # Factor the loaded Rnn
     lower = [[(0, 0)] * MICS for _ in range(MICS)]
@@ -318,15 +324,18 @@ def solve_bin(cov, eig_words, eig_valid, loading, floor, trace=None):
         for i in range(MICS):
             weights.append(dot((0, 0), 0, [(c, u[i], 0, 0)], 16))
 
+    # Write weights only with a positive Rnn trace and a power step at or above the floor
+    weights_written = total > 0 and written
+
     if trace is not None:
         trace.update(
-            e=e, A=a, B=b, d=diag, L=lower, invL=inv_l, X=x, W=w, v_prev=v_prev,
+            T=total, e=e, A=a, B=b, d=diag, L=lower, invL=inv_l, X=x, W=w, v_prev=v_prev,
             y=y, n2acc=n2acc, written=written, sh=shift, vn=vn, z=z,
             lamacc=lamacc, lam=lam, g=gain, t0=t0, t2=t2, u=u, cref=cref,
-            weights=weights, rsqrt_calls=calls)
+            weights=weights, weights_written=weights_written, rsqrt_calls=calls)
     weight_words = [pack24(value) for value in weights]
     eig_out = [pack24(value) for value in vn]
-    return weight_words, eig_out, written
+    return weight_words, eig_out, written, weights_written
 
 
 def default_weight(ear, mic):
@@ -357,6 +366,7 @@ class Engine:
         self.forget = RESET_FORGET
         self.loading = RESET_LOADING
         self.floor = RESET_FLOOR
+        self.kept_bins = []
 
     def write_config(self, ctrl, forget, loading, floor):
         self.ctrl = ctrl & 0x1
@@ -382,17 +392,20 @@ class Engine:
                 bank[address] = pack32(update_entry(old, outer(samples[i], samples[j]), k))
 
     def solve(self, bin_index, loading, floor):
-        weight_words, eig_words, written = solve_bin(
+        weight_words, eig_words, written, weights_written = solve_bin(
             self.bin_cov(bin_index), self.bin_eig(bin_index), self.eig_valid[bin_index],
             loading, floor)
         if written:
             for mic in range(MICS):
                 self.eig_bank[(bin_index << 2) | mic] = eig_words[mic]
             self.eig_valid[bin_index] = True
+        if not weights_written:
+            return False
         for ear in range(2):
             for mic in range(MICS):
                 self.weight_bank[weight_address(ear, bin_index, mic)] = weight_words[4 * ear + mic]
             self.weight_valid[(ear << 6) | bin_index] = True
+        return True
 
     def read_weight(self, address):
         ear = address >> 8
@@ -413,11 +426,14 @@ class Engine:
         if not solves:
             return None
 
+        # Note the bins that write no weights
+        self.kept_bins = []
         for bin_index in range(BINS):
             if on_solve is not None:
                 on_solve(bin_index, self.bin_cov(bin_index), self.bin_eig(bin_index),
                          self.eig_valid[bin_index], loading, floor)
-            self.solve(bin_index, loading, floor)
+            if not self.solve(bin_index, loading, floor):
+                self.kept_bins.append(bin_index)
         return [self.read_weight(address) for address in range(2 * BINS * MICS)]
 
 
@@ -431,7 +447,7 @@ def beat_word(samples):
 
 
 UNIT_IN_LINES = 28
-UNIT_OUT_LINES = 13
+UNIT_OUT_LINES = 14
 
 
 def unit_in_words(vector):
@@ -471,14 +487,14 @@ def format_complex(c):
 
 def print_trace(vector, out=sys.stdout):
     trace = {}
-    weights, eig_words, written = solve_bin(vector["cov"], vector["eig"], vector["eig_valid"],
-                                            vector["loading"], vector["floor"], trace)
+    weights, eig_words, _, _ = solve_bin(vector["cov"], vector["eig"], vector["eig_valid"],
+                                         vector["loading"], vector["floor"], trace)
     out.write("bin %d eig_valid %d loading %d floor %d\n"
               % (vector["bin"], vector["eig_valid"], vector["loading"], vector["floor"]))
     for slot in range(SLOTS):
         out.write("slot %d  %s\n" % (slot, "  ".join(
             "%s %016x" % (name, vector["cov"][name][slot]) for name in BANKS)))
-    out.write("e %d\n" % trace["e"])
+    out.write("T %d e %d\n" % (trace["T"], trace["e"]))
     for name in ("A", "B", "L", "X", "W"):
         matrix = trace[name]
         for i in range(MICS):
@@ -500,6 +516,7 @@ def print_trace(vector, out=sys.stdout):
     for ear in range(2):
         out.write("weights ear %d %s\n" % (ear, "  ".join(
             format_complex(c) for c in trace["weights"][4 * ear:4 * ear + 4])))
+    out.write("weights written %d\n" % trace["weights_written"])
     out.write("rsqrt %s\n" % "  ".join("%d->%d" % call for call in trace["rsqrt_calls"]))
     out.write("weight words %s\n" % " ".join("%016x" % word for word in weights))
     out.write("eig words %s\n" % " ".join("%016x" % word for word in eig_words))

@@ -276,7 +276,7 @@ def stored_vector(vector):
 def compare_bin(cov, eig_words, eig_valid, v_prev, loading):
     """Return the weight, gain and eigenvector errors and the float results."""
     trace = {}
-    words, eig_out, written = model.solve_bin(cov, eig_words, eig_valid, loading, 0x100, trace)
+    words, eig_out, written, _ = model.solve_bin(cov, eig_words, eig_valid, loading, 0x100, trace)
     weights = numpy.array([complex(*model.unpack24(w)) for w in words]) / 2 ** 20
     vn = numpy.array([complex(*model.unpack24(w)) for w in eig_out]) / 2 ** 22
     expect = float_solver(cov, v_prev, loading, 0x100)
@@ -352,7 +352,8 @@ def test_floor():
                                    int(rng.integers(-1 << 23, 1 << 23)))) for _ in range(4)]
         for eig_valid in (False, True):
             for floor in (1, 0x100, 0xFFFFFF):
-                words, eig_out, written = model.solve_bin(cov, eig_words, eig_valid, 0x10, floor)
+                words, eig_out, written, _ = model.solve_bin(cov, eig_words, eig_valid, 0x10,
+                                                             floor)
                 expected_eig = eig_words if eig_valid else [model.pack24((1 << 22, 0)), 0, 0, 0]
                 never &= not written and eig_out == expected_eig and not any(words)
     check("zero Ryy never writes an eigenvector and gives zero weights", never)
@@ -371,6 +372,95 @@ def test_floor():
     above = model.solve_bin(cov, [0] * 4, False, 0x10, n2acc + 1)[2]
     check("floor boundary: FLOOR equal to n2acc writes, one above does not",
           0 < n2acc < (1 << 24) and at and not above, "n2acc %d" % n2acc)
+
+
+# Weight write rule
+
+def place_bin(engine, bin_index, cov):
+    for name in model.BANKS:
+        for slot in range(model.SLOTS):
+            engine.banks[name][model.slot_address(bin_index, slot)] = cov[name][slot]
+
+
+def bin_words(engine, bin_index):
+    return [engine.read_weight(model.weight_address(ear, bin_index, mic))
+            for ear in range(2) for mic in range(model.MICS)]
+
+
+def solve_traced(engine, bin_index, floor):
+    trace = {}
+    model.solve_bin(engine.bin_cov(bin_index), engine.bin_eig(bin_index),
+                    engine.eig_valid[bin_index], 0x10, floor, trace)
+    return engine.solve(bin_index, 0x10, floor), trace
+
+
+def test_weight_rule():
+    rng = numpy.random.default_rng(5)
+    zero = [0] * model.SLOTS
+    defaults = [model.default_weight(ear, mic) for ear in range(2) for mic in range(model.MICS)]
+    engine = model.Engine()
+    rnn, ryy = random_bin(rng)
+    full = bin_cov(rnn, ryy)
+    negative = dict(full, nn1=[model.pack32((-(1 << 30), 0))] * 3 + zero[3:])
+
+    # Solve bins that keep the default words
+    cases = {3: bin_cov(0 * rnn, ryy), 4: bin_cov(0 * rnn, 0 * ryy), 5: bin_cov(rnn, 0 * ryy),
+             6: negative}
+    status = {}
+    for bin_index, cov in cases.items():
+        place_bin(engine, bin_index, cov)
+        wrote, trace = solve_traced(engine, bin_index, 0x100)
+        status[bin_index] = (wrote, trace["T"], trace["n2acc"] >= 0x100,
+                             bin_words(engine, bin_index) == defaults)
+    check("zero Rnn with the power step above FLOOR writes no weights and keeps the defaults",
+          status[3] == (False, 0, True, True) and engine.eig_valid[3], str(status[3]))
+    check("zero Rnn and Ryy write no weights", status[4] == (False, 0, False, True),
+          str(status[4]))
+    check("power step below FLOOR writes no weights and keeps the defaults",
+          status[5][0] is False and status[5][1] > 0 and status[5][2:] == (False, True)
+          and not engine.eig_valid[5], str(status[5]))
+    check("negative Rnn trace writes no weights",
+          status[6][0] is False and status[6][1] < 0 and status[6][2:] == (True, True),
+          str(status[6]))
+
+    # Solve a bin whose Rnn trace needs 34 bits
+    top = numpy.eye(4) * ((1 << 31) - 1)
+    place_bin(engine, 7, bin_cov(top, ryy * (2.0 ** 32 / numpy.trace(ryy).real)))
+    wrote, trace = solve_traced(engine, 7, 0x100)
+    check("Rnn trace of 2^33 - 4 writes the weights",
+          wrote and trace["T"] == (1 << 33) - 4 and bin_words(engine, 7) != defaults, str(wrote))
+
+    # Write two bins, then scale Ryy down until the power step fits the 24-bit floor
+    for bin_index in (8, 9):
+        place_bin(engine, bin_index, full)
+        solve_traced(engine, bin_index, 0x100)
+    first = bin_words(engine, 8)
+    for shift in range(1, 40):
+        for bin_index in (8, 9):
+            place_bin(engine, bin_index, bin_cov(rnn, ryy / 2 ** shift))
+        trace = {}
+        new_words = model.solve_bin(engine.bin_cov(8), engine.bin_eig(8), True, 0x10, 1, trace)[0]
+        if trace["n2acc"] < (1 << 24):
+            break
+    n2acc = trace["n2acc"]
+
+    # Solve one bin one below the floor and the other exactly at it
+    below = solve_traced(engine, 8, n2acc + 1)[0]
+    at = solve_traced(engine, 9, n2acc)[0]
+    check("power step one below FLOOR keeps the previous words",
+          0 < n2acc < (1 << 24) and not below and bin_words(engine, 8) == first
+          and first != defaults and first != new_words, "n2acc %d" % n2acc)
+    check("power step exactly at FLOOR writes the weights",
+          at and bin_words(engine, 9) == new_words != first, "n2acc %d" % n2acc)
+
+    # Run an unvoiced first frame, which leaves Ryy zero
+    engine = model.Engine()
+    beats = [[tuple(int(part) for part in rng.integers(-999, 1000, 2)) for _ in range(model.MICS)]
+             for _ in range(model.BINS)]
+    readout = engine.frame(0, beats)
+    check("unvoiced first frame keeps every default word",
+          readout == [model.default_weight(address >> 8, address & 3) for address in range(512)]
+          and engine.kept_bins == list(range(model.BINS)))
 
 
 # Engine schedule and weight readout
@@ -412,6 +502,8 @@ def main():
     test_solver_headroom()
     print("eigenvector floor")
     test_floor()
+    print("weight write rule")
+    test_weight_rule()
     print("engine")
     test_engine()
     print("%d passed, %d failed" % (results["passed"], results["failed"]))

@@ -7,7 +7,7 @@ module mwf_solver_tb;
     parameter int SOLVER_MULTS = 2;
 
     localparam int IN_WORDS = 28;
-    localparam int OUT_WORDS = 13;
+    localparam int OUT_WORDS = 14;
     localparam int MAX_VECTORS = 4096;
     localparam int TIMEOUT = 5000;
     localparam int ROOT_LATENCY = 13;
@@ -195,6 +195,27 @@ module mwf_solver_tb;
         end
     endtask
 
+    // Flag pushes between bin_done and the next bin's start
+    logic bin_running;
+    int   stray_pushes;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bin_running  <= 1'b0;
+            stray_pushes <= 0;
+        end else begin
+            if (wgt_push && !bin_running) begin
+                $display("ERROR: weight push outside a bin");
+                stray_pushes <= stray_pushes + 1;
+            end
+            if (clear_results) begin
+                bin_running <= 1'b1;
+            end else if (bin_done) begin
+                bin_running <= 1'b0;
+            end
+        end
+    end
+
     // Root requests: one at a time, each answered a fixed number of cycles after its start
     int root_age;
 
@@ -251,6 +272,7 @@ module mwf_solver_tb;
         int    first_vector;
         int    last_vector;
         bit    written;
+        bit    pushed;
 
         if (!$value$plusargs("cases=%s", cases)) begin
             cases = "tests/cases";
@@ -354,18 +376,25 @@ module mwf_solver_tb;
             bin_start = 1'b0;
             @(negedge clk);
 
-            // Compare the weights, the eigenvector and the written flag
+            // Compare the weights, the eigenvector and both written flags
             mismatches = 0;
             written = vectors_out[expect_base + 12][0];
+            pushed = vectors_out[expect_base + 13][0];
+            if (vectors_out[expect_base + 12] > 64'd1 || vectors_out[expect_base + 13] > 64'd1) begin
+                $display("ERROR: vector %0d: expected flags %0h and %0h are not 0 or 1", v,
+                         vectors_out[expect_base + 12], vectors_out[expect_base + 13]);
+                $fatal(1);
+            end
             if (cycles >= TIMEOUT) begin
                 $display("vector %0d: no bin_done after %0d cycles", v, TIMEOUT);
                 mismatches++;
             end
-            if (push_count != 8) begin
-                $display("vector %0d: %0d weight words pushed, expected 8", v, push_count);
+            if (push_count != (pushed ? 8 : 0)) begin
+                $display("vector %0d: %0d weight words pushed, expected %0d", v, push_count,
+                         pushed ? 8 : 0);
                 mismatches++;
             end
-            for (int n = 0; n < 8 && n < push_count; n++) begin
+            for (int n = 0; pushed && n < 8 && n < push_count; n++) begin
                 if (pushed_data[n] !== vectors_out[expect_base + n][47:0]) begin
                     $display("vector %0d: weight %0d is %012x, expected %012x", v, n,
                              pushed_data[n], vectors_out[expect_base + n][47:0]);
@@ -411,8 +440,8 @@ module mwf_solver_tb;
                      (mismatches == 0) ? "pass" : "FAIL");
         end
 
-        if (port_errors + root_errors != 0) begin
-            $display("ERROR: %0d port protocol errors", port_errors + root_errors);
+        if (port_errors + root_errors + stray_pushes != 0) begin
+            $display("ERROR: %0d port protocol errors", port_errors + root_errors + stray_pushes);
             failed++;
         end
         $display("cycles from bin_start to bin_done: min %0d, max %0d, mean %0.1f", cycles_min, cycles_max,
