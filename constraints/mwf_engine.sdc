@@ -63,7 +63,7 @@ if {$sdc_mode eq "func"} {
 } else {
     set_load 0.020 [get_ports smp_ready]
 }
-set_load 0.030 [get_ports {wgt_rvalid wgt_rdata* wgt_update}]
+set_load 0.030 [get_ports {wgt_ready wgt_rvalid wgt_rdata* wgt_update}]
 set_load 0.020 [get_ports {reg_ack reg_rdata* scan_out*}]
 
 # Budgets from the mean clock arrival
@@ -90,7 +90,7 @@ if {$sdc_mode eq "func"} {
     set wgt_budget 10.0
 }
 set wgt_inputs [get_ports {wgt_ren wgt_addr*}]
-set wgt_outputs [get_ports {wgt_rvalid wgt_rdata* wgt_update}]
+set wgt_outputs [get_ports {wgt_ready wgt_rvalid wgt_rdata* wgt_update}]
 set_input_delay {*}$clk_outside -max $wgt_budget $wgt_inputs
 set_input_delay {*}$clk_outside -min 0.0 $wgt_inputs
 set_output_delay {*}$clk_outside -max $wgt_budget $wgt_outputs
@@ -145,8 +145,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 
 # Resets
-# rst_n and rst_reg_n assert asynchronously and release through reset synchronizers on both clocks. In func mode
-# they reach only the synchronizers' clears. In shift mode the bypass takes them to every flop's clear.
+# rst_n and rst_reg_n assert asynchronously and release through a reset synchronizer on their own clock, and each
+# reaches the other domain as a level through a two-flop synchronizer. In func mode they reach only these
+# synchronizers. In shift mode the bypass takes them to every flop's clear.
 set reset_pins [get_ports {rst_n rst_reg_n}]
 # Bound the reset pins to one core period, so that a clear reaches every flop within one cycle of the pin.
 set_max_delay -ignore_clock_latency -from $reset_pins $crossing_bound

@@ -135,7 +135,7 @@ in the notch.
      - Sample stream ``smp_*`` (138 pins), in the northwest region
      - The filterbank, which abuts
    * - East
-     - Weight port ``wgt_*`` (76 pins), on the southern arm
+     - Weight port ``wgt_*`` (77 pins), on the southern arm
      - The filter-and-sum unit, beyond the codec
    * - South
      - Register port ``reg_*``, ``clk``, ``rst_n``, ``clk_reg``,
@@ -188,7 +188,15 @@ Resets
 Both resets are active low and asserted asynchronously, and each is released
 inside the block through a synchronizer on its own clock. The clocks must run
 for the release to take effect. A release takes two clock edges, and the
-ports take transfers from the third edge.
+ports take transfers from the third edge (the weight port from the fourth).
+Hold each reset low for at least 100 ns, so that the other clock domain sees
+it.
+
+``rst_n`` takes ``smp_ready``, ``wgt_ready``, ``wgt_rvalid`` and
+``wgt_update`` low at once. If the filterbank or the filter-and-sum unit keeps
+running through a block reset, assert ``rst_n`` in step with ``clk`` so that
+they never see these outputs change between clock edges. ``reg_ack`` always
+changes at a ``clk_reg`` edge when only ``rst_n`` is asserted.
 
 At power-up, assert both resets while the clocks start, and release them in
 either order. After ``rst_n`` is released the block clears its covariance
@@ -263,19 +271,26 @@ The weight memory holds one 64-bit word per ear, bin and microphone, at
 address {ear, bin[5:0], mic[1:0]}. A word holds a complex weight as two
 signed 24-bit Q20 components, the real part in bits 23 to 0 and the
 imaginary part in bits 47 to 24. You request a read with ``wgt_ren`` and
-``wgt_addr`` at a ``clk`` edge, and ``wgt_rvalid`` and ``wgt_rdata`` follow
-three cycles later. A read can be issued every cycle.
+``wgt_addr`` at a ``clk`` edge at which ``wgt_ready`` is high, and
+``wgt_rvalid`` and ``wgt_rdata`` follow three cycles later. ``wgt_ready`` is
+low only during a core reset and for three edges after it, so a read can be
+issued every cycle. A core reset cancels reads in flight; issue them again
+once ``wgt_ready`` is high.
 
 ``wgt_update`` pulses when a whole new weight set is in the memory. A read
 issued at or after that pulse returns the new set. If you read all 512 words
 on consecutive cycles straight after the pulse, you get one consistent set.
-If you read bins as the filter needs them, a group read while the next set
-is being written can mix the old and the new set.
+If you read bins as the filter needs them, read the four words of an ear and
+bin at four consecutive edges: they then come from one set, because a group
+changes from one set to the next as a whole.
 
 Until the first set after ``rst_n``, and for each group until it is written,
 the block returns a unit weight on the ear's reference microphone
 (microphone 0 for the left ear, microphone 2 for the right) and zero
-elsewhere, so the filter passes the reference signal through.
+elsewhere, so the filter passes the reference signal through. A bin is not
+written while its noise covariance is still zero or its speech estimate is
+below ``FLOOR``, so after reset each bin keeps the unit weight until both
+voiced and unvoiced frames have reached it.
 
 Reads take precedence over weight writes. The frame time and the latency
 bounds of "Interface" hold while your reads leave at least one cycle free in

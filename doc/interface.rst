@@ -421,8 +421,8 @@ the buffer holds a group.
 
 ``wgt_update`` pulses for one cycle once a solve has ended and every word it
 wrote is in the bank: one cycle after the later of the edge at which the
-solver finishes bin 63 and the edge at which the buffer's last word is
-written. A solve that writes no bin still gives its pulse. A read taken at
+solve ends (``STATUS.SOLVING`` falls) and the edge at which the buffer's
+last word is written. A solve that writes no bin still gives its pulse. A read taken at
 or after the edge at which you see ``wgt_update`` high returns the new set.
 The first word of the next set cannot reach the bank before the next
 frame's update phase, at least 768 cycles long, has ended, and no write
@@ -437,7 +437,10 @@ The throughput and latency figures below hold while reads leave at least one
 cycle free in every 64 consecutive cycles. Under a heavier load the write
 buffer drains more slowly and the frame takes longer. If reads take every
 cycle, no weight is written and the solve stops until the reads pause. No
-data is lost in either case.
+data is lost in either case. If reads take every cycle for longer than a
+whole frame, a following solve that writes no bin can end while the earlier
+set still waits in the buffer, and the two solves then give one
+``wgt_update`` between them.
 
 Register port
 =============

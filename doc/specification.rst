@@ -310,12 +310,16 @@ reset synchronizer of its own clock (``mwf_reset_sync``). While
 reset directly.
 
 The register port is the only path between the domains, and it is reset by
-both. Its handshake flops on the ``clk_reg`` side are also cleared by
-``rst_n``, through a reset synchronizer on ``clk_reg``. The handshake flops
-on the ``clk`` side are cleared by ``rst_reg_n`` through a two-flop
-synchronizer on ``clk`` used as a synchronous clear, so that the enable of a
-configuration write never changes close to a ``clk`` edge and a write is
-performed whole or not at all. The address, write-data, direction and
+both. Each side takes the other domain's reset pin as a level through a
+two-flop synchronizer of its own clock (``u_core_port_sync`` on ``clk``,
+``u_port_core_sync`` on ``clk_reg``) and applies it to its handshake flops as
+a synchronous clear, on assertion as well as release. On the ``clk`` side
+the enable of a configuration write therefore never changes close to a
+``clk`` edge, so a write is performed whole or not at all. On the
+``clk_reg`` side ``reg_ack`` never changes between ``clk_reg`` edges, so a
+host that samples it while only ``rst_n`` is asserted sees a clean level.
+Both synchronizers need the other reset to stay low for a full period of
+their clock, which sets the minimum reset width of 100 ns in "Interface". The address, write-data, direction and
 read-data registers of the register port have no reset and load only when a
 transfer starts or the core answers. No transfer is therefore started or
 acknowledged while either side is in reset, and a reset never turns an
@@ -626,13 +630,17 @@ compares every weight word with the model's output. It has these runs.
      - Bursts, gaps, out-of-order bins, duplicates, drops, aborts and
        backpressure
    * - ``collide``
-     - Weight reads against buffered writes, and reads on every cycle
-       through a solve
+     - Reads on every cycle through a solve that writes no weight, which
+       still ends, and through one that writes, which stalls. Then weight
+       reads against buffered writes
    * - ``regs``
      - Register map, reset values and configuration timing
    * - ``reset_core``
-     - ``rst_n`` alone in mid-traffic and during an update, accesses in the
-       first cycle after it, and both resets released in scan mode
+     - ``rst_n`` alone in mid-traffic, during an update and at each of 96
+       ``clk`` cycles of a register transfer, from its request to after its
+       close. Weight reads at every edge across ``rst_n``, with reads in
+       flight that never return. The first access of each port after it, and
+       both resets released in scan mode
    * - ``reset_reg``
      - ``rst_reg_n`` alone in mid-transfer, and accesses in the first cycle
        after it
@@ -643,6 +651,21 @@ compares every weight word with the model's output. It has these runs.
      - Full-scale samples that saturate the covariances, a noise trace of
        exactly 2^31 and a normalization that rounds up to the 24-bit limit,
        with the configuration changed between frames
+   * - ``vectors``
+     - A voiced and an unvoiced first frame after ``rst_n``, whose solves
+       leave every word at its default and still give ``wgt_update``. Then
+       two solves that rewrite the set while whole groups are read at four
+       consecutive edges, mics in random order, with one to three free cycles
+       between groups, and single words in between. Each group read must be
+       one version, and no group may return to an older one
+
+Monitors in every run check that each output changes only in the time step
+of a rising edge of its clock, apart from the changes at a reset that
+"Interface" allows, that ``reg_ack`` is low from edge 3 of ``clk_reg`` after
+``rst_n`` falls and rises before that only for a transfer the ``clk`` side
+can have answered, that ``wgt_ready`` is low from ``rst_n`` falling to edge
+3 after it rises and high otherwise, that a weight read is taken only where
+``wgt_ready`` is high, and that no reset pulse is shorter than 100 ns.
 
 Three planted faults (a voice flag taken from the other buffer, a weight
 valid flag set at the push, write data cleared by ``rst_reg_n``) are listed

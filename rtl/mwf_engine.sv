@@ -18,6 +18,7 @@ module mwf_engine #(
 
     // Weight port
     input  logic         wgt_ren,
+    output logic         wgt_ready,
     input  logic [8:0]   wgt_addr,
     output logic         wgt_rvalid,
     output logic [63:0]  wgt_rdata,
@@ -41,7 +42,7 @@ module mwf_engine #(
     logic         core_rst_n;
     logic         core_reg_rst_n;
     logic         port_rst_n;
-    logic         port_core_rst_n;
+    logic         port_core_active;
 
     logic         update_clk;
     logic         solver_clk;
@@ -92,6 +93,7 @@ module mwf_engine #(
     logic         solving;
     logic         clearing;
     logic         frame_done;
+    logic         solve_done;
 
     logic         sample_read;
     logic [7:0]   sample_addr;
@@ -175,11 +177,15 @@ module mwf_engine #(
         .rst_n_out (port_rst_n)
     );
 
-    mwf_reset_sync u_port_core_reset (
-        .clk       (clk_reg),
-        .rst_n_in  (rst_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (port_core_rst_n)
+    // Sample the core reset pin as a level without a reset of its own
+    // A reset from the register side would hold the level low for two more edges after rst_reg_n
+    // and delay the first transfer past edge 3. Both flops are known by then, because rst_reg_n
+    // releases only after two edges of clk_reg.
+    mwf_sync u_port_core_sync (
+        .clk   (clk_reg),
+        .rst_n (1'b1),
+        .d     (rst_n),
+        .q     (port_core_active)
     );
 
     // Unit clock gates
@@ -269,6 +275,7 @@ module mwf_engine #(
         .solve_floor       (solve_floor),
         .eig_valid         (eig_valid),
         .eig_set           (eig_set),
+        .solve_done        (solve_done),
         .clear_write       (clear_write),
         .clear_addr        (clear_addr),
         .phase_update      (phase_update),
@@ -475,6 +482,7 @@ module mwf_engine #(
         .rst_n       (core_rst_n),
         .scan_en     (scan_en),
         .wgt_ren     (wgt_ren),
+        .wgt_ready   (wgt_ready),
         .wgt_addr    (wgt_addr),
         .wgt_rvalid  (wgt_rvalid),
         .wgt_rdata   (wgt_rdata),
@@ -483,6 +491,7 @@ module mwf_engine #(
         .push_addr   (wgt_push_addr),
         .push_data   (wgt_push_data),
         .push_ready  (wgt_push_ready),
+        .solve_done  (solve_done),
         .bank_enable (wgt_enable),
         .bank_write  (wgt_write),
         .bank_addr   (wgt_bank_addr),
@@ -505,7 +514,7 @@ module mwf_engine #(
     mwf_reg_port u_reg_port (
         .clk_reg       (clk_reg),
         .rst_n         (port_rst_n),
-        .rst_core_n    (port_core_rst_n),
+        .core_active   (port_core_active),
         .scan_en       (scan_en),
         .reg_req       (reg_req),
         .reg_we        (reg_we),

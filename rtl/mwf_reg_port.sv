@@ -3,7 +3,7 @@
 module mwf_reg_port (
     input  logic        clk_reg,
     input  logic        rst_n,
-    input  logic        rst_core_n,
+    input  logic        core_active,
     input  logic        scan_en,
 
     // Host handshake
@@ -23,7 +23,6 @@ module mwf_reg_port (
     input  logic [31:0] answer_rdata
 );
 
-    logic        handshake_rst_n;
     logic        req_q;
     logic        request_q;
     logic        ack_q;
@@ -37,13 +36,10 @@ module mwf_reg_port (
     logic        rdata_clk;
     logic [31:0] rdata_q;
 
-    // Hold the handshake while either domain is in reset
-    assign handshake_rst_n = rst_n & rst_core_n;
-
     // Bring the core's answer over
     mwf_sync u_answer_sync (
         .clk   (clk_reg),
-        .rst_n (handshake_rst_n),
+        .rst_n (rst_n),
         .d     (answer),
         .q     (answer_sync)
     );
@@ -52,8 +48,15 @@ module mwf_reg_port (
     assign start = req_q & ~request_q & ~ack_q & ~answer_sync;
     assign finish = request_q & answer_sync;
 
-    always_ff @(posedge clk_reg or negedge handshake_rst_n) begin
-        if (!handshake_rst_n) begin
+    // Hold the handshake while either domain is in reset
+    // The core reset arrives as a synchronized level and clears these flops at an edge, so reg_ack
+    // never changes between edges of clk_reg.
+    always_ff @(posedge clk_reg or negedge rst_n) begin
+        if (!rst_n) begin
+            req_q <= 1'b0;
+            request_q <= 1'b0;
+            ack_q <= 1'b0;
+        end else if (!core_active) begin
             req_q <= 1'b0;
             request_q <= 1'b0;
             ack_q <= 1'b0;

@@ -34,6 +34,7 @@ module mwf_sequencer (
     output logic [23:0] solve_floor,
     output logic        eig_valid,
     input  logic        eig_set,
+    output logic        solve_done,
 
     // Covariance clear
     output logic        clear_write,
@@ -253,6 +254,7 @@ module mwf_sequencer (
     assign update_shift = shift_q;
 
     assign bin_start = bin_start_q;
+    assign solve_done = solve_q & bin_done & bin_last;
     assign bin = bin_q;
     assign solve_loading = loading_q;
     assign solve_floor = floor_q;

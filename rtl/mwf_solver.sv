@@ -366,6 +366,7 @@ module mwf_solver #(
     logic [4:0] exponent_q;
     logic [4:0] vector_shift_q;
     logic [33:0] trace_q;
+    logic       weights_kept_q;
     logic [2:0] trace_valid_q;
     logic [1:0] trace_index_q [3];
 
@@ -1636,6 +1637,15 @@ module mwf_solver #(
         end
     end
 
+    // Keep the weights only from a positive trace and a power step at the floor
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            weights_kept_q <= 1'b0;
+        end else begin
+            weights_kept_q <= ~trace_q[33] & (trace_q != 34'd0) & ~floor_q;
+        end
+    end
+
     // Bank requests
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1781,7 +1791,7 @@ module mwf_solver #(
                 weights_issued_q <= weights_issued_q + 4'd1;
             end
             if (push_load) begin
-                push_valid_q  <= 1'b1;
+                push_valid_q  <= weights_kept_q;
                 push_index_q  <= push_index_q + 4'd1;
                 wgt_push_addr <= {push_index_q[2], bin, push_index_q[1:0]};
                 wgt_push_data <= push_bypass ? main_data : push_data;

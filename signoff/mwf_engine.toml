@@ -66,8 +66,8 @@ reason = "loaded by the core before it raises its answer and held until the requ
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_core_reset.first_q", "u_core_reset.second_q", "u_port_core_reset.first_q", "u_port_core_reset.second_q"]
-reason = "core reset pin, asserted asynchronously and released through a reset synchronizer on each clock"
+to = ["u_core_reset.first_q", "u_core_reset.second_q"]
+reason = "core reset pin, asserted asynchronously and released through its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -82,6 +82,13 @@ modes = ["func"]
 from = ["rst_reg_n"]
 to = ["u_core_port_sync.first_q"]
 reason = "the register port's reset reaches the core side of the handshake as a level through a two-flop synchronizer, which clears it at a clock edge"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_port_core_sync.first_q"]
+reason = "the core reset reaches the register side of the handshake as a level through a two-flop synchronizer, which clears it at a clock edge"
 
 # Allowed structure
 [[allow]]

@@ -13,6 +13,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
   logic smp_ready;
+  logic wgt_ready;
   logic wgt_rvalid;
   logic [63:0] wgt_rdata;
   logic wgt_update;
@@ -31,6 +32,7 @@ module scan_shift_tb;
     .smp_frame_start(1'b0),
     .smp_voice(1'b0),
     .wgt_ren(1'b0),
+    .wgt_ready(wgt_ready),
     .wgt_addr(9'd0),
     .wgt_rvalid(wgt_rvalid),
     .wgt_rdata(wgt_rdata),

@@ -15,6 +15,7 @@ module xprop_tb;
   logic rst_n;
   logic rst_reg_n;
   logic smp_ready;
+  logic wgt_ready;
   logic wgt_rvalid;
   logic [63:0] wgt_rdata;
   logic wgt_update;
@@ -34,6 +35,7 @@ module xprop_tb;
     .smp_frame_start(1'b0),
     .smp_voice(1'b0),
     .wgt_ren(1'b0),
+    .wgt_ready(wgt_ready),
     .wgt_addr(9'd0),
     .wgt_rvalid(wgt_rvalid),
     .wgt_rdata(wgt_rdata),
@@ -73,6 +75,7 @@ module xprop_tb;
   always @(negedge clk) begin
     if (checking && clk_edges >= CHECK_FROM) begin
       if ($isunknown(smp_ready)) report_unknown("smp_ready", $sformatf("%b", smp_ready), clk_edges);
+      if ($isunknown(wgt_ready)) report_unknown("wgt_ready", $sformatf("%b", wgt_ready), clk_edges);
       if ($isunknown(wgt_rvalid)) report_unknown("wgt_rvalid", $sformatf("%b", wgt_rvalid), clk_edges);
       if ($isunknown(wgt_update)) report_unknown("wgt_update", $sformatf("%b", wgt_update), clk_edges);
       if ($isunknown(scan_out)) report_unknown("scan_out", $sformatf("%b", scan_out), clk_edges);
@@ -117,7 +120,7 @@ module xprop_tb;
     if (unknown_samples > 0) begin
       $fatal(1, "XPROP FAIL: %0d unknown samples of control outputs", unknown_samples);
     end
-    $display("XPROP PASS: smp_ready, wgt_rvalid, wgt_update, reg_ack and scan_out known over %0d core and %0d register-port cycles",
+    $display("XPROP PASS: smp_ready, wgt_ready, wgt_rvalid, wgt_update, reg_ack and scan_out known over %0d core and %0d register-port cycles",
              clk_edges - CHECK_FROM + 1, clk_reg_edges - CHECK_FROM + 1);
     $finish;
   end
