@@ -77,7 +77,43 @@ foreach cell [get_fanin -to [get_ports scan_out*] -flat -only_cells -trace_arcs 
 set_dont_touch $scan_out_nets
 set_dont_touch $scan_out_cells
 
+# Keep each synchronizer's two stages together
+# A first stage may drive only its second stage, so no buffer may split that
+# net. The second stage also drives its clear or reset tree, and the placer
+# can pull it far from the first towards those loads, so it is moved back.
+set sync_pairs {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match {*_sync.first_q*} $name] && ![string match {*_reset.first_q*} $name]} {
+    continue
+  }
+  set net [[$inst findITerm Q] getNet]
+  set second ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst && [[$iterm getMTerm] getName] eq "D"} {
+      set second [$iterm getInst]
+    }
+  }
+  if {$second eq "" || [llength [$net getITerms]] != 2} {
+    error "synchronizer stage $name does not drive one second stage alone"
+  }
+  $net setDoNotTouch 1
+  lappend sync_pairs $inst $second
+}
+puts "Synchronizers held together: [expr {[llength $sync_pairs] / 2}]"
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+foreach {first second} $sync_pairs {
+  [[$first findITerm Q] getNet] setDoNotTouch 0
+  set box [$first getBBox]
+  set other [$second getBBox]
+  set gap [expr {abs([$box xMin] - [$other xMin]) + abs([$box yMin] - [$other yMin])}]
+  if {$gap > 20 * $dbu} {
+    $second setLocation [$box xMax] [$box yMin]
+    puts "Moved [$second getName] beside [$first getName] from [expr {$gap / $dbu}] um"
+  }
+}
 
 unset_dont_touch $scan_out_nets
 unset_dont_touch $scan_out_cells
