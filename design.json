@@ -70,7 +70,8 @@
       "+test=regs",
       "+test=onset",
       "+test=queue",
-      "+test=loud"
+      "+test=loud",
+      "+test=vectors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -618,7 +618,7 @@ compares every weight word with the model's output. It has these runs.
    * - ``workload``
      - Six solved frames, voiced and unvoiced back to back, against the
        model, and the two figures. The run also fails when a frame takes
-       longer than the 25,554 cycles measured at freeze.
+       longer than the 25,557 cycles measured at the second freeze.
    * - ``partial``
      - Weights every fourth frame, and the partial-load activity
    * - ``idle``
@@ -667,9 +667,13 @@ can have answered, that ``wgt_ready`` is low from ``rst_n`` falling to edge
 3 after it rises and high otherwise, that a weight read is taken only where
 ``wgt_ready`` is high, and that no reset pulse is shorter than 100 ns.
 
-Three planted faults (a voice flag taken from the other buffer, a weight
-valid flag set at the push, write data cleared by ``rst_reg_n``) are listed
-in the sign-off configuration, and each must fail the testbench. The runs
+Nine planted faults are listed in the sign-off configuration, and each must
+fail the testbench: a voice flag taken from the other buffer, a weight valid
+flag set at the push, write data cleared by ``rst_reg_n``, a draining group
+read from the bank, ``wgt_ready`` tied high, weights written from a zero
+noise trace or from a power step below the floor, and the ``clk_reg`` side
+of the register port cleared asynchronously by ``rst_n`` or not cleared by
+it at all. The runs
 cover every line and branch of the RTL but the points listed as unreachable
 there, each with its reason.
 

@@ -138,6 +138,36 @@ fails = "bench"
 patch = "tests/faults/write_data_reset.patch"
 fails = "bench"
 
+# A read of the group draining from the write buffer, served from the bank, mixes two versions.
+[[fault]]
+patch = "tests/faults/weight_group_from_bank.patch"
+fails = "bench"
+
+# wgt_ready tied high takes reads during and just after a core reset.
+[[fault]]
+patch = "tests/faults/weight_ready_high.patch"
+fails = "bench"
+
+# Weights written from a zero Rnn trace.
+[[fault]]
+patch = "tests/faults/weights_zero_trace.patch"
+fails = "bench"
+
+# Weights written from a power step below FLOOR.
+[[fault]]
+patch = "tests/faults/weights_below_floor.patch"
+fails = "bench"
+
+# The clk_reg side cleared asynchronously by rst_n, so reg_ack falls between clk_reg edges.
+[[fault]]
+patch = "tests/faults/reg_ack_async_core_reset.patch"
+fails = "bench"
+
+# The clk_reg side ignores the core reset, so reg_ack stays high after edge 3.
+[[fault]]
+patch = "tests/faults/reg_ack_no_core_clear.patch"
+fails = "bench"
+
 # Outline frozen with the RTL: the die's bounding box, less the notch at the northeast
 [[goal]]
 figure = "die_width_um"

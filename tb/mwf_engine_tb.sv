@@ -8,6 +8,7 @@ module mwf_engine_tb;
   localparam real DriveDelay = 2.0;
   localparam real SampleDelay = 1.0;
   localparam real RegisterPeriod = 50.0;
+  localparam real MinResetWidth = 100.0;
 
   // Interface figures
   localparam int ReadLatency = 3;
@@ -20,7 +21,8 @@ module mwf_engine_tb;
 
   // Frame time and latency that the workload run measured at two solver multipliers.
   // Its frames take the same cycles on every run, so the run fails when a change makes either figure larger.
-  localparam int FrameCyclesRecorded = 25554;
+  // The write buffer's whole-group writes added 3 cycles to the 25,554 measured at the first freeze.
+  localparam int FrameCyclesRecorded = 25557;
 
   // Register map
   localparam logic [7:0] RegId = 8'h00;
@@ -41,13 +43,13 @@ module mwf_engine_tb;
   localparam logic [63:0] UnitWord = 64'h0000_0000_0010_0000;
 
   // Runs
-  localparam int Tests = 11;
+  localparam int Tests = 12;
   localparam string TestNames [Tests] = '{
     "workload", "partial", "idle", "reset_core", "reset_reg", "stream", "collide", "regs", "onset", "queue",
-    "loud"
+    "loud", "vectors"
   };
   localparam int TestCycles [Tests] = '{
-    260000, 340000, 30000, 140000, 110000, 120000, 120000, 150000, 180000, 180000, 180000
+    260000, 340000, 30000, 180000, 110000, 120000, 180000, 150000, 180000, 180000, 180000, 240000
   };
 
   string test;
@@ -69,6 +71,8 @@ module mwf_engine_tb;
   // Clocks
   logic clk = 1'b0;
   logic clk_reg = 1'b0;
+  real clk_rise_time = -1.0;
+  real reg_rise_time = -1.0;
 
   // Keep clk events on a 5 ps grid and clk_reg events 2 ps off it.
   // No edge of one clock then meets an event of the other.
@@ -80,6 +84,7 @@ module mwf_engine_tb;
     high_ps = (period_ps + 1) / 2;
     #5.0;
     forever begin
+      clk_rise_time = $realtime;
       clk = 1'b1;
       #(high_ps / 1000.0);
       clk = 1'b0;
@@ -94,6 +99,7 @@ module mwf_engine_tb;
     phase_ps = 2002 + 4995 * ((test_index < 0) ? 0 : test_index);
     #(phase_ps / 1000.0);
     forever begin
+      reg_rise_time = $realtime;
       clk_reg = 1'b1;
       #(RegisterPeriod / 2.0);
       clk_reg = 1'b0;
@@ -111,6 +117,7 @@ module mwf_engine_tb;
   logic smp_frame_start = 1'b0;
   logic smp_voice = 1'b0;
   logic wgt_ren = 1'b0;
+  logic wgt_ready;
   logic [8:0] wgt_addr = '0;
   logic wgt_rvalid;
   logic [63:0] wgt_rdata;
@@ -138,6 +145,7 @@ module mwf_engine_tb;
     .smp_frame_start(smp_frame_start),
     .smp_voice(smp_voice),
     .wgt_ren(wgt_ren),
+    .wgt_ready(wgt_ready),
     .wgt_addr(wgt_addr),
     .wgt_rvalid(wgt_rvalid),
     .wgt_rdata(wgt_rdata),
@@ -183,12 +191,38 @@ module mwf_engine_tb;
   int reads_second = 0;
   bit seen_second [0:511];
 
+  // Reset history
+  real core_fall_time = -1000.0;
+  real core_rise_time = -1000.0;
+  real reg_fall_time = -1000.0;
+  int core_release_edge = -100;
+  bit core_release_scan = 1'b0;
+  int core_fall_reg_edge = 0;
+  bit core_window_open = 1'b0;
+  bit window_allowed = 1'b0;
+  int window_acks = 0;
+  real transfer_start_time = -1.0;
+  int last_ack_edge = 0;
+
+  // Weight reads taken and refused
+  int reads_taken = 0;
+  int reads_refused = 0;
+  int refused_since_release = 0;
+  int first_taken_edge = -1;
+
+  // Read kinds: a word of either of two sets, one word of a group version, or part of a group read
+  typedef enum {ReadWord, ReadVersionWord, ReadGroup} read_kind_t;
+
   typedef struct {
     logic [8:0] address;
     logic [63:0] first;
     logic [63:0] second;
     int request_edge;
     bit ordered;
+    read_kind_t kind;
+    int position;
+    int old_set;
+    int new_set;
   } read_t;
 
   read_t reads [$];
@@ -319,6 +353,120 @@ module mwf_engine_tb;
     reg_edge_time <= $realtime;
   end
 
+  real reg_release_time = -1000.0;
+
+  // Take or refuse the read requested for this clk edge, as wgt_ready says before the edge
+  always @(posedge clk) begin
+    if (reads.size() != 0 && reads[$].request_edge == clk_edges + 1) begin
+      if (wgt_ready === 1'b1 && rst_n === 1'b1) begin
+        reads_taken++;
+        if (first_taken_edge < 0)
+          first_taken_edge = clk_edges + 1;
+      end else begin
+        void'(reads.pop_back());
+        reads_refused++;
+        refused_since_release++;
+      end
+    end
+  end
+
+  // Note the clk_reg edge that starts a transfer
+  always @(posedge clk_reg) begin
+    if (!reg_req)
+      transfer_start_time = -1.0;
+    else if (transfer_start_time < 0.0 && reg_ack !== 1'b1 && rst_n && rst_reg_n
+             && reg_edges + 1 >= register_ready_edge())
+      transfer_start_time = $realtime;
+  end
+
+  logic [3:0] core_flags_seen = 4'b0;
+  logic [63:0] core_rdata_seen = '0;
+
+  // Check that clk outputs change only in the time step of a clk edge
+  always @(smp_ready or wgt_ready or wgt_rvalid or wgt_rdata or wgt_update) begin
+    if (armed && $realtime != clk_rise_time)
+      check_core_change();
+    core_flags_seen = {smp_ready, wgt_ready, wgt_rvalid, wgt_update};
+    core_rdata_seen = wgt_rdata;
+  end
+
+  function automatic string reset_cause();
+    if ($realtime == core_fall_time)
+      return " as rst_n fell";
+    if ($realtime == core_rise_time)
+      return " as rst_n rose";
+    if ($realtime == reg_fall_time)
+      return " as rst_reg_n fell";
+    if ($realtime == reg_release_time)
+      return " as rst_reg_n rose";
+    return "";
+  endfunction
+
+  function automatic void check_core_change();
+    logic [3:0] flags = {smp_ready, wgt_ready, wgt_rvalid, wgt_update};
+    string names = "";
+    bit falls_only = wgt_rdata === core_rdata_seen;
+    for (int i = 0; i < 4; i++)
+      if (flags[i] !== core_flags_seen[i] && flags[i] !== 1'b0)
+        falls_only = 1'b0;
+
+    // Allow falls at rst_n, and the direct resets of scan mode
+    if ($realtime == core_fall_time && falls_only)
+      return;
+    if (scan_mode && ($realtime == core_fall_time || $realtime == core_rise_time))
+      return;
+    if (smp_ready !== core_flags_seen[3])
+      names = {names, " smp_ready"};
+    if (wgt_ready !== core_flags_seen[2])
+      names = {names, " wgt_ready"};
+    if (wgt_rvalid !== core_flags_seen[1])
+      names = {names, " wgt_rvalid"};
+    if (wgt_update !== core_flags_seen[0])
+      names = {names, " wgt_update"};
+    if (wgt_rdata !== core_rdata_seen)
+      names = {names, " wgt_rdata"};
+    if (names == "")
+      return;
+    fail($sformatf("%s changed at %0.3f ns, %0.3f ns after a clk edge%s", names.substr(1, names.len() - 1),
+                   $realtime, $realtime - clk_rise_time, reset_cause()));
+  endfunction
+
+  logic register_ack_level = 1'b0;
+  logic [31:0] register_rdata_level = '0;
+
+  // Check that reg_ack and reg_rdata change only in the time step of a clk_reg edge
+  always @(reg_ack or reg_rdata) begin
+    if (armed && $realtime != reg_rise_time)
+      check_register_change();
+    register_ack_level = reg_ack;
+    register_rdata_level = reg_rdata;
+  end
+
+  function automatic void check_register_change();
+    string names = "";
+    if ($realtime == reg_fall_time)
+      return;
+    if (scan_mode && ($realtime == core_fall_time || $realtime == core_rise_time))
+      return;
+    if (reg_ack !== register_ack_level)
+      names = {names, " reg_ack"};
+    if (reg_rdata !== register_rdata_level)
+      names = {names, " reg_rdata"};
+    if (names == "")
+      return;
+    fail($sformatf("%s changed at %0.3f ns, %0.3f ns after a clk_reg edge%s", names.substr(1, names.len() - 1),
+                   $realtime, $realtime - reg_rise_time, reset_cause()));
+  endfunction
+
+  // Check every reset pulse against the minimum width
+  always @(posedge rst_n)
+    if (armed && $realtime - core_fall_time < MinResetWidth)
+      fail($sformatf("rst_n pulse of %0.3f ns, below %0.1f ns", $realtime - core_fall_time, MinResetWidth));
+
+  always @(posedge rst_reg_n)
+    if (armed && $realtime - reg_fall_time < MinResetWidth)
+      fail($sformatf("rst_reg_n pulse of %0.3f ns, below %0.1f ns", $realtime - reg_fall_time, MinResetWidth));
+
   bit ready_seen = 1'b0;
   bit update_seen = 1'b0;
   int quiet_until = -1;
@@ -342,6 +490,15 @@ module mwf_engine_tb;
     if (smp_ready && clk_edges <= quiet_until)
       fail("smp_ready high within three cycles after a taken beat");
     ready_seen = smp_ready;
+
+    // Check wgt_ready against the edges after rst_n rises
+    if (!rst_n && wgt_ready !== 1'b0)
+      fail("wgt_ready high while rst_n is low");
+    if (rst_n && clk_edges - core_release_edge < 3 && !core_release_scan && wgt_ready !== 1'b0)
+      fail($sformatf("wgt_ready high at edge %0d after rst_n rises", clk_edges - core_release_edge));
+    if (rst_n && clk_edges - core_release_edge >= 3 && wgt_ready !== 1'b1)
+      fail($sformatf("wgt_ready low at edge %0d after rst_n rises, outside a reset",
+                     clk_edges - core_release_edge));
 
     // Check the outputs during a core reset
     if (!rst_n) begin
@@ -372,7 +529,11 @@ module mwf_engine_tb;
         if (clk_edges != request.request_edge + ReadLatency)
           fail($sformatf("read of %03h requested at edge %0d returned at edge %0d",
                          request.address, request.request_edge, clk_edges + 1));
-        check_read(request);
+        case (request.kind)
+          ReadWord: check_read(request);
+          ReadVersionWord: check_version_word(request);
+          default: collect_group(request);
+        endcase
       end
     end else if (reads.size() != 0 && clk_edges > reads[0].request_edge + ReadLatency) begin
       fail($sformatf("read of %03h requested at edge %0d did not return", reads[0].address,
@@ -405,6 +566,102 @@ module mwf_engine_tb;
     end
   endfunction
 
+  // Group versions: a group is {ear, bin}, and group_new marks one whose new version a read has returned
+  bit group_new [0:127];
+  logic [63:0] group_words [0:3];
+  int group_collected = 0;
+  int group_reads_old = 0;
+  int group_reads_new = 0;
+  int group_reads_same = 0;
+  int word_reads_old = 0;
+  int word_reads_new = 0;
+
+  function automatic int group_of(input logic [8:0] address);
+    return int'({address[8], address[7:2]});
+  endfunction
+
+  function automatic string word_name(input logic [8:0] address);
+    return $sformatf("word %03h (ear %0d bin %0d mic %0d)", address, address[8], address[7:2], address[1:0]);
+  endfunction
+
+  // Accept the old or the new version of a word read alone, and never the old once its group was new
+  function automatic void check_version_word(input read_t request);
+    logic [63:0] old_word = expected_word(request.old_set, request.address);
+    logic [63:0] new_word = expected_word(request.new_set, request.address);
+    int group = group_of(request.address);
+    if (wgt_rdata !== old_word && wgt_rdata !== new_word)
+      fail($sformatf("%s read alone gives %016h, expected %016h or %016h", word_name(request.address),
+                     wgt_rdata, old_word, new_word));
+    if (old_word == new_word)
+      return;
+    if (wgt_rdata == new_word) begin
+      group_new[group] = 1'b1;
+      word_reads_new++;
+    end else begin
+      if (group_new[group])
+        fail($sformatf("%s read alone gives the old version after its group gave the new one",
+                       word_name(request.address)));
+      word_reads_old++;
+    end
+  endfunction
+
+  // Gather the four words of a group read and check them as one version
+  function automatic void collect_group(input read_t request);
+    logic [8:0] base = {request.address[8:2], 2'd0};
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    string pattern = "";
+    bit all_old = 1'b1;
+    bit all_new = 1'b1;
+    bit differ = 1'b0;
+    if (request.position == 0)
+      group_collected = 0;
+    group_words[request.address[1:0]] = wgt_rdata;
+    group_collected++;
+    if (request.position != 3)
+      return;
+    if (group_collected != 4)
+      fail($sformatf("group read of ear %0d bin %0d returned %0d words", base[8], base[7:2], group_collected));
+
+    for (int mic = 0; mic < 4; mic++) begin
+      old_word = expected_word(request.old_set, base + mic);
+      new_word = expected_word(request.new_set, base + mic);
+      if (group_words[mic] !== old_word)
+        all_old = 1'b0;
+      if (group_words[mic] !== new_word)
+        all_new = 1'b0;
+      if (old_word != new_word)
+        differ = 1'b1;
+      if (group_words[mic] === old_word && group_words[mic] === new_word)
+        pattern = {pattern, "="};
+      else if (group_words[mic] === old_word)
+        pattern = {pattern, "o"};
+      else if (group_words[mic] === new_word)
+        pattern = {pattern, "n"};
+      else
+        pattern = {pattern, "x"};
+    end
+    if (!all_old && !all_new) begin
+      for (int mic = 0; mic < 4; mic++)
+        $display("[%0d] group ear %0d bin %0d mic %0d: got %016h, old %016h, new %016h", clk_edges, base[8],
+                 base[7:2], mic, group_words[mic], expected_word(request.old_set, base + mic),
+                 expected_word(request.new_set, base + mic));
+      fail($sformatf("group ear %0d bin %0d read at four consecutive edges mixes versions, mics 0 to 3 give %s (o old, n new, = both, x neither)",
+                     base[8], base[7:2], pattern));
+    end
+    if (!differ) begin
+      group_reads_same++;
+    end else if (all_new) begin
+      group_new[group_of(base)] = 1'b1;
+      group_reads_new++;
+    end else begin
+      if (group_new[group_of(base)])
+        fail($sformatf("group ear %0d bin %0d read whole gives the old version after the new one", base[8],
+                       base[7:2]));
+      group_reads_old++;
+    end
+  endfunction
+
   bit ack_seen = 1'b0;
 
   // Check the register port's handshake once a clk_reg cycle
@@ -415,8 +672,22 @@ module mwf_engine_tb;
   end
 
   function automatic void check_register_outputs();
-    if ((!rst_n || !rst_reg_n) && reg_ack)
-      fail("reg_ack high while a reset is asserted");
+    if (!rst_reg_n && reg_ack)
+      fail("reg_ack high while rst_reg_n is low");
+
+    // Check reg_ack from the fall of rst_n until the port takes transfers again
+    if (core_window_open) begin
+      if (reg_ack && reg_edges >= core_fall_reg_edge + 3)
+        fail($sformatf("reg_ack high at edge %0d of clk_reg after rst_n fell", reg_edges - core_fall_reg_edge));
+      if (reg_ack && !ack_seen) begin
+        if (!window_allowed)
+          fail($sformatf("reg_ack rose at edge %0d of clk_reg after rst_n fell, for a transfer the clk side had not answered",
+                         reg_edges - core_fall_reg_edge));
+        window_acks++;
+      end
+      if (rst_n && reg_ready_core != Never && reg_edges >= reg_ready_core)
+        core_window_open = 1'b0;
+    end
     if (reg_ack && !ack_seen && !reg_req)
       fail("reg_ack rose without reg_req");
     if (!reg_ack && ack_seen && reg_req && !register_reset_hit)
@@ -444,12 +715,21 @@ module mwf_engine_tb;
     return (reg_ready_core > reg_ready_port) ? reg_ready_core : reg_ready_port;
   endfunction
 
-  // Tell whether a transfer driven now is taken at the next clk edge
-  function automatic bit core_open();
-    return rst_n && clk_edges + 1 >= core_ready_edge;
+  // Note the fall of rst_n and whether the transfer in flight may still be acknowledged.
+  // The clk side needs its two-flop synchronizer before it can answer, so a transfer
+  // that started less than a clk period before the fall has not been answered.
+  function automatic void note_core_fall();
+    window_allowed = reg_req && reg_ack !== 1'b1 && transfer_start_time >= 0.0
+                     && $realtime - transfer_start_time > period_ns;
+    core_fall_reg_edge = reg_edges + int'(near_reg_edge());
+    core_window_open = 1'b1;
+    core_fall_time = $realtime;
+    transfer_start_time = -1.0;
+    core_release_scan = 1'b0;
   endfunction
 
   task automatic core_reset_assert();
+    note_core_fall();
     rst_n = 1'b0;
     reads.delete();
     ready_seen = 1'b0;
@@ -459,13 +739,24 @@ module mwf_engine_tb;
     #0.2;
     if (smp_ready !== 1'b0)
       fail("smp_ready not low at once when rst_n falls");
-    if (reg_ack !== 1'b0)
-      fail("reg_ack not low at once when rst_n falls");
+    if (wgt_ready !== 1'b0)
+      fail("wgt_ready not low at once when rst_n falls");
+  endtask
+
+  // Hold rst_n low for the minimum width
+  task automatic hold_core_reset();
+    while ($realtime - core_fall_time < MinResetWidth)
+      tick();
   endtask
 
   // Release rst_n and return in the cycle whose transfers edge 3 takes
   task automatic core_reset_release();
+    hold_core_reset();
+    core_rise_time = $realtime;
     rst_n = 1'b1;
+    core_release_edge = clk_edges;
+    refused_since_release = 0;
+    first_taken_edge = -1;
     core_ready_edge = clk_edges + 3;
     reg_ready_core = reg_edges + 3 + int'(near_reg_edge());
     tick();
@@ -477,15 +768,20 @@ module mwf_engine_tb;
   endtask
 
   task automatic register_reset_assert();
+    reg_fall_time = $realtime;
     rst_reg_n = 1'b0;
     reg_ready_port = Never;
     register_reset_hit = 1'b1;
+    transfer_start_time = -1.0;
     #0.2;
     if (reg_ack !== 1'b0)
       fail("reg_ack not low at once when rst_reg_n falls");
   endtask
 
   task automatic register_reset_release();
+    while ($realtime - reg_fall_time < MinResetWidth)
+      tick_reg();
+    reg_release_time = $realtime;
     rst_reg_n = 1'b1;
     reg_ready_port = reg_edges + 3 + int'(near_reg_edge());
   endtask
@@ -497,6 +793,8 @@ module mwf_engine_tb;
     // Run both reset synchronizers high before asserting the pins.
     // Flops behind closed clock gates reset only on an edge of their reset net.
     tick_reg(4);
+    note_core_fall();
+    reg_fall_time = $realtime;
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
     core_ready_edge = Never;
@@ -537,8 +835,10 @@ module mwf_engine_tb;
     int start_edge;
     forever begin
       tick_reg();
-      if (reg_ack)
+      if (reg_ack) begin
+        last_ack_edge = reg_edges;
         break;
+      end
       ready_edge = register_ready_edge();
       if (ready_edge != Never) begin
         start_edge = (request_edge + 1 > ready_edge) ? request_edge + 1 : ready_edge;
@@ -766,25 +1066,69 @@ module mwf_engine_tb;
 
   // Weight port
 
-  // Request one read in this cycle, accepting either of two words
-  task automatic read_weight(input int address, input logic [63:0] first, input logic [63:0] second,
-                             input bit ordered = 1'b0);
-    read_t request;
-    if (!core_open()) begin
-      tick();
-      return;
-    end
-    request.address = address[8:0];
-    request.first = first;
-    request.second = second;
+  // Request one read at the next edge, which takes it only if wgt_ready is high
+  task automatic request_read(input read_t request);
     request.request_edge = clk_edges + 1;
-    request.ordered = ordered;
     reads.push_back(request);
     wgt_ren = 1'b1;
-    wgt_addr = address[8:0];
+    wgt_addr = request.address;
     tick();
     wgt_ren = 1'b0;
     wgt_addr = 9'($urandom);
+  endtask
+
+  // Request one read, accepting either of two words
+  task automatic read_weight(input int address, input logic [63:0] first, input logic [63:0] second,
+                             input bit ordered = 1'b0);
+    read_t request;
+    request.address = address[8:0];
+    request.first = first;
+    request.second = second;
+    request.ordered = ordered;
+    request.kind = ReadWord;
+    request.position = 0;
+    request.old_set = -1;
+    request.new_set = -1;
+    request_read(request);
+  endtask
+
+  // Request one word of a group that a solve rewrites from one set to another
+  task automatic read_version_word(input int address, input int old_set, input int new_set);
+    read_t request;
+    request.address = address[8:0];
+    request.first = expected_word(old_set, address);
+    request.second = expected_word(new_set, address);
+    request.ordered = 1'b1;
+    request.kind = ReadVersionWord;
+    request.position = 0;
+    request.old_set = old_set;
+    request.new_set = new_set;
+    request_read(request);
+  endtask
+
+  // Request the four words of a group at four consecutive edges, mics in random order
+  task automatic read_group(input int ear, input int bin, input int old_set, input int new_set);
+    int order [4] = '{0, 1, 2, 3};
+    int pick;
+    int swap;
+    read_t request;
+    for (int i = 3; i > 0; i--) begin
+      pick = $urandom_range(i, 0);
+      swap = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+    end
+    for (int p = 0; p < 4; p++) begin
+      request.address = 9'(ear * 256 + bin * 4 + order[p]);
+      request.first = expected_word(old_set, int'(request.address));
+      request.second = expected_word(new_set, int'(request.address));
+      request.ordered = 1'b1;
+      request.kind = ReadGroup;
+      request.position = p;
+      request.old_set = old_set;
+      request.new_set = new_set;
+      request_read(request);
+    end
   endtask
 
   task automatic drain_reads();
@@ -961,17 +1305,25 @@ module mwf_engine_tb;
       fail("wgt_update while idle");
   endtask
 
-  // Take a beat, a weight read and a register read in the first cycle after a core reset
+  // Take a beat and a register read at edge 3 after a core reset, and a weight read at edge 4
   task automatic first_cycle_accesses();
     logic [31:0] data;
     int address = $urandom_range(511, 0);
+    int refused = reads_refused;
     fork
       begin
         send_beat(noise_data(), 6'($urandom), 1'b0, 1'b0);
         if (sent_edge != core_ready_edge)
           fail($sformatf("first beat taken at edge %0d, not edge 3", sent_edge - core_ready_edge + 3));
       end
-      read_weight(address, default_word(address), default_word(address));
+      begin
+        read_weight(address, default_word(address), default_word(address));
+        if (reads_refused != refused + 1)
+          fail("weight read taken at edge 3 after rst_n rises");
+        read_weight(address ^ 1, default_word(address ^ 1), default_word(address ^ 1));
+        if (reads_refused != refused + 1)
+          fail("weight read refused at edge 4 after rst_n rises");
+      end
       begin
         register_raise(1'b0, RegForget, 32'($urandom));
         register_finish(data);
@@ -982,7 +1334,45 @@ module mwf_engine_tb;
     drain_reads();
     check_reads("read in the first cycle after reset");
     register_expect(RegErrors, 32'h0000_0001, "ERRORS after the first-cycle beat");
-    note("first-cycle beat, weight read and register read taken");
+    note("first-cycle beat and register read taken at edge 3, weight read refused at edge 3 and taken at edge 4");
+  endtask
+
+  // Read at every edge across a core reset: reads in flight are cancelled, and edge 4 takes the first
+  task automatic reads_across_reset();
+    bit stop = 1'b0;
+    int address;
+    int in_flight;
+    int taken;
+    int refused;
+    fork
+      while (!stop) begin
+        address = $urandom_range(511, 0);
+        read_weight(address, default_word(address), default_word(address));
+      end
+      begin
+        tick(12);
+        in_flight = 0;
+        foreach (reads[i])
+          if (reads[i].request_edge <= clk_edges)
+            in_flight++;
+        core_reset_assert();
+        note($sformatf("rst_n asserted with %0d weight reads in flight", in_flight));
+        if (in_flight != ReadLatency)
+          fail($sformatf("%0d reads in flight at the reset, expected %0d", in_flight, ReadLatency));
+        core_reset_release();
+        taken = reads_taken;
+        tick(10);
+        stop = 1'b1;
+      end
+    join
+    drain_reads();
+    check_reads("reads across a reset");
+    if (first_taken_edge - core_release_edge != 4)
+      fail($sformatf("first weight read after rst_n rises taken at edge %0d, not edge 4",
+                     first_taken_edge - core_release_edge));
+    if (refused_since_release != 3)
+      fail($sformatf("%0d weight reads refused after rst_n rises, expected edges 1 to 3", refused_since_release));
+    note($sformatf("reads at every edge across rst_n: first taken at edge 4, %0d taken after it", reads_taken - taken));
   endtask
 
   bit reader_stop = 1'b0;
@@ -1002,7 +1392,10 @@ module mwf_engine_tb;
   // R5: rst_n alone in mid-traffic
   task automatic test_reset_core();
     logic [31:0] data;
+    logic [31:0] forget;
     logic [7:0] value;
+    bit writing;
+    int early_acks;
     load_case("short");
     start_run();
     configure();
@@ -1024,6 +1417,7 @@ module mwf_engine_tb;
 
     // R2: every port in the first cycle after the reset
     first_cycle_accesses();
+    reads_across_reset();
 
     // Reset during an update phase
     wait_clear();
@@ -1069,26 +1463,47 @@ module mwf_engine_tb;
     register_expect(RegFrames, 32'h0, "FRAMES after the reset");
     read_set(-1, "weights after a reset during a solve");
 
-    // Reset at each phase of a register transfer
-    for (int delay = 0; delay <= 64; delay += 2) begin
+    // Reset at each clk cycle of a register transfer, from its request to after its close
+    forget = 32'h53;
+    early_acks = 0;
+    window_acks = 0;
+    for (int delay = 0; delay < 96; delay++) begin
       value = 8'(8'h11 * (delay / 2 + 1));
+      writing = delay % 2 == 0;
       tick_reg();
-      if (delay % 4 == 0)
+      if (writing)
         register_raise(1'b1, RegForget, {24'($urandom), value});
       else
         register_raise(1'b0, RegForget, 32'($urandom));
-      tick(delay);
-      core_reset_assert();
-      tick(2 + delay % 3);
-      core_reset_release();
-      register_finish(data);
-      if (delay % 4 == 0)
-        register_expect(RegForget, {24'h0, value}, "FORGET written across a reset");
-      else if (data !== 32'h53)
-        fail($sformatf("FORGET read across a reset %0d cycles into the transfer gives %08h", delay,
-                       data));
+      fork
+        begin
+          tick(delay);
+          core_reset_assert();
+          core_reset_release();
+        end
+        register_finish(data);
+      join
+
+      // A transfer acknowledged before the port is back was performed before the reset
+      if (last_ack_edge < reg_ready_core) begin
+        early_acks++;
+        if (writing)
+          register_expect(RegForget, 32'h53, $sformatf("FORGET written and reset %0d cycles into the transfer", delay));
+        else if (data !== forget)
+          fail($sformatf("FORGET read before a reset %0d cycles into the transfer gives %08h, expected %08h",
+                         delay, data, forget));
+        forget = 32'h53;
+      end else begin
+        if (writing)
+          register_expect(RegForget, {24'h0, value}, $sformatf("FORGET written again after a reset %0d cycles in",
+                                                               delay));
+        else if (data !== 32'h53)
+          fail($sformatf("FORGET read again after a reset %0d cycles into the transfer gives %08h", delay, data));
+        forget = writing ? {24'h0, value} : 32'h53;
+      end
     end
-    note("register transfers completed across rst_n at 33 phases");
+    note($sformatf("register transfers across rst_n at 96 clk phases: %0d acknowledged before the port was back, %0d of them after rst_n fell",
+                   early_acks, window_acks));
 
     // Run a clean case
     core_reset_assert();
@@ -1117,7 +1532,11 @@ module mwf_engine_tb;
     register_reset_release();
     reg_ready_port = reg_edges + 1 + int'(near_reg_edge());
     tick(3);
+    hold_core_reset();
+    core_rise_time = $realtime;
     rst_n = 1'b1;
+    core_release_edge = clk_edges;
+    core_release_scan = 1'b1;
     #0.2;
     if (smp_ready !== 1'b1)
       fail("smp_ready not high at once when rst_n rises in scan mode");
@@ -1362,11 +1781,13 @@ module mwf_engine_tb;
     logic [31:0] data;
     int base;
     int latency;
-    load_case("short");
+    load_case("workload");
+    if (case_voice_of(0) || !case_voice_of(1))
+      fail("case workload needs frame 0 unvoiced and frame 1 voiced");
     start_run();
     base = update_count;
 
-    // R4: read every cycle from the end of reset through the first solve
+    // R4: read every cycle from the end of reset through a solve that writes nothing and one that writes
     stall_stop = 1'b0;
     fork
       read_every_cycle();
@@ -1374,20 +1795,24 @@ module mwf_engine_tb;
         configure();
         plan_frame(0, 1'b0, 0);
         send_plan(0, 0);
+        wait_updates(base + 1);
+        note("solve of an unvoiced first frame ended under reads on every cycle");
+        plan_frame(1, 1'b0, 0);
+        send_plan(1, 0);
         wait_status(StatusSolving | StatusPending, 200);
         tick(3000);
         register_expect(RegStatus, StatusBusy | StatusSolving | StatusPending,
                         "STATUS with reads on every cycle");
-        if (update_count != base)
+        if (update_count != base + 1)
           fail("wgt_update while reads took every cycle");
         stall_stop = 1'b1;
       end
     join
     drain_reads();
-    check_reads("reads on every cycle through the first solve");
+    check_reads("reads on every cycle through the first two solves");
     note("reads on every cycle returned default words only");
-    wait_updates(base + 1);
-    read_set(0, "weights after the stalled solve");
+    wait_updates(base + 2);
+    read_set(1, "weights after the stalled solve");
 
     // Read against the rewrite of every group
     for (int a = 0; a < 512; a++)
@@ -1396,11 +1821,11 @@ module mwf_engine_tb;
     reads_second = 0;
     collide_stop = 1'b0;
     fork
-      read_collisions(0, 1);
+      read_collisions(1, 2);
       begin
-        plan_frame(1, 1'b0, 0);
-        send_plan(1, 0);
-        wait_updates(base + 2);
+        plan_frame(2, 1'b0, 0);
+        send_plan(2, 0);
+        wait_updates(base + 3);
         collide_stop = 1'b1;
       end
     join
@@ -1410,12 +1835,12 @@ module mwf_engine_tb;
                    reads_second));
     if (reads_first == 0 || reads_second == 0)
       fail("reads against solver writes saw only one set");
-    latency = update_edges[base + 1] - frame_last_edge[1];
-    note($sformatf("frame 1 latency %0d cycles under reads", latency));
+    latency = update_edges[base + 2] - frame_last_edge[2];
+    note($sformatf("frame 2 latency %0d cycles under reads", latency));
     if (latency > LatencyLimit)
-      fail($sformatf("frame 1 latency %0d under reads above %0d", latency, LatencyLimit));
-    read_set(1, "weights after the solve under reads");
-    register_expect(RegFrames, {16'd2, 16'd2}, "FRAMES after the collisions");
+      fail($sformatf("frame 2 latency %0d under reads above %0d", latency, LatencyLimit));
+    read_set(2, "weights after the solve under reads");
+    register_expect(RegFrames, {16'd3, 16'd3}, "FRAMES after the collisions");
   endtask
 
   // Register map, handshake and configuration timing
@@ -1619,6 +2044,99 @@ module mwf_engine_tb;
     register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after the queue");
   endtask
 
+  bit vector_stop = 1'b0;
+
+  function automatic bit group_renewed(input int order, input int old_set, input int new_set);
+    int base = (order % 2) * 256 + (order / 2) * 4;
+    if (group_new[int'({1'(order % 2), 6'(order / 2)})])
+      return 1'b1;
+    for (int mic = 0; mic < 4; mic++)
+      if (expected_word(old_set, base + mic) != expected_word(new_set, base + mic))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Read whole groups around the one the solver writes, and now and then a word alone,
+  // with one to three free cycles after each so that the write buffer drains in steps
+  task automatic read_vectors(input int old_set, input int new_set);
+    int frontier = 0;
+    int order;
+    while (!vector_stop) begin
+      while (frontier < 128 && group_renewed(frontier, old_set, new_set))
+        frontier++;
+      if (frontier < 128 && $urandom_range(7, 0) != 0)
+        order = frontier + $urandom_range(1, 0);
+      else
+        order = $urandom_range(127, 0);
+      if (order > 127)
+        order = 127;
+      if ($urandom_range(3, 0) == 0)
+        read_version_word((order % 2) * 256 + (order / 2) * 4 + $urandom_range(3, 0), old_set, new_set);
+      else
+        read_group(order % 2, order / 2, old_set, new_set);
+      tick($urandom_range(3, 1));
+    end
+  endtask
+
+  // Solves that write nothing, then whole weight vectors through solves that rewrite them
+  task automatic test_vectors();
+    int base;
+    load_case("workload");
+    if (!case_voice_of(1) || case_voice_of(0) || frame_config(0, RegCtrl)[0])
+      fail("case workload needs frame 0 unvoiced, frame 1 voiced and every frame solved");
+    start_run();
+    configure();
+    base = update_count;
+
+    // Solve a voiced first frame, whose Rnn is zero
+    plan_frame(1, 1'b0, 0);
+    send_plan(1, 0);
+    wait_updates(base + 1);
+    read_set(-1, "weights after a voiced first frame (Rnn zero)");
+    register_expect(RegFrames, {16'd1, 16'd1}, "FRAMES after a voiced first frame");
+
+    // Solve an unvoiced first frame, whose Ryy is zero
+    core_reset_assert();
+    core_reset_release();
+    configure();
+    base = update_count;
+    plan_frame(0, 1'b0, 0);
+    send_plan(0, 0);
+    wait_updates(base + 1);
+    read_set(-1, "weights after an unvoiced first frame (Ryy zero)");
+    register_expect(RegFrames, {16'd1, 16'd1}, "FRAMES after an unvoiced first frame");
+
+    // Rewrite the set twice under group reads
+    for (int f = 1; f <= 2; f++) begin
+      for (int g = 0; g < 128; g++)
+        group_new[g] = 1'b0;
+      group_reads_old = 0;
+      group_reads_new = 0;
+      group_reads_same = 0;
+      word_reads_old = 0;
+      word_reads_new = 0;
+      vector_stop = 1'b0;
+      fork
+        read_vectors(f - 1, f);
+        begin
+          plan_frame(f, 1'b0, 0);
+          send_plan(f, 0);
+          wait_updates(base + f + 1);
+          vector_stop = 1'b1;
+        end
+      join
+      drain_reads();
+      check_reads($sformatf("reads through the solve of frame %0d", f));
+      note($sformatf("solve of frame %0d: groups read whole %0d old, %0d new, %0d alike; words alone %0d old, %0d new",
+                     f, group_reads_old, group_reads_new, group_reads_same, word_reads_old, word_reads_new));
+      if (group_reads_old == 0 || group_reads_new == 0)
+        fail($sformatf("group reads through the solve of frame %0d saw only one version", f));
+      read_set(f, $sformatf("weights after frame %0d", f));
+    end
+    register_expect(RegFrames, {16'd3, 16'd3}, "FRAMES after the vectors");
+    register_expect(RegErrors, 32'h0, "ERRORS after the vectors");
+  endtask
+
   // Watchdog
   initial begin : watchdog
     select_test();
@@ -1637,6 +2155,8 @@ module mwf_engine_tb;
     end
     for (int a = 0; a < 512; a++)
       seen_second[a] = 1'b0;
+    for (int g = 0; g < 128; g++)
+      group_new[g] = 1'b0;
     case (test)
       "workload": test_workload();
       "partial": test_partial();
@@ -1649,6 +2169,7 @@ module mwf_engine_tb;
       "onset": test_onset();
       "queue": test_queue();
       "loud": test_loud();
+      "vectors": test_vectors();
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain_reads();
