@@ -5,6 +5,8 @@ Design review
 The plan was reviewed before design work, with only the requirements at
 hand, by working concrete cases through it. Rows R1 to R10 are the faults that
 review showed, and rows R11 to R16 were found while the ports were specified.
+Rows R17 to R20 come from a second review of the plan, held after the first
+RTL freeze, and each was shown on the frozen design (record review-02).
 Each fix is part of the specification or "Interface". Testbench runs are
 named by their ``+test`` argument.
 
@@ -156,3 +158,51 @@ named by their ``+test`` argument.
      - None needed. The reset clears the written-bin masks, the valid flags
        and the covariance banks, so no partly written word is ever read.
      - ``reset_core``
+   * - R17
+     - The core runs and a host transfer is in flight. ``rst_n`` alone
+       asserts and clears the ``clk_reg`` side of the handshake through a
+       reset synchronizer, which asserts at any phase of ``clk_reg``.
+       ``reg_ack`` falls between edges while the host samples it. The
+       ``clk`` side had the same hazard for ``rst_reg_n`` and was already
+       fixed by R14.
+     - high
+     - The ``clk_reg`` side takes ``rst_n`` as a level through a two-flop
+       synchronizer and clears its handshake at an edge. Each reset is held
+       low for at least 100 ns.
+     - Edge monitors of every run, ``reset_core`` (``rst_n`` at each of 96
+       cycles of a transfer), sign-off crossings
+   * - R18
+     - Bin 5's left group holds frame n-1 and the write buffer holds frame
+       n's four words. Two of them reach the bank, then the filter-and-sum
+       unit reads microphones 0 to 3 on consecutive edges and gets a vector
+       from two frames, which no solve computed.
+     - high
+     - The buffer holds two whole groups and writes a group only once all
+       four words are in. From its microphone 0 write on, reads of that
+       group come from the buffer, so a group changes version as a whole.
+       Reads at consecutive edges see one version.
+     - ``vectors`` (group reads at four consecutive edges through two
+       rewrites), ``collide``
+   * - R19
+     - After reset the first frames are unvoiced, so Ryy is zero and the
+       gain is zero. Every bin writes zero weights and sets its valid flags,
+       and the hearing aid is mute until speech. A voiced first frame leaves
+       Rnn zero and writes weights from the loading alone.
+     - high
+     - A bin whose Rnn trace is not positive, or whose power step is below
+       ``FLOOR``, writes no weights and keeps its stored or default words.
+       The solve still ends with ``wgt_update``. Model and RTL share the
+       rule.
+     - ``vectors`` (voiced and unvoiced first frames leave default words),
+       ``onset``, ``loud``, solver unit vectors, model self-checks
+   * - R20
+     - ``rst_n`` is pulsed alone while the filter-and-sum unit keeps
+       reading. A read in the first cycles after the release meets the
+       synchronized reset and is dropped, and the reader, which has no way
+       to see a refusal, waits for ``wgt_rvalid`` forever.
+     - medium
+     - A registered ``wgt_ready``, low during reset and until edge 3 after
+       it, qualifies every read. A reset cancels reads in flight, and the
+       reader issues them again.
+     - ``reset_core`` (reads at every edge across ``rst_n``, reads in
+       flight at the reset)
