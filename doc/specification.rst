@@ -13,7 +13,7 @@ dedicated port. A host sets the forgetting factors, the diagonal loading and
 the solve interval through a register port.
 
 The block is one flat level on IHP SG13G2. It was planned at about 32,000
-standard cells and has 47,081 after synthesis (44,557 without buffers and
+standard cells and has 47,291 after synthesis (44,983 without buffers and
 ties), with two solver multipliers, and eight SRAM macros. It is closed at
 115 MHz at the slow corner.
 Its ports, registers and the outcome of every collision are given in the
@@ -680,10 +680,16 @@ there, each with its reason.
 RTL freeze
 ==========
 
-The RTL is frozen. The frozen design has two solver multipliers
+The RTL was first frozen with two solver multipliers
 (``SOLVER_MULTS = 2``), 47,081 cells after synthesis (44,557 without
 buffers and ties, 6,561 flops), and the outline of 2,724.00 by 1,425.06 um
 given under Floorplan. Two solver multipliers were chosen because they come
 nearest the planned 32,000 cells (three give 51,213 cells without buffers and
 ties). From freeze on, a change to the RTL needs a reason from a report, a
 review or a failing test, and its run record names it.
+
+A second review of the plan after the first freeze gave four faults (R17 to
+R20 in "Design review"). Their fixes add the ``wgt_ready`` port, so the RTL
+was changed and the whole flow rebuilt on the frozen outline (runs/rtl-02).
+The revised design has 47,291 cells after synthesis (44,983 without buffers
+and ties, 6,551 flops), and it is frozen again.
