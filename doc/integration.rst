@@ -79,9 +79,9 @@ tool's option blocks every layer in use over the whole die, so the session
 puts the layout's own TopMetal2 obstructions back in place of that box.
 
 The checks read each view once and fail on a missing file or section. The
-run of ``make handoff`` on the routed layout of the sign-off run at RTL
-freeze (run signoff-02, 2,724.00 um outline) took about a minute, and every
-check passed:
+run of ``make handoff`` on the routed layout of the sign-off run of the
+revised RTL (run signoff-03, 2,724.00 um outline) took about a minute, and
+every check passed:
 
 .. list-table::
    :header-rows: 1
@@ -90,22 +90,22 @@ check passed:
    * - View
      - What the check found
    * - Abstract LEF
-     - Size 2724.00 by 1425.06 um as the die, 313 of 313 signal pins on their
+     - Size 2724.00 by 1425.06 um as the die, 314 of 314 signal pins on their
        edges (``smp_*`` west, ``wgt_*`` east, the rest south), 36 shapes each
        of ``VDD`` and ``VSS`` on TopMetal1, Metal1 to TopMetal1 blocked over
        the die and TopMetal2 over the notch only
    * - Liberty
      - Every port of the netlist at both corners. The late clock-to-output
        from ``clk`` to ``wgt_rdata[0]`` at the smallest slew and load is
-       2.425 ns slow and 1.054 ns fast.
+       2.269 ns slow and 0.989 ns fast.
    * - Netlist
-     - 313 port bits with ``scan_en``, ``scan_mode``, ``scan_in`` and
-       ``scan_out``, 6,561 scan flops, 8 memories, no fill cells
+     - 314 port bits with ``scan_en``, ``scan_mode``, ``scan_in`` and
+       ``scan_out``, 6,551 scan flops, 8 memories, no fill cells
    * - SPEF
-     - 57,211 nets in each file
+     - 57,507 nets in each file
    * - SDC
      - Clocks ``clk`` and ``clk_reg``, ``scan_mode`` held at 0 in func and
-       at 1 in shift, 614 port delays in each
+       at 1 in shift, 616 port delays in each
    * - GDS
      - Equal to the final layout
 
@@ -295,9 +295,8 @@ voiced and unvoiced frames have reached it.
 Reads take precedence over weight writes. The frame time and the latency
 bounds of "Interface" hold while your reads leave at least one cycle free in
 every 64. The block then writes a new set at most 36,000 cycles apart and
-within 46,000 cycles of a frame's last sample. The plan derives at most
-34,922 and about 35,000 cycles. Neither is measured yet, and the testbench's
-workload run will measure both.
+within 46,000 cycles of a frame's last sample. The testbench's workload run
+measures 25,557 cycles for both (run signoff-03).
 
 Power
 =====
@@ -305,5 +304,8 @@ Power
 The power report gives standard-cell power for the three runs that
 "Specification" defines, and the ratios against full load. The targets are
 idle at most 15% and partial load at most 45% of full load, with at least 90%
-of flops behind clock gates. All three figures are planned and not yet
-measured.
+of flops behind clock gates. On the routed netlist of run signoff-03, at the
+typical corner, full load takes 16.54 mW of standard-cell power, partial load
+31.8% of that and idle 6.6%, and 99.4% of the flops are behind clock gates.
+The whole block, memories included, takes 19.40 mW on the sign-off command's
+workload.

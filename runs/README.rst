@@ -163,3 +163,30 @@ is the file of its name in this folder.
      - 0
      - 0.891 mm2 cells
      - SIGNOFF PASS, 30 checks; figures recorded in runs/signoff.csv
+   * - review-02
+     - testbench on the frozen RTL with the second review's checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - R17 to R20 each shown failing: reg_ack off the clk_reg edge, mixed group reads, zero weights kept from an unusable covariance, reads lost after rst_n
+   * - rtl-02
+     - RTL revised for R17 to R20; GDS and sign-off of the layout groups
+     - +0.628
+     - 0
+     - +0.066
+     - 5 gcell edges over their free tracks, routed clean
+     - 0 router
+     - 47,291 cells synthesized
+     - synchronizer stages split by global placement, held together since; layout groups pass
+   * - signoff-03
+     - GDS on the frozen outline; every sign-off check; own checks
+     - +0.628
+     - 0
+     - +0.066
+     - 5 gcell edges over their free tracks, routed clean
+     - 0
+     - 0.891 mm2 cells, 56.9% over the L
+     - SIGNOFF PASS, 30 checks; idle 6.6%, partial 31.8%, 99.4% gated; figures recorded in runs/signoff.csv

@@ -12,38 +12,43 @@ corner to the audio codec.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run route-03 (`make layout_routed_picture`).
+The picture is the routed layout of run signoff-03 (`make layout_routed_picture`).
 
 ## Status
 
 The RTL is frozen (see the specification's section on RTL freeze): two solver
-multipliers, 47,081 cells after synthesis (44,557 without buffers and ties),
-and an outline of 2,724.00 by 1,425.06 um. The block is signed off: the sign-off run at RTL freeze (runs/signoff-02,
-commit `83bf572`) ended with SIGNOFF PASS, 30 checks passed, and the
-project's own checks passed on the same routed layout. The kit's extra DRC rules were left out of that run, as a
-release of a block this size leaves them out; the run before it
-(signoff-01, commit `eed81c2`) passed them on the layout of the same flow.
-The planned size was about 32,000 cells; the design is 47% larger, mostly in
-the solver's register file and the update lanes (runs/synth-01).
+multipliers, 47,291 cells after synthesis (44,983 without buffers and ties),
+and an outline of 2,724.00 by 1,425.06 um. It was frozen a first time and
+signed off at commit `83bf572` (runs/signoff-02). A second review of the plan
+then showed four faults (R17 to R20 in the design review), and their fixes
+added the `wgt_ready` port (runs/review-02, runs/rtl-02). The revised design
+is signed off: the sign-off run of commit `c77e444` (runs/signoff-03) ended
+with SIGNOFF PASS, 30 checks passed, and the project's own checks passed on
+the same routed layout. The kit's extra DRC rules were left out of that run,
+as a release of a block this size leaves them out; signoff-01 (commit
+`eed81c2`) passed them on the layout of the same flow before the revision,
+and they have not been run on the revised layout. The planned size was about
+32,000 cells; the design is 48% larger, mostly in the solver's register file
+and the update lanes (runs/synth-01).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +1.322 ns | signoff-02, `83bf572` |
-| hold at both corners | no negative slack | +0.057 ns (fast corner) | signoff-02, `83bf572` |
-| setup at placement | WNS no worse than -0.43 ns | +0.642 ns | place-07, `fab0f47` |
-| scan shift mode, 25 MHz | no negative slack | +26.8 ns setup, +0.057 ns hold | signoff-02, `83bf572` |
-| frame cycles (two solver multipliers) | at most 36,000 | 25,554 | testbench workload run, signoff-02 |
-| weight latency after a frame's last beat | at most 46,000 cycles | 25,554 | testbench workload run, signoff-02 |
-| static IR drop | at most 3% per rail | 0.058% | signoff-02, `83bf572` |
-| idle power against full load | at most 15% | 7.1% | signoff-02 own power runs, `83bf572` |
-| partial-load power against full load | at most 45% | 32.1% | signoff-02 own power runs, `83bf572` |
-| flops behind clock gates | at least 90% | 99.4% (6,521 of 6,561) | signoff-02, `83bf572` |
-| starting utilization over the L | 54% | 54.0% at the floorplan, 56.8% routed | place-07, signoff-02 |
-| cells | about 32,000 (ceiling 64,000) | 47,081 (44,557 without buffers and ties) | synth of `83bf572` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-02 routing, floorplan check |
-| coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 90% and 95% | signoff-02, `83bf572` |
+| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +0.628 ns | signoff-03, `c77e444` |
+| hold at both corners | no negative slack | +0.066 ns (fast corner) | signoff-03, `c77e444` |
+| setup at placement | WNS no worse than -0.43 ns | +0.292 ns | detailed placement of signoff-03, `c77e444` |
+| scan shift mode, 25 MHz | no negative slack | +26.3 ns setup, +0.066 ns hold | signoff-03, `c77e444` |
+| frame cycles (two solver multipliers) | at most 36,000 | 25,557 | testbench workload run, signoff-03 |
+| weight latency after a frame's last beat | at most 46,000 cycles | 25,557 | testbench workload run, signoff-03 |
+| static IR drop | at most 3% per rail | 0.064% | signoff-03, `c77e444` |
+| idle power against full load | at most 15% | 6.6% | signoff-03 own power runs, `c77e444` |
+| partial-load power against full load | at most 45% | 31.8% | signoff-03 own power runs, `c77e444` |
+| flops behind clock gates | at least 90% | 99.4% (6,509 of 6,551) | signoff-03, `c77e444` |
+| starting utilization over the L | 54% | 54.0% at the floorplan, 56.9% routed | signoff-03, `c77e444` |
+| cells | about 32,000 (ceiling 64,000) | 47,291 (44,983 without buffers and ties) | synth of `c77e444` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-03 routing, floorplan check |
+| coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 90% and 95% | signoff-03, `c77e444` |
 
 The power ratios count standard cells only, at the typical corner, against
 the full load of the same netlist. The memories are timed by the kit's
