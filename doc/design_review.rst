@@ -101,7 +101,8 @@ named by their ``+test`` argument.
        cells for the rest.
      - Hold at both corners in sign-off, hold buffer count in the run record
        (route-03: 495 hold cells, 198 of them ahead of memory inputs; the
-       five memories behind the bank gate lead by only 0.20 to 0.41 ns)
+       five memories behind the bank gate lead by only 0.20 to 0.41 ns.
+       signoff-03: 365 hold cells, 102 ahead of memory inputs)
    * - R11
      - Buffer 1 is active and buffer 0 takes its 64th bin at edge n. If the
        frame counts as complete only when the beat's last word is written, a
