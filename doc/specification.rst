@@ -113,8 +113,9 @@ fill one sample buffer while the current frame uses the other.
      - Seed lookup and two Newton steps for the solver.
      - One 24x24 multiplier
    * - Weight port (``mwf_weight_port``)
-     - Serves reads, writes the solver's words through an eight-entry buffer,
-       keeps 128 weight valid flags, pulses ``wgt_update``.
+     - Serves reads, writes the solver's words through a buffer of two whole
+       groups and serves reads of the group being written from it, keeps 128
+       weight valid flags, drives ``wgt_ready``, pulses ``wgt_update``.
      - Access and capture registers at the weight bank's pins
    * - Register port (``mwf_reg_port``, ``mwf_reg_file``)
      - Four-phase handshake on ``clk_reg``, carried into ``clk`` by
