@@ -56,3 +56,12 @@ a transfer the ``clk`` side can have answered. Its bound is conservative,
 because the ports do not show when the ``clk`` side answered, and no fault
 reaches it. No run covers the merged ``wgt_update`` that "Interface" allows
 after reads on every cycle for longer than a frame.
+
+A probe after the fix tried to make that check fail with the ``clk`` side
+answering straight from the raw request, without its synchronizer. The
+``reset_core`` run still passed. At the nominal clocks the access completes
+long before the answer crosses back, and the clear after ``rst_n`` takes
+priority over a late answer, so no acknowledge appears in the window. The
+testbench therefore does not show a missing request synchronizer. The
+sign-off command's crossings check judges that structure, but it was not run
+on the probe.
