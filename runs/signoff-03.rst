@@ -117,5 +117,13 @@ can show:
   start, not at the start. The operand register in front of it holds from
   one start to the next, so the loaded value is the same.
 
+The kit's extra DRC rules, left out of the run above, were checked in a
+separate run of the same checkout and layout with ``extra_rules = true`` in
+a scratch copy of the configuration (``--only lock,drc``)::
+
+   PASS  drc          3 of 3 items passed, 9570 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
 The check of ``reg_ack`` rising before edge 3 after ``rst_n`` only for an
 answered transfer has not been seen to fail (record review-02).

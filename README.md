@@ -25,9 +25,9 @@ added the `wgt_ready` port (runs/review-02, runs/rtl-02). The revised design
 is signed off: the sign-off run of commit `c77e444` (runs/signoff-03) ended
 with SIGNOFF PASS, 30 checks passed, and the project's own checks passed on
 the same routed layout. The kit's extra DRC rules were left out of that run,
-as a release of a block this size leaves them out; signoff-01 (commit
-`eed81c2`) passed them on the layout of the same flow before the revision,
-and they have not been run on the revised layout. The planned size was about
+as a release of a block this size leaves them out, and passed in a separate
+run of the drc check on the same layout (160 minutes on one core,
+runs/signoff-03). The planned size was about
 32,000 cells; the design is 48% larger, mostly in the solver's register file
 and the update lanes (runs/synth-01).
 
