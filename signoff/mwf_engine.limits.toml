@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 32,000 cells; this is a ceiling of twice that
+# planned size about 32,000 cells, corrected to about 47,000 by the first
+# synthesis at two solver multipliers; the ceiling is twice the first estimate
 cells = 64000
 
 [limits]
@@ -82,3 +83,9 @@ max = 36000
 [[goal]]
 figure = "bench_weight_latency_cycles"
 max = 46000
+
+# outline frozen with the RTL: 2,724.00 by 1,425.06 um from 54% starting
+# utilization over the L; the figure is the bounding box, notch included
+[[goal]]
+figure = "die_area_um2"
+max = 3881864
