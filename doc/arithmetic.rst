@@ -9,8 +9,8 @@ the RTL against it and read a failing comparison. The RTL must match the model
 bit for bit. Where a step below and the model ever disagree, the model is the
 reference and the document has to be corrected.
 
-The model needs Python 3.11 and nothing else. These commands help you verify
-the RTL.
+The model needs Python 3.11 and nothing else. The case generator and the
+self-checks also need numpy. These commands help you verify the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -25,12 +25,15 @@ the RTL.
      - Every intermediate value of solver unit vector N
    * - ``make cases``
      - Regenerates ``tests/cases`` (the engine cases and the solver unit
-       vectors)
+       vectors), prints each case's share of saturated weight components and
+       its Rnn condition numbers, and fails when ``settled`` has 5% or more
+       saturated components or a loaded condition number of 100 or more
    * - ``make check-cases``
      - Fails when the committed cases differ from the model's output
    * - ``python3 model/test_model.py``
-     - The model's self-checks (needs numpy). Add ``--exhaustive`` to sweep
-       the reciprocal square root over every 24-bit operand.
+     - The model's self-checks. Add ``--exhaustive`` to sweep the reciprocal
+       square root over every 24-bit operand, and ``--case NAME`` to compare
+       another committed case with floating point in place of ``settled``.
 
 Notation
 ========
@@ -526,7 +529,8 @@ Forward solve and whitening headroom
    ``X`` without extra fraction bits, so the first intermediate to saturate
    is ``W`` itself, whose Q12 format ends at a whitened eigenvalue of about
    ``2^11`` (33 dB). The committed self-checks compare against floating point
-   only below eigenvalue 8. The intermediate formats were set after a sweep
+   on random bins below eigenvalue 8 and on the ``settled`` case, whose
+   written bins reach eigenvalue 730. The intermediate formats were set after a sweep
    of the earlier formats (DOT shifts of 8 with SCALE shifts of 22), in which
    these two DOT results saturated above eigenvalue 16.
 
@@ -534,7 +538,7 @@ Small or rank-deficient Rnn
    With a zero Rnn trace the exponent is 0 and ``B`` is Ryy clipped to 24
    bits. After only one or two noise frames Rnn has rank one or two, loading
    is the only regularization, and the whitened eigenvalue is very large. All
-   voiced solves of the engine cases fall in this range (the ``short`` case
+   voiced solves of the engine cases but ``settled`` fall in this range (the ``short`` case
    solves its first frame with Rnn zero). At least one DOT result saturates in
    320 of the 384 solves of ``workload`` and in 127 of the 128 of ``short``.
 
@@ -599,3 +603,9 @@ to fail on a deliberately altered copy of the model.
    * - Engine
      - Default words, the solve schedule of ``SOLVE_QUARTER`` and the register
        field masks
+   * - Engine case ``settled`` against floating point
+     - Its weight file equals a replay of its beats through the model, and
+       each of the 192 bins written by its voiced solves is within the bounds
+       of the random-bin check of a floating-point solve from the same stored
+       eigenvector. At least 90% of the eigenvectors of its last solve lie
+       within a sine of 0.05 of the principal eigenvector.

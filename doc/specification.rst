@@ -678,6 +678,74 @@ it at all. The runs
 cover every line and branch of the RTL but the points listed as unreachable
 there, each with its reason.
 
+Engine cases
+------------
+
+The expected weights of the runs come from the reference model, which writes
+every case with ``make cases``. The cases other than ``settled`` solve after
+one or two noise-only frames, so each bin's Rnn has rank one or two and only
+``LOADING`` regularizes it. Most of their whitened eigenvalues lie far above
+the range in which the arithmetic follows the Wiener filter ("Arithmetic",
+Limits of the arithmetic), so their comparison mostly exercises saturated
+intermediates.
+The ``settled`` case has eight noise-only frames before speech, which leaves
+Rnn well conditioned at its first voiced solve, and its last two solves start
+from the stored eigenvector. Its frames and configuration are described in
+"Test cases". ``make cases`` fails when ``settled`` has 5% or more saturated
+weight components or a loaded Rnn condition number of 100 or more.
+
+The table gives the share of saturated components among the weight words
+that each case's solves write, the condition number of each bin's Rnn with
+its loading, as the solver sees it, at the first solve that writes the bin,
+and the range of the whitened principal eigenvalue over the written bins. The
+first two columns were printed by ``make cases`` and the last by
+``python3 model/test_model.py --case NAME``. Without loading, the stored Rnn
+is singular in most bins of every case but ``settled``, where its condition
+number is at most 33.9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - Case
+     - Saturated components
+     - Loaded Rnn condition, median and maximum
+     - Whitened eigenvalue
+   * - ``workload``
+     - 8.73% of 5,120
+     - 1,060 and 3,110
+     - 874 to 6.6e6
+   * - ``partial``
+     - 0.68% of 1,024
+     - 1,590 and 3,080
+     - 1,010 to 8.1e6
+   * - ``onset``
+     - 3.91% of 2,048
+     - 1,660 and 2,860
+     - 355 to 6.5e6
+   * - ``short``
+     - 8.01% of 1,024
+     - 703 and 1,020
+     - 287 to 1.15e6
+   * - ``loud``
+     - 0.24% of 3,808
+     - 3,010 and 4,190
+     - 0.086 to 1.8e8
+   * - ``settled``
+     - 0 of 3,072
+     - 7.34 and 21.4
+     - 0.61 to 730
+
+``python3 model/test_model.py`` compares each of the 192 bins written by the
+voiced solves of ``settled`` with a floating-point solve from the same stored
+eigenvector. The largest weight error is 2.1e-3 of the largest unit-gain
+weight, the largest gain error 6.5e-4 and the largest eigenvector error 1.2e-3
+a component, within the bounds of the random-bin check (1%, 0.003 and 2^-9).
+In the last solve, 61 of the 64 stored eigenvectors lie within a sine of 0.05
+of the principal eigenvector, where the self-check requires at least 90%.
+The median sine is 4.6e-4. The farthest bin (bin 22, sine 0.10) has a second
+eigenvalue 0.43 times the first, so a power step reduces its error slowly.
+
 RTL freeze
 ==========
 

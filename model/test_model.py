@@ -1,8 +1,10 @@
 # Reference model self-checks
 
+import argparse
 import math
 import multiprocessing
 import os
+import statistics
 import subprocess
 import sys
 
@@ -11,6 +13,7 @@ import numpy
 import mwf_model as model
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
 
 # Bounds that the checks hold the model to
 RSQRT_RELATIVE = 2.0 ** -20
@@ -21,8 +24,15 @@ EIGENVECTOR_TOLERANCE = 2.0 ** -9
 SOLVER_BINS = 300
 EIGENVALUE_LIMIT = 8.0
 SNR_RANGE_DB = (-10.0, 6.0)
+CASE_SATURATION = 0.05
+CASE_ANGLE = 0.05
+CASE_CONVERGED = 0.9
 
 results = {"passed": 0, "failed": 0}
+
+
+def errors_text(errors):
+    return "weight %.3g, gain %.3g, eigenvector %.3g" % tuple(errors)
 
 
 def check(name, condition, detail=""):
@@ -246,8 +256,9 @@ def float_solver(cov, v_prev, loading, floor):
     t = lower @ v
     u = numpy.linalg.solve(lower.conj().T, v)
     shape = numpy.concatenate([numpy.conj(t[0]) * u, numpy.conj(t[2]) * u])
+    values, vectors = numpy.linalg.eigh(whitened)
     return {"weights": gain * shape, "shape": shape, "v": v, "gain": gain,
-            "principal": numpy.linalg.eigh(whitened)[0][-1]}
+            "principal": values[-1], "second": values[-2], "principal_vector": vectors[:, -1]}
 
 
 def random_bin(rng, snr_db=None):
@@ -273,13 +284,13 @@ def stored_vector(vector):
     return words, numpy.array([complex(*model.unpack24(w)) for w in words]) / 2 ** 22
 
 
-def compare_bin(cov, eig_words, eig_valid, v_prev, loading):
+def compare_bin(cov, eig_words, eig_valid, v_prev, loading, floor=0x100):
     """Return the weight, gain and eigenvector errors and the float results."""
     trace = {}
-    words, eig_out, written, _ = model.solve_bin(cov, eig_words, eig_valid, loading, 0x100, trace)
+    words, eig_out, written, _ = model.solve_bin(cov, eig_words, eig_valid, loading, floor, trace)
     weights = numpy.array([complex(*model.unpack24(w)) for w in words]) / 2 ** 20
     vn = numpy.array([complex(*model.unpack24(w)) for w in eig_out]) / 2 ** 22
-    expect = float_solver(cov, v_prev, loading, 0x100)
+    expect = float_solver(cov, v_prev, loading, floor)
     weight_error = numpy.max(numpy.abs(weights - expect["weights"])) / numpy.max(
         numpy.abs(expect["shape"]))
     eig_error = numpy.max(numpy.abs(vn - expect["v"])) if written else float("inf")
@@ -313,10 +324,11 @@ def test_solver_float():
         count += 1
     print("  %d of %d drawn bins with whitened eigenvalue below %.0f: worst weight error %.2e, "
           "gain %.2e, eigenvector %.2e" % (count, drawn, EIGENVALUE_LIMIT, *worst))
-    check("solver weights match floating point", worst[0] <= WEIGHT_TOLERANCE, str(worst))
-    check("solver gain matches floating point", worst[1] <= GAIN_TOLERANCE, str(worst))
+    check("solver weights match floating point", worst[0] <= WEIGHT_TOLERANCE,
+          errors_text(worst))
+    check("solver gain matches floating point", worst[1] <= GAIN_TOLERANCE, errors_text(worst))
     check("solver eigenvector matches floating point", worst[2] <= EIGENVECTOR_TOLERANCE,
-          str(worst))
+          errors_text(worst))
 
 
 def test_solver_headroom():
@@ -336,6 +348,117 @@ def test_solver_headroom():
         print("  info: whitened eigenvalue %5d to %5d, %3d bins, median weight error %.2e, "
               "worst %.2e" % (2 ** octave, 2 ** (octave + 1), len(errors),
                               errors[len(errors) // 2], errors[-1]))
+
+
+# Engine case against floating point
+
+def beat_samples(word):
+    return [(model.signed(word >> (32 * mic), 16), model.signed(word >> (32 * mic + 16), 16))
+            for mic in range(model.MICS)]
+
+
+def replay_case(name):
+    """Run a committed case through the engine model; return its solves and the weight file."""
+    path = os.path.join(CASES, name)
+    voices = model.read_hex(path + ".voice.hex")
+    configs = model.read_hex(path + ".cfg.hex")
+    beats = model.read_hex(path + ".beats.hex")
+    weights = model.read_hex(path + ".weights.hex")
+    if len(configs) not in (4, 4 * len(voices)) or len(beats) != 64 * len(voices):
+        raise ValueError("%s: %d configuration lines and %d beats for %d frames"
+                         % (name, len(configs), len(beats), len(voices)))
+    engine = model.Engine()
+    solves = []
+    for frame, voice in enumerate(voices):
+        start = 4 * frame if len(configs) > 4 else 0
+        engine.write_config(*configs[start:start + 4])
+        bins = []
+        samples = [beat_samples(word) for word in beats[64 * frame:64 * frame + 64]]
+        readout = engine.frame(voice, samples,
+                               lambda *snapshot: bins.append(snapshot))
+        if readout is not None:
+            solves.append((frame, bins, readout, list(engine.kept_bins)))
+    return solves, weights
+
+
+def spread(values):
+    return "min %.3g, median %.3g, max %.3g" % (min(values), statistics.median(values),
+                                                max(values))
+
+
+def test_case(name):
+    # Compare every written bin with a float solve from the same stored eigenvector
+    try:
+        solves, weights = replay_case(name)
+    except (OSError, ValueError) as error:
+        check("%s case can be read and replayed" % name, False, str(error))
+        return
+    readouts = [word for _, _, readout, _ in solves for word in readout]
+    differing = sum(1 for old, new in zip(weights, readouts) if old != new)
+    check("%s weight file matches a replay of its beats" % name, readouts == weights,
+          "%d words in the file, %d from the replay, %d differ"
+          % (len(weights), len(readouts), differing))
+
+    limits = (-(1 << 23), (1 << 23) - 1)
+    worst = [0.0, 0.0, 0.0]
+    principal = []
+    components = 0
+    saturated = 0
+    last_angles = []
+    for frame, bins, readout, kept in solves:
+        angles = []
+        ratios = []
+        for bin_index, cov, eig_words, eig_valid, loading, floor in bins:
+            if bin_index in kept:
+                continue
+            words = [readout[model.weight_address(ear, bin_index, mic)]
+                     for ear in range(2) for mic in range(model.MICS)]
+            components += 16
+            saturated += sum(1 for word in words for part in model.unpack24(word)
+                             if part in limits)
+            if eig_valid:
+                v_prev = numpy.array([complex(*model.unpack24(w)) for w in eig_words]) / 2 ** 22
+            else:
+                v_prev = numpy.eye(4)[0].astype(complex)
+            *errors, expect = compare_bin(cov, eig_words, eig_valid, v_prev, loading, floor)
+            worst = [max(old, new) for old, new in zip(worst, errors)]
+            principal.append(expect["principal"])
+
+            # Measure the angle between the stored eigenvector and the principal one
+            eig_out = model.solve_bin(cov, eig_words, eig_valid, loading, floor)[1]
+            vn = numpy.array([complex(*model.unpack24(w)) for w in eig_out]) / 2 ** 22
+            overlap = abs(numpy.vdot(expect["principal_vector"], vn)) / numpy.linalg.norm(vn)
+            angles.append(math.sqrt(max(0.0, 1.0 - overlap * overlap)))
+            ratios.append((angles[-1], bin_index, expect["second"] / expect["principal"]))
+        if angles:
+            print("  frame %2d: %2d bins, whitened eigenvalue %s, sine of the eigenvector angle "
+                  "%s" % (frame, len(angles), spread(principal[-len(angles):]), spread(angles)))
+            last_angles = angles
+            last_worst = sorted(ratios, reverse=True)[:3]
+    if not components:
+        check("%s case writes weights" % name, False)
+        return
+    converged = sum(1 for angle in last_angles if angle < CASE_ANGLE)
+    print("  last solve, farthest bins: %s" % ", ".join(
+        "%d (sine %.3g, second to first eigenvalue %.2f)" % (bin_index, angle, ratio)
+        for angle, bin_index, ratio in last_worst))
+    print("  %d written bins, whitened eigenvalue %s; worst weight error %.2e, gain %.2e, "
+          "eigenvector %.2e" % (len(principal), spread(principal), *worst))
+    print("  %d of %d weight components saturated (%.2f%%), %d of %d bins of the last solve within "
+          "a sine of %.2f of the principal eigenvector"
+          % (saturated, components, 100.0 * saturated / components, converged, len(last_angles),
+             CASE_ANGLE))
+    check("%s weights match floating point" % name, worst[0] <= WEIGHT_TOLERANCE,
+          errors_text(worst))
+    check("%s gain matches floating point" % name, worst[1] <= GAIN_TOLERANCE,
+          errors_text(worst))
+    check("%s eigenvector matches floating point" % name, worst[2] <= EIGENVECTOR_TOLERANCE,
+          errors_text(worst))
+    check("%s weights saturate in fewer than 5%% of components" % name,
+          saturated < CASE_SATURATION * components, "%d of %d" % (saturated, components))
+    check("%s eigenvector has converged in 90%% of the bins of the last solve" % name,
+          converged >= CASE_CONVERGED * len(last_angles),
+          "%d of %d" % (converged, len(last_angles)))
 
 
 # Eigenvector floor
@@ -488,7 +611,16 @@ def test_engine():
 
 
 def main():
-    exhaustive = "--exhaustive" in sys.argv[1:]
+    global CASES
+    parser = argparse.ArgumentParser(description="Reference model self-checks")
+    parser.add_argument("--exhaustive", action="store_true",
+                        help="sweep the reciprocal square root over every 24-bit operand")
+    parser.add_argument("--case", default="settled",
+                        help="engine case compared with floating point (default %(default)s)")
+    parser.add_argument("--cases", default=CASES, help="folder of the engine cases")
+    args = parser.parse_args()
+    exhaustive = args.exhaustive
+    CASES = args.cases
     print("primitives")
     test_primitives()
     print("covariance update")
@@ -500,6 +632,8 @@ def main():
     print("solver against floating point")
     test_solver_float()
     test_solver_headroom()
+    print("%s case against floating point" % args.case)
+    test_case(args.case)
     print("eigenvector floor")
     test_floor()
     print("weight write rule")
