@@ -6,10 +6,13 @@ HANDOFF_THREADS ?= 3
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/setup.tcl flow/handoff.mk $(FLOW_SDC)
 HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/mwf_engine,.lef .v _slow.spef _fast.spef _func.sdc _shift.sdc)
-HANDOFF_VIEWS := $(HANDOFF_DIR)/mwf_engine.gds $(HANDOFF_LAYOUT_VIEWS) \
-	$(HANDOFF_DIR)/mwf_engine_slow.lib $(HANDOFF_DIR)/mwf_engine_fast.lib
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_DIR)/mwf_engine_$(mode)_$(corner).lib))
+HANDOFF_VIEWS := $(HANDOFF_DIR)/mwf_engine.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS)
 
-.PHONY: handoff handoff_check
+.PHONY: handoff handoff_check scan_chains check_scan_chains
 
 # Write and check every view
 HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_LAYOUT_DIR)/final.def \
@@ -32,15 +35,37 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_LAYOUT_DIR)/final.odb $(HANDOFF_SCRIPTS)
 	FLOW_FROM=$< HANDOFF_DIR=$(HANDOFF_DIR) FLOW_THREADS=$(HANDOFF_THREADS) \
 	  $(PNR) -no_init -exit -log $(HANDOFF_WORK)/views.log flow/handoff.tcl
 
-# Drop the driving cell from the model's constraints
+# Drop the driving cell from the models' constraints
 $(HANDOFF_WORK)/model.sdc: $(FLOW_SDC)
 	@mkdir -p $(HANDOFF_WORK)
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
-# Write each corner's timing model in a session of its own
-$(HANDOFF_DIR)/mwf_engine_%.lib: $(HANDOFF_DIR)/mwf_engine_%.spef $(HANDOFF_LAYOUT_DIR)/final.odb \
+# Write each mode's timing model at each corner in a session of its own
+# The session also records the routed clock-to-output and insertion delays
+# that the check compares with the model.
+define handoff_model
+$(HANDOFF_DIR)/mwf_engine_$(1)_$(2).lib: $(HANDOFF_DIR)/mwf_engine_$(2).spef $(HANDOFF_LAYOUT_DIR)/final.odb \
 		$(HANDOFF_WORK)/model.sdc flow/handoff_model.tcl
-	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_DIR)/final.odb \
-	  HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc FLOW_THREADS=$(HANDOFF_THREADS) \
-	  $(PNR) -no_init -exit -log $(HANDOFF_WORK)/model_$*.log flow/handoff_model.tcl
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_DIR)/final.odb HANDOFF_SPEF=$$< HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc \
+	  HANDOFF_FIGURES=$(HANDOFF_WORK)/model_$(1)_$(2).figures FLOW_THREADS=$(HANDOFF_THREADS) \
+	  $(PNR) -no_init -exit -log $(HANDOFF_WORK)/model_$(1)_$(2).log flow/handoff_model.tcl
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_model,$(mode),$(corner)))))
+
+# Trace the scan chains of the routed netlist
+HANDOFF_CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach size,256x32 256x64 512x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+
+scan_chains: doc/scan_chains.rst
+
+doc/scan_chains.rst: $(HANDOFF_LAYOUT_DIR)/final.v scripts/scan_chains.py
+	$(PYTHON) scripts/scan_chains.py $< $@ $(addprefix --lef ,$(HANDOFF_CELL_LEFS))
+
+# Fail when the committed chain table is not the one of this layout
+check_scan_chains: $(HANDOFF_LAYOUT_DIR)/final.v scripts/scan_chains.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) scripts/scan_chains.py $< $(HANDOFF_DIR)/scan_chains.rst $(addprefix --lef ,$(HANDOFF_CELL_LEFS))
+	diff doc/scan_chains.rst $(HANDOFF_DIR)/scan_chains.rst

@@ -1,4 +1,4 @@
-# Timing model of one corner
+# Timing model of one mode at one corner
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -7,6 +7,7 @@ set sram_cells {
   RM_IHPSG13_1P_256x64_c2_bm_bist
   RM_IHPSG13_1P_512x64_c2_bm_bist
 }
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set_thread_count $::env(FLOW_THREADS)
 
@@ -31,14 +32,64 @@ foreach cell $sram_cells {
 read_db $::env(HANDOFF_LAYOUT)
 read_spef $::env(HANDOFF_SPEF)
 
-# Read the functional constraints
+# Read the mode's constraints
 # The copy has no set_driving_cell, whose cell would otherwise add its delay
 # to every arc of the model.
 set ::clock_tree_built 1
-set ::env(TIMING_MODE) func
+set ::env(TIMING_MODE) $mode
 read_sdc $::env(HANDOFF_SDC)
 
 # Write the model
-write_timing_model -library_name mwf_engine_$corner -cell_name mwf_engine \
-  $::env(HANDOFF_DIR)/mwf_engine_$corner.lib
-puts "Wrote the $corner model"
+set name mwf_engine_${mode}_$corner
+write_timing_model -library_name $name -cell_name mwf_engine $::env(HANDOFF_DIR)/$name.lib
+puts "Wrote the $mode model at the $corner corner"
+
+# Record the clock insertion delays with the derates
+set figures [open $::env(HANDOFF_FIGURES) w]
+proc insertion {label} {
+  with_output_to_variable text {report_clock_latency -digits 4}
+  set found {}
+  foreach block [lrange [split [string map {"\nClock " \x01} "\n$text"] \x01] 1 end] {
+    set clock [lindex $block 0]
+    set rise [string first "rise -> rise" $block]
+    if {$rise < 0 || ![regexp -start $rise {([0-9.]+)\s+([0-9.]+) latency} $block -> min max]} {
+      error "no rising latency of $clock in report_clock_latency"
+    }
+    puts $::figures "latency $clock $label $min $max"
+    puts "Insertion delay of $clock $label: $min to $max ns"
+    lappend found $clock
+  }
+  return [lsort $found]
+}
+set derated [insertion derated]
+
+# Take the derates off
+# The model's arcs and clock tree paths carry no derate, so they are compared
+# with the routed timing without one.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set nominal [insertion nominal]
+if {$derated ne {clk clk_reg} || $nominal ne {clk clk_reg}} {
+  error "found the insertion delays of $derated and $nominal, expected clk and clk_reg"
+}
+
+# Record the routed clock-to-output of every output
+proc late_rise {pin} {
+  with_output_to_variable text [list report_arrival -digits 5 $pin]
+  set found {}
+  foreach {-> clock late} [regexp -all -inline {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text] {
+    lappend found $clock $late
+  }
+  return $found
+}
+set outputs 0
+foreach port [get_ports -filter "direction == output" *] {
+  foreach {clock late} [late_rise $port] {
+    puts $figures "output [get_full_name $port] $clock $late"
+    incr outputs
+  }
+}
+close $figures
+puts "Recorded $outputs clock-to-output times"
