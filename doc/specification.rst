@@ -583,9 +583,10 @@ the solve, so a partial-load period of one solved and three update-only
 frames is expected near 35% of full load. Both are estimates, and the power
 runs measure them.
 
-The three power runs are testbench runs on the final netlist, each writing
+The four power runs are testbench runs on the final netlist, each writing
 its own activity file, with power computed at the typical corner
-(1.20 V, 25 C).
+(1.20 V, 25 C). Both idle runs are held to the idle limit. "Power report"
+gives their windows and figures.
 
 .. list-table::
    :header-rows: 1
@@ -600,8 +601,12 @@ its own activity file, with power computed at the typical corner
      - Weights every fourth frame (``SOLVE_QUARTER`` set). Frames are offered
        at the sustained run's frame period, measured on this run's own first
        full frame, so update-only and solved frames weigh three to one.
-   * - Idle
-     - Both clocks running, the configuration written, no frames.
+   * - Idle from reset
+     - Both clocks running, the configuration written, no frames since
+       reset. The datapath registers have never been loaded.
+   * - Idle after traffic
+     - Both clocks running and no port activity, after the first frames of
+       the workload have been solved and their weights read.
 
 Verification
 ============

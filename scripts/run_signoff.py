@@ -18,10 +18,12 @@ STEPS = [
     ("sign-off command, every check", ["signoff", "run", "signoff/mwf_engine.toml", "-j", cores, *record], False),
     ("scan shift through all nine chains", ["make", "scan-sim", f"SCAN_NETLIST={final_netlist}"], False),
     ("four-state reset simulation", ["make", "xprop", f"XPROP_NETLIST={final_netlist}"], False),
-    ("power runs: sustained, partial load, idle", ["make", "power-runs", "POWER_STAGE=routed"], False),
+    ("power runs: sustained, partial load, idle from reset, idle after traffic", ["make", "power-runs", "POWER_STAGE=routed"], False),
     ("flops behind clock gates", ["make", "gated-share", "POWER_STAGE=routed"], False),
+    ("power figures of the power report", ["make", "check-power-figures", "POWER_STAGE=routed"], False),
     ("utilization over the L and floorplan targets", ["make", "check_floorplan_final"], False),
     ("hand-off views", ["make", "handoff"], False),
+    ("scan chain table of the specification", ["make", "check_scan_chains"], False),
 ]
 
 log_dir = pathlib.Path("build/signoff-steps")

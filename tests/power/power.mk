@@ -3,7 +3,7 @@
 include tools/power.mk
 
 POWER_DIR ?= build/power
-POWER_RUNS := workload partial idle
+POWER_RUNS := workload partial idle idle_after
 POWER_SCOPE := power_harness/bench/dut
 POWER_BENCH := tb/mwf_engine_tb.sv
 POWER_HARNESS := tests/power/power_harness.sv
@@ -36,7 +36,7 @@ else
 POWER_NETLIST ?= $(SYNTH_NETLIST)
 endif
 
-.PHONY: power-runs gated-share
+.PHONY: power-runs gated-share power-figures check-power-figures
 .PRECIOUS: $(POWER_OUT)/%.full.log $(POWER_OUT)/%.window $(POWER_OUT)/%.saif
 
 POWER_SIM = $(SIM) $(SIM_FLAGS) +define+FUNCTIONAL $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) \
@@ -77,7 +77,8 @@ $(POWER_OUT)/final.spef: $(POWER_LAYOUT) tests/power/extract.tcl
 $(POWER_OUT)/%.power.json: SHELL := /bin/bash
 $(POWER_OUT)/%.power.json: .SHELLFLAGS := -o pipefail -c
 $(POWER_OUT)/%.power.json: $(POWER_OUT)/%.saif tests/power/power.tcl $(DESIGN_SDC) $(POWER_LAYOUT) $(POWER_SPEF)
-	POWER_RUN=$* POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$< POWER_SCOPE=$(POWER_SCOPE) POWER_RESULT=$@ \
+	POWER_RUN=$* POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$< POWER_WINDOW=$(POWER_OUT)/$*.window \
+	POWER_SCOPE=$(POWER_SCOPE) POWER_RESULT=$@ \
 	POWER_SDC=$(DESIGN_SDC) POWER_NETLIST=$(POWER_NETLIST) POWER_LAYOUT=$(POWER_LAYOUT) POWER_SPEF=$(POWER_SPEF) \
 		$(PNR) -no_init -exit tests/power/power.tcl 2>&1 | tee $(POWER_OUT)/$*.power.log
 
@@ -92,3 +93,12 @@ gated-share: $(POWER_NETLIST) tests/power/gated_share.tcl
 	@mkdir -p $(POWER_OUT)
 	GATED_NETLIST=$(POWER_NETLIST) GATED_REPORT=$(POWER_OUT)/gated_share.rpt \
 		$(PNR) -no_init -exit tests/power/gated_share.tcl
+
+# Write the figures of the power runs for the documents
+power-figures: $(POWER_OUT)/summary.txt $(POWER_OUT)/gated_share.rpt tests/power/power_figures.py
+	$(PYTHON) tests/power/power_figures.py $(POWER_OUT) doc/power_figures.rst
+
+# Fail when the committed figures are not those of these runs
+check-power-figures: power-runs gated-share tests/power/power_figures.py
+	$(PYTHON) tests/power/power_figures.py $(POWER_OUT) $(POWER_OUT)/power_figures.rst
+	diff doc/power_figures.rst $(POWER_OUT)/power_figures.rst

@@ -22,7 +22,7 @@ proc fail {message} {
 if {$stage ni {synth placed routed}} {
   fail "unknown netlist stage '$stage', expected synth, placed or routed"
 }
-set inputs [list $activity $::env(POWER_SDC) $::env(POWER_NETLIST)]
+set inputs [list $activity $::env(POWER_WINDOW) $::env(POWER_SDC) $::env(POWER_NETLIST)]
 if {$stage ne "synth"} {
   lappend inputs $::env(POWER_LAYOUT)
 }
@@ -35,6 +35,22 @@ foreach input $inputs {
   }
 }
 puts "power $run: $stage netlist $::env(POWER_NETLIST), activity $activity"
+
+# Read the window
+set window [dict create]
+set channel [open $::env(POWER_WINDOW)]
+while {[gets $channel line] >= 0} {
+  dict set window [lindex [split $line] 0] [join [lrange [split $line] 1 end]]
+}
+close $channel
+foreach key {run cycles frames period_ps note} {
+  if {![dict exists $window $key]} {
+    fail "no $key in the window file $::env(POWER_WINDOW)"
+  }
+}
+if {[dict get $window run] ne $run} {
+  fail "$::env(POWER_WINDOW) is the window of [dict get $window run]"
+}
 
 # Read the cells and memories at the typical corner
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
@@ -76,7 +92,11 @@ puts "power $run: wires $wires"
 
 # Give each net's activity to every pin on it
 # The simulator writes activity by net, since it does not descend into the kit's cell models, so each pin on a net
-# takes the net's toggle density and duty. Time spent unknown counts toward neither level.
+# takes the net's toggle density and duty. read_saif is not used, because it annotates pins only and would reach
+# no net of this flat netlist but the ports.
+# Unknown time counts toward neither level. The duty is T1 over the known time (0.5 for a net unknown throughout),
+# and the density is TC over the window, in which the simulator counts no change into or out of X. read_saif
+# would take T1 over the whole window, which counts unknown time as low.
 set channel [open $activity]
 set duration 0
 set saif_path {}
@@ -219,6 +239,11 @@ puts $channel "  \"netlist_sha256\": \"$netlist_hash\","
 puts $channel "  \"wires\": \"$wires\","
 puts $channel "  \"activity\": \"$activity\","
 puts $channel "  \"duration_ns\": [expr {$duration * 1e-3}],"
+puts $channel "  \"window_cycles\": [dict get $window cycles],"
+puts $channel "  \"window_frames\": [dict get $window frames],"
+puts $channel "  \"period_ps\": [dict get $window period_ps],"
+puts $channel "  \"window_note\": \"[dict get $window note]\","
+puts $channel "  \"corner\": \"$corner\","
 puts $channel "  \"annotated_pins\": [dict size $annotated],"
 puts $channel "  \"pins\": $pin_count,"
 puts $channel [format "  \"unknown_pct\": %.4f," $unknown_share]

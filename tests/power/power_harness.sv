@@ -14,6 +14,7 @@ module power_harness;
   bit ready_before = 1'b0;
   bit read_before = 1'b0;
   bit ack_before = 1'b0;
+  bit request_before = 1'b0;
 
   // End the run at the close of the activity window
   initial begin : window_end
@@ -37,11 +38,20 @@ module power_harness;
       $display("POWER update edge %0d time %0d", edges, edge_ps);
     if (bench.wgt_ren && !read_before)
       $display("POWER read edge %0d time %0d", edges, edge_ps);
+    if (!bench.wgt_ren && read_before)
+      $display("POWER read_end edge %0d time %0d", edges, edge_ps);
+    if (bench.reg_req && !request_before)
+      $display("POWER register_start edge %0d time %0d", edges, edge_ps);
     if (!bench.reg_ack && ack_before)
       $display("POWER register_done edge %0d time %0d", edges, edge_ps);
     ready_before = bench.smp_ready;
     read_before = bench.wgt_ren;
     ack_before = bench.reg_ack;
+    request_before = bench.reg_req;
   end
+
+  // Give the last core clock edge of the run
+  final
+    $display("POWER end edge %0d time %0d", edges, edge_ps);
 
 endmodule

@@ -4,11 +4,12 @@
 import json
 import sys
 
-RUNS = ("workload", "partial", "idle")
+RUNS = ("workload", "partial", "idle", "idle_after")
 GROUPS = ("Sequential", "Combinational", "Clock")
 KINDS = ("internal", "switching", "leakage", "total")
-TARGETS = {"idle": 15.0, "partial": 45.0}
-LABELS = {"workload": "Sustained", "partial": "Partial load", "idle": "Idle"}
+TARGETS = {"idle": 15.0, "idle_after": 15.0, "partial": 45.0}
+LABELS = {"workload": "Sustained", "partial": "Partial load", "idle": "Idle from reset",
+          "idle_after": "Idle after traffic"}
 
 
 def fail(message):
@@ -26,7 +27,7 @@ def read_result(folder, run):
         fail(f"cannot read {path}: {error.strerror}")
     except json.JSONDecodeError as error:
         fail(f"{path} is not readable: {error}")
-    for key in ("run", "stage", "netlist", "netlist_sha256", "duration_ns", "mw"):
+    for key in ("run", "stage", "netlist", "netlist_sha256", "duration_ns", "window_cycles", "unknown_pct", "mw"):
         if key not in result:
             fail(f"{path} has no {key}")
     if result["run"] != run:
@@ -45,11 +46,11 @@ def main(argv):
     folder, summary = argv[1], argv[2]
     results = {run: read_result(folder, run) for run in RUNS}
 
-    # Check that the three runs share one netlist
+    # Check that the runs share one netlist
     hashes = {result["netlist_sha256"] for result in results.values()}
     stages = {result["stage"] for result in results.values()}
     if len(hashes) != 1 or len(stages) != 1:
-        fail("the three runs come from different netlists")
+        fail("the runs come from different netlists")
     stage = stages.pop()
 
     # Check that the groups add up to the standard-cell total
@@ -61,8 +62,8 @@ def main(argv):
 
     # Write the table
     lines = [f"Standard-cell power, {stage} netlist {results['workload']['netlist']}", ""]
-    lines.append(f"{'run':<14}{'window us':>11}{'internal':>11}{'switching':>11}{'leakage':>11}"
-                 f"{'seq':>9}{'comb':>9}{'clock':>9}{'total mW':>10}{'share':>8}")
+    lines.append(f"{'run':<20}{'cycles':>8}{'unknown':>9}{'internal':>10}{'switching':>10}{'leakage':>9}"
+                 f"{'seq':>8}{'comb':>8}{'clock':>8}{'total mW':>10}{'share':>8}{'memories':>10}")
     full = results["workload"]["mw"]["Cells"]["total"]
     if full <= 0:
         fail(f"full-load standard-cell power is {full} mW")
@@ -70,11 +71,11 @@ def main(argv):
     for run in RUNS:
         mw = results[run]["mw"]
         shares[run] = 100.0 * mw["Cells"]["total"] / full
-        lines.append(f"{LABELS[run]:<14}{results[run]['duration_ns'] * 1e-3:>11.1f}"
-                     f"{mw['Cells']['internal']:>11.4f}{mw['Cells']['switching']:>11.4f}"
-                     f"{mw['Cells']['leakage']:>11.4f}{mw['Sequential']['total']:>9.4f}"
-                     f"{mw['Combinational']['total']:>9.4f}{mw['Clock']['total']:>9.4f}"
-                     f"{mw['Cells']['total']:>10.4f}{shares[run]:>7.1f}%")
+        lines.append(f"{LABELS[run]:<20}{results[run]['window_cycles']:>8}{results[run]['unknown_pct']:>8.2f}%"
+                     f"{mw['Cells']['internal']:>10.4f}{mw['Cells']['switching']:>10.4f}"
+                     f"{mw['Cells']['leakage']:>9.4f}{mw['Sequential']['total']:>8.4f}"
+                     f"{mw['Combinational']['total']:>8.4f}{mw['Clock']['total']:>8.4f}"
+                     f"{mw['Cells']['total']:>10.4f}{shares[run]:>7.1f}%{mw['Macro']['total']:>10.4f}")
     lines.append("")
 
     # Check the targets
@@ -89,7 +90,8 @@ def main(argv):
     print("\n".join(lines))
     if misses:
         fail(", ".join(misses))
-    print(f"power ratios: PASS idle {shares['idle']:.1f}%, partial {shares['partial']:.1f}% of full load")
+    print(f"power ratios: PASS idle from reset {shares['idle']:.1f}%, idle after traffic {shares['idle_after']:.1f}%, "
+          f"partial {shares['partial']:.1f}% of full load")
 
 
 if __name__ == "__main__":

@@ -9,8 +9,32 @@ IDLE_MARGIN_CYCLES = 8
 IDLE_MIN_CYCLES = 2000
 PARTIAL_FRAMES = 4
 
+# Start the quiet part this many cycles after the last port event
+# A register transfer ends with reg_ack falling, after the core side has seen the request fall through its
+# synchronizer, and the last weight read returns its data 3 cycles after wgt_ren falls. A gate enable is
+# registered one cycle ahead of its gate. A few cycles of settling remain at most, so 64 leave a wide margin at a
+# cost of 0.2% of the window.
+IDLE_AFTER_DRAIN_CYCLES = 64
+
+# Fail a window that has lost more than a fifth of the testbench's 40,000 quiet cycles
+# Port events after the quiet part would move the window's start there and leave it short.
+IDLE_AFTER_MIN_CYCLES = 32000
+
+BUSY_EVENTS = ("frame_start", "update", "read", "read_end", "register_start", "register_done")
+
+# Largest share of net time unknown in each window, in percent
+# Reset leaves the datapath registers and the memories' outputs unknown until a frame loads them, so most nets of
+# the idle window from reset stay unknown by design. Its bound sits a little above that share, to catch control
+# logic that reset no longer clears. The other windows follow traffic, where only memory words that no frame has
+# written stay unknown, behind their valid flags: the eigenvector bank after a noise-only first frame, and in the
+# partial-load case, whose solved frames are both noise-only and whose frames all fit the first sample buffer,
+# also the weight bank and the second sample buffer.
+UNKNOWN_LIMITS = {"workload": 0.5, "partial": 2.0, "idle": 65.0, "idle_after": 0.5}
+
 EVENT = re.compile(r"^POWER (\w+) edge (\d+) time (\d+)$")
 STOP = re.compile(r"^POWER stop time (\d+) edges (\d+)$")
+END = re.compile(r"^POWER end edge (\d+) time (\d+)$")
+NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$")
 
 
 def fail(message):
@@ -27,10 +51,11 @@ def read_lines(path):
 
 
 # Read the harness events of a run log
+# The stop and end lines close a run and are read on their own.
 def read_events(path):
     events = []
     for line in read_lines(path):
-        if line.startswith("POWER ") and not line.startswith("POWER stop "):
+        if line.startswith("POWER ") and not STOP.match(line) and not END.match(line):
             match = EVENT.match(line)
             if not match:
                 fail(f"{path}: unreadable harness line '{line}'")
@@ -38,13 +63,21 @@ def read_events(path):
     return events
 
 
+def read_end(path):
+    ends = [END.match(line) for line in read_lines(path) if line.startswith("POWER end ")]
+    if len(ends) != 1 or not ends[0]:
+        fail(f"{path}: no single end line from the harness")
+    return int(ends[0].group(1)), int(ends[0].group(2))
+
+
 def of_kind(events, kind):
     return [(edge, time) for name, edge, time in events if name == kind]
 
 
 # Check that the full run passed the testbench
+# The harness prints its end line after the testbench's last line.
 def check_passed(path):
-    lines = [line for line in read_lines(path) if line.strip()]
+    lines = [line for line in read_lines(path) if line.strip() and not END.match(line)]
     if any("BENCH FAIL" in line for line in lines):
         failed = next(line for line in lines if "BENCH FAIL" in line)
         fail(f"{path}: the testbench failed: {failed}")
@@ -77,7 +110,7 @@ def pick_workload(events):
     periods = [b[0] - a[0] for a, b in zip(updates, updates[1:])]
     print(f"power window: frame periods {', '.join(str(p) for p in periods)} cycles")
     note = f"{len(periods)} frame periods, from weight update 1 to weight update {len(updates)}"
-    return updates[0], updates[-1], note
+    return updates[0], updates[-1], len(periods), note
 
 
 # Pick the partial-load window
@@ -98,7 +131,7 @@ def pick_partial(events):
     if len(inside) != PARTIAL_FRAMES:
         fail(f"partial window holds {len(inside)} frame starts, expected {PARTIAL_FRAMES}")
     note = "one four-frame cycle, from weight update 1 to weight update 2"
-    return updates[0], updates[1], note
+    return updates[0], updates[1], len(inside), note
 
 
 # Pick the idle window
@@ -119,7 +152,28 @@ def pick_idle(events, period):
         fail(f"idle window has {end[0] - start[0]} cycles, fewer than {IDLE_MIN_CYCLES}")
     note = (f"from {IDLE_MARGIN_CYCLES} cycles after the last register transfer "
             "to the first weight read")
-    return start, end, note
+    return start, end, 0, note
+
+
+# Pick the idle window after traffic
+# It runs from a drain margin after the last port event, which follows the last weight update, to the run's end.
+def pick_idle_after(events, period, end):
+    updates = of_kind(events, "update")
+    if not updates:
+        fail("idle_after run has no weight update")
+    busy = sorted(edge_time for kind in BUSY_EVENTS for edge_time in of_kind(events, kind))
+    last = busy[-1]
+    last_kind = next(name for name, edge, _ in reversed(events) if edge == last[0] and name in BUSY_EVENTS)
+    print(f"power window: last weight update at edge {updates[-1][0]}, last port event ({last_kind}) at edge "
+          f"{last[0]}, run ends at edge {end[0]}")
+    start = (last[0] + IDLE_AFTER_DRAIN_CYCLES, last[1] + IDLE_AFTER_DRAIN_CYCLES * period)
+    if end[1] != start[1] + (end[0] - start[0]) * period:
+        fail(f"end of run at edge {end[0]} is off the {period} ps clock grid")
+    if end[0] - start[0] < IDLE_AFTER_MIN_CYCLES:
+        fail(f"idle_after window has {end[0] - start[0]} cycles, fewer than {IDLE_AFTER_MIN_CYCLES}")
+    note = (f"from {IDLE_AFTER_DRAIN_CYCLES} cycles after the last port event, "
+            f"{last[0] - updates[-1][0]} cycles after weight update {len(updates)}, to the end of the run")
+    return start, end, 0, note
 
 
 def pick(run, full_log, window_file):
@@ -128,11 +182,13 @@ def pick(run, full_log, window_file):
     events = read_events(full_log)
     period = clock_period(events)
     if run == "workload":
-        start, end, note = pick_workload(events)
+        start, end, frames, note = pick_workload(events)
     elif run == "partial":
-        start, end, note = pick_partial(events)
+        start, end, frames, note = pick_partial(events)
     elif run == "idle":
-        start, end, note = pick_idle(events, period)
+        start, end, frames, note = pick_idle(events, period)
+    elif run == "idle_after":
+        start, end, frames, note = pick_idle_after(events, period, read_end(full_log))
     else:
         fail(f"unknown run {run}")
     cycles = end[0] - start[0]
@@ -142,10 +198,11 @@ def pick(run, full_log, window_file):
         handle.write(f"start_edge {start[0]}\n")
         handle.write(f"end_edge {end[0]}\n")
         handle.write(f"cycles {cycles}\n")
+        handle.write(f"frames {frames}\n")
         handle.write(f"from_ps {start[1] - MARGIN_PS}\n")
         handle.write(f"stop_ps {end[1] - MARGIN_PS}\n")
         handle.write(f"note {note}\n")
-    print(f"power window: {run} edges {start[0]} to {end[0]}, {cycles} cycles, {note}")
+    print(f"power window: {run} edges {start[0]} to {end[0]}, {cycles} cycles, {frames} frames, {note}")
 
 
 def read_window(path):
@@ -153,18 +210,21 @@ def read_window(path):
     for line in read_lines(path):
         key, _, value = line.partition(" ")
         window[key] = value
-    for key in ("run", "period_ps", "cycles", "from_ps", "stop_ps"):
+    for key in ("run", "period_ps", "cycles", "frames", "from_ps", "stop_ps"):
         if key not in window:
             fail(f"{path}: no {key}")
     return window
 
 
-# Read the header and the scope of an activity file
-def read_activity_header(path, scope):
+# Read the header of an activity file and the nets of its scope
+# Only the nets right under the scope are summed, as the power script reads them.
+def read_activity(path, scope):
     duration = None
     timescale = None
     path_now = []
     found = False
+    nets = 0
+    unknown = 0
     try:
         with open(path) as handle:
             for line in handle:
@@ -174,20 +234,29 @@ def read_activity_header(path, scope):
                     timescale = line[len("(TIMESCALE "):].strip().rstrip(")")
                 elif line.startswith("(INSTANCE "):
                     path_now.append(line.split()[1])
-                    if path_now == scope:
-                        found = True
-                        break
+                    found = found or path_now == scope
                 elif line.strip() == "(NET":
                     path_now.append(None)
                 elif line.strip() == ")" and path_now:
                     path_now.pop()
+                elif path_now == scope + [None]:
+                    match = NET.match(line.strip())
+                    if not match:
+                        fail(f"{path}: unreadable net line '{line.strip()}'")
+                    low, high, unknown_time = (int(match.group(k)) for k in (2, 3, 4))
+                    if duration is None or low + high + unknown_time != duration:
+                        fail(f"{path}: times of net {match.group(1)} do not add up to the duration")
+                    nets += 1
+                    unknown += unknown_time
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
     if duration is None or timescale is None:
         fail(f"{path}: no DURATION or TIMESCALE in the header")
     if not found:
         fail(f"{path}: no instance {'/'.join(scope)}")
-    return duration, timescale
+    if nets == 0:
+        fail(f"{path}: no nets under {'/'.join(scope)}")
+    return duration, timescale, nets, 100.0 * unknown / (nets * duration)
 
 
 def check(run, full_log, window_file, window_log, activity, scope):
@@ -211,7 +280,7 @@ def check(run, full_log, window_file, window_log, activity, scope):
         fail(f"{window_log}: {len(seen)} events differ from the full run's {len(expected)} before the stop")
 
     # Check the activity file against the window
-    duration, timescale = read_activity_header(activity, scope.split("/"))
+    duration, timescale, nets, unknown_share = read_activity(activity, scope.split("/"))
     if timescale != "1 ps":
         fail(f"{activity}: time scale {timescale}, expected 1 ps")
     if duration != stop - start:
@@ -221,6 +290,16 @@ def check(run, full_log, window_file, window_log, activity, scope):
         fail(f"{activity}: duration {duration} ps is not {cycles} whole clock periods")
     print(f"power window: {run} activity covers {cycles} cycles ({duration} ps), "
           f"{len(seen)} events as in the full run")
+
+    # Check the share of unknown net time
+    if run not in UNKNOWN_LIMITS:
+        fail(f"no bound on the unknown share of run {run}")
+    limit = UNKNOWN_LIMITS[run]
+    verdict = "within" if unknown_share <= limit else "above"
+    print(f"power window: {run} nets unknown for {unknown_share:.3f}% of the window over {nets} nets, "
+          f"{verdict} the bound of {limit}%")
+    if unknown_share > limit:
+        fail(f"{activity}: {unknown_share:.3f}% of net time unknown, bound {limit}%")
 
 
 def main(argv):
