@@ -190,3 +190,30 @@ is the file of its name in this folder.
      - 0
      - 0.891 mm2 cells, 56.9% over the L
      - SIGNOFF PASS, 30 checks; idle 6.6%, partial 31.8%, 99.4% gated; figures recorded in runs/signoff.csv
+   * - cases-01
+     - model cases only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - settled case added: 0 of 3,072 weight components saturate, loaded Rnn condition at most 21.4; bounds fail on workload (8.73%, 3,110)
+   * - handoff-01
+     - hand-off views of the signoff-03 layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - abstract as the L with OVERLAP and no TopMetal2; func and shift models at both corners; old abstract fails 16 check items
+   * - power-02
+     - power runs on the routed netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - idle after traffic 6.6% as idle from reset; unknown share bounded per run (0.12%, 1.67%, 61.15%, 0.33%)
