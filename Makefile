@@ -13,6 +13,7 @@ include tests/xprop/xprop.mk
 include flow/route.mk
 include flow/handoff.mk
 include tests/power/power.mk
+include tests/formal/formal.mk
 
 .PHONY: all cases check-cases model-test seed-check solver-unit bench bench-ci early ci signoff check_floorplan_final
 

@@ -66,9 +66,9 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=stream",
-      "+test=collide",
+      "+test=collide +then=merge",
       "+test=regs",
-      "+test=onset",
+      "+test=onset +then=settled",
       "+test=queue",
       "+test=loud",
       "+test=vectors"

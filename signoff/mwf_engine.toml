@@ -168,6 +168,33 @@ fails = "bench"
 patch = "tests/faults/reg_ack_no_core_clear.patch"
 fails = "bench"
 
+# Two solves under reads on every cycle give one wgt_update, which a pulse at the second solve's end splits.
+[[fault]]
+patch = "tests/faults/merged_update_split.patch"
+fails = "bench:run/test=collide,then=merge"
+
+# One expected weight word of the settled case changed, which its run must report.
+[[fault]]
+name = "settled_weight_word"
+build = "python3 -c \"p='tests/cases/settled.weights.hex'; s=open(p).read().split(chr(10)); s[-2]=format(int(s[-2],16)^1,'016x'); open(p,'w').write(chr(10).join(s))\""
+fails = "bench:run/test=onset,then=settled"
+
+# FRAMES.UPDATED held at 0xFFFF breaks the counter proof.
+[[fault]]
+patch = "tests/faults/frames_saturate.patch"
+command = "make formal"
+says = "FORMAL FAIL counters prove"
+
+# Unit clock gates and the long counter runs, with monitors bound to the kit's clock gate cell.
+# The mutant runs flatten the design and lose its internal names, so the monitors follow the cell
+# instances, which keep theirs. These runs are not part of the bench check that a fault entry reruns,
+# so the patches update_gate_open, capture_test_enable, dropped_wraps, aborted_wraps and
+# idle_update_pulse in tests/faults are applied to a copy and these runs repeated by hand.
+[[extra_bench]]
+top = "mwf_engine_tb"
+files = ["tb/mwf_engine_tb.sv", "tb/mwf_unit_clocks.sv"]
+plusargs = ["+test=gates", "+test=idle_after", "+test=dropped", "+test=aborted"]
+
 # Outline frozen with the RTL: the die's bounding box, less the notch at the northeast
 [[goal]]
 figure = "die_width_um"

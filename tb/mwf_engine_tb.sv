@@ -18,6 +18,8 @@ module mwf_engine_tb;
   localparam int LatencyLimit = 46000;
   localparam int UpdateWaitLimit = 80000;
   localparam int Never = 32'h7fff_ffff;
+  localparam int MaxFrames = 16;
+  localparam int CounterFull = 16'hFFFF;
 
   // Frame time and latency that the workload run measured at two solver multipliers.
   // Its frames take the same cycles on every run, so the run fails when a change makes either figure larger.
@@ -43,29 +45,39 @@ module mwf_engine_tb;
   localparam logic [63:0] UnitWord = 64'h0000_0000_0010_0000;
 
   // Runs
-  localparam int Tests = 12;
+  localparam int Tests = 18;
   localparam string TestNames [Tests] = '{
     "workload", "partial", "idle", "reset_core", "reset_reg", "stream", "collide", "regs", "onset", "queue",
-    "loud", "vectors"
+    "loud", "vectors", "idle_after", "settled", "merge", "dropped", "aborted", "gates"
   };
   localparam int TestCycles [Tests] = '{
-    260000, 340000, 30000, 180000, 110000, 120000, 180000, 150000, 180000, 180000, 180000, 240000
+    260000, 340000, 30000, 180000, 110000, 120000, 180000, 150000, 180000, 180000, 180000, 240000,
+    140000, 500000, 150000, 300000, 300000, 80000
   };
 
   string test;
+  string next_test;
   int test_index;
+  int next_index;
   real period_ns;
 
-  // Select the run
+  function automatic int test_number(input string name);
+    for (int i = 0; i < Tests; i++)
+      if (TestNames[i] == name)
+        return i;
+    return -1;
+  endfunction
+
+  // Select the run, and the test that +then= plays after it
   function automatic void select_test();
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    if (!$value$plusargs("then=%s", next_test))
+      next_test = "";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.695;
-    test_index = -1;
-    for (int i = 0; i < Tests; i++)
-      if (TestNames[i] == test)
-        test_index = i;
+    test_index = test_number(test);
+    next_index = test_number(next_test);
   endfunction
 
   // Clocks
@@ -163,10 +175,10 @@ module mwf_engine_tb;
   );
 
   // Case data, with a marker bit above each word to find the end of a file
-  logic [32:0] case_config [0:35];
-  logic [1:0] case_voice [0:7];
-  logic [128:0] case_beats [0:511];
-  logic [64:0] case_weights [0:4095];
+  logic [32:0] case_config [0:4 * MaxFrames + 3];
+  logic [1:0] case_voice [0:MaxFrames];
+  logic [128:0] case_beats [0:64 * MaxFrames - 1];
+  logic [64:0] case_weights [0:512 * MaxFrames - 1];
   int case_frames;
   int case_sets;
   bit case_config_per_frame;
@@ -183,13 +195,23 @@ module mwf_engine_tb;
   bit register_reset_hit = 1'b0;
   int update_count = 0;
   int update_edges [$];
-  int frame_first_edge [0:7];
-  int frame_last_edge [0:7];
+  int frame_first_edge [0:MaxFrames - 1];
+  int frame_last_edge [0:MaxFrames - 1];
   int beat_wait = 0;
   int read_mismatches = 0;
   int reads_first = 0;
   int reads_second = 0;
   bit seen_second [0:511];
+
+  // Unit clock windows: the gate bench binds a monitor to every clock gate cell, which fails on an
+  // edge of a unit clock while gates_quiet is high and counts the gates it watches
+  bit gates_quiet = 1'b0;
+  int gate_cells = 0;
+  int unit_gates = 0;
+  int quiet_from = 0;
+
+  // Set while the process of the later tests runs one
+  bit later_running = 1'b0;
 
   // Reset history
   real core_fall_time = -1000.0;
@@ -269,13 +291,13 @@ module mwf_engine_tb;
   task automatic load_case(input string name);
     string path;
     int expected_sets;
-    for (int i = 0; i < 36; i++)
+    for (int i = 0; i < 4 * MaxFrames + 4; i++)
       case_config[i] = {1'b1, 32'b0};
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i <= MaxFrames; i++)
       case_voice[i] = 2'b10;
-    for (int i = 0; i < 512; i++)
+    for (int i = 0; i < 64 * MaxFrames; i++)
       case_beats[i] = {1'b1, 128'b0};
-    for (int i = 0; i < 4096; i++)
+    for (int i = 0; i < 512 * MaxFrames; i++)
       case_weights[i] = {1'b1, 64'b0};
     path = {"tests/cases/", name};
     $readmemh({path, ".cfg.hex"}, case_config);
@@ -284,13 +306,15 @@ module mwf_engine_tb;
     $readmemh({path, ".weights.hex"}, case_weights);
 
     case_frames = 0;
-    while (case_frames < 8 && !case_voice[case_frames][1])
+    while (case_frames < MaxFrames && !case_voice[case_frames][1])
       case_frames++;
     case_sets = 0;
-    while (case_sets < 8 && !case_weights[case_sets * 512][64])
+    while (case_sets < MaxFrames && !case_weights[case_sets * 512][64])
       case_sets++;
     if (case_frames == 0)
       fail($sformatf("case %s: no frames", name));
+    if (!case_voice[MaxFrames][1])
+      fail($sformatf("case %s: more than %0d frames", name, MaxFrames));
 
     // Take one configuration for the case, or one for every frame
     case_config_per_frame = !case_config[4][32];
@@ -2137,19 +2161,366 @@ module mwf_engine_tb;
     register_expect(RegErrors, 32'h0, "ERRORS after the vectors");
   endtask
 
+  // Play a case of solved and update-only frames. Each frame's last beat waits until the frame
+  // before it has ended, so that a configuration written for the frame is never taken by an earlier one.
+  task automatic play_case();
+    int base = update_count;
+    int sets_before [MaxFrames];
+    int sets = 0;
+    for (int f = 0; f < case_frames; f++) begin
+      sets_before[f] = sets;
+      if (frame_solved(f))
+        sets++;
+    end
+    fork
+      begin
+        for (int f = 0; f < case_frames; f++) begin
+          plan_frame(f, 1'b0, 0);
+          for (int i = 0; i < 63; i++) begin
+            send_beat(plan[i].data, plan[i].bin, plan[i].start, case_voice_of(f));
+            if (i == 0)
+              frame_first_edge[f] = sent_edge;
+          end
+          if (f > 0 && frame_solved(f - 1))
+            wait_updates(base + sets_before[f - 1] + 1);
+          else if (f > 0)
+            wait_updated(f);
+          if (f > 0 && case_config_per_frame)
+            configure(1'b1, f);
+          send_beat(plan[63].data, plan[63].bin, plan[63].start, case_voice_of(f));
+          frame_last_edge[f] = sent_edge;
+          if (frame_solved(f))
+            note($sformatf("frame %0d (voice %0d, solved) sent, last beat at edge %0d", f, case_voice_of(f),
+                           sent_edge));
+          else
+            note($sformatf("frame %0d (voice %0d, update only) sent, last beat at edge %0d", f,
+                           case_voice_of(f), sent_edge));
+        end
+      end
+      begin
+        for (int s = 0; s < sets; s++) begin
+          wait_updates(base + s + 1);
+          read_set(s, $sformatf("weights of set %0d", s));
+        end
+      end
+    join
+    wait_updated(case_frames);
+  endtask
+
+  function automatic bit frame_solved(input int frame);
+    return !frame_config(frame, RegCtrl)[0] || frame % 4 == 0;
+  endfunction
+
+  // Noise-only frames, then a directional source in noise until the weights settle
+  task automatic test_settled();
+    load_case("settled");
+    start_run();
+    configure();
+    play_case();
+    register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES after settled");
+    register_expect(RegErrors, 32'h0, "ERRORS after settled");
+    register_expect(RegStatus, 32'h0, "STATUS after settled");
+  endtask
+
+  // Poll STATUS until all bits of a mask are low
+  task automatic wait_status_low(input logic [31:0] mask, input int polls_limit);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      register_read(RegStatus, status);
+      polls++;
+      if (polls > polls_limit)
+        fail($sformatf("STATUS bits %02h still high, last %02h", mask, status));
+    end while ((status & mask) != 0);
+  endtask
+
+  // Idle after frames with both clocks running, for the idle part of the power runs
+  task automatic test_idle_after();
+    logic [63:0] rdata;
+    logic [31:0] register_data;
+    int base;
+    int quiet_start;
+    load_case("workload");
+    start_run();
+    configure();
+    base = update_count;
+    fork
+      begin
+        plan_frame(0, 1'b0, 0);
+        send_plan(0, 0);
+        plan_frame(1, 1'b0, 0);
+        send_plan(1, base + 1);
+      end
+      begin
+        for (int s = 0; s < 2; s++) begin
+          wait_updates(base + s + 1);
+          read_set(s, $sformatf("weights after frame %0d", s));
+        end
+      end
+    join
+    wait_status_low(StatusBusy | StatusSolving | StatusClearing | StatusBuffer0 | StatusBuffer1 | StatusPending,
+                    40);
+    register_expect(RegFrames, 32'h0002_0002, "FRAMES before the idle part");
+
+    // Leave every input still and check that the outputs hold
+    tick_reg();
+    tick();
+    rdata = wgt_rdata;
+    register_data = reg_rdata;
+    quiet_start = clk_edges;
+    quiet_open();
+    note($sformatf("idle from %0.1f ns", $realtime));
+    while (clk_edges < quiet_start + 40000) begin
+      tick();
+      if (wgt_update !== 1'b0 || wgt_rvalid !== 1'b0 || smp_ready !== 1'b1 || wgt_ready !== 1'b1)
+        fail($sformatf("port flags changed while idle: smp_ready %b wgt_ready %b wgt_rvalid %b wgt_update %b",
+                       smp_ready, wgt_ready, wgt_rvalid, wgt_update));
+      if (wgt_rdata !== rdata || reg_ack !== 1'b0 || reg_rdata !== register_data)
+        fail("wgt_rdata, reg_ack or reg_rdata changed while idle");
+    end
+    quiet_close("idle after frames");
+    if (update_count != base + 2)
+      fail("wgt_update while idle");
+    note($sformatf("idle until %0.1f ns, 40000 cycles", $realtime));
+  endtask
+
+  // wgt_update merging
+
+  // Reads on every cycle start this many cycles before frame 2 is expected to end (+merge_lead= changes it)
+  localparam int MergeLead = 150;
+  bit sweep_stop = 1'b0;
+  int sweep_reads = 0;
+
+  // Read on every cycle through all words, never the old set's word after the new one's
+  task automatic read_sweep(input int old_set, input int new_set);
+    int address = 0;
+    while (!sweep_stop) begin
+      read_weight(address, expected_word(old_set, address), expected_word(new_set, address), 1'b1);
+      address = (address + 1) % 512;
+      sweep_reads++;
+    end
+  endtask
+
+  // A solve that writes no bin ends while reads on every cycle hold the set of the solve before it
+  // in the write buffer, and the two give one wgt_update
+  task automatic test_merge();
+    logic [31:0] status;
+    int base;
+    int solve_cycles;
+    int reads_start;
+    int reads_end;
+    int lead;
+    load_case("workload");
+    if (case_voice_of(0) || !case_voice_of(1) || !case_voice_of(2) || frame_config(0, RegCtrl)[0]
+        || frame_config(0, RegFloor) == 0)
+      fail("case workload needs frame 0 unvoiced, frames 1 and 2 voiced, every frame solved and FLOOR above 0");
+    start_run();
+    configure();
+    wait_clear();
+    base = update_count;
+
+    // Time frame 1 from its last beat to its wgt_update. A bin below FLOOR skips a root, so the time
+    // depends on the data, and frame 2 takes about as long as frame 1.
+    plan_frame(0, 1'b0, 0);
+    send_plan(0, 0);
+    wait_updates(base + 1);
+    read_set(0, "weights after frame 0");
+    plan_frame(1, 1'b0, 0);
+    send_plan(1, 0);
+    wait_updates(base + 2);
+    solve_cycles = update_edges[base + 1] - frame_last_edge[1];
+    read_set(1, "weights after frame 1");
+    note($sformatf("frame 1 takes %0d cycles from its last beat to wgt_update", solve_cycles));
+
+    // Read on every cycle from the last bin of frame 2 on, after its earlier bins have drained
+    plan_frame(2, 1'b0, 0);
+    send_plan(2, 0);
+    if (!$value$plusargs("merge_lead=%d", lead))
+      lead = MergeLead;
+    reads_start = frame_last_edge[2] + solve_cycles - lead;
+    while (clk_edges + 1 < reads_start)
+      tick();
+    sweep_stop = 1'b0;
+    sweep_reads = 0;
+    fork
+      read_sweep(1, 2);
+      begin
+        // Frame 2 ends with its last groups in the buffer
+        while (clk_edges < frame_last_edge[2] + solve_cycles + 100)
+          tick();
+        register_read(RegStatus, status);
+        if (status != StatusPending)
+          fail($sformatf("STATUS %02h after frame 2 under reads on every cycle, expected only WBUF_PENDING", status));
+        if (update_count != base + 2)
+          fail("wgt_update of frame 2 while reads take every cycle");
+        note("frame 2 ended with weights waiting in the buffer");
+
+        // Frame 3 is voiced silence with KYY 0, which zeroes Ryy, so no bin reaches FLOOR
+        register_write(RegForget, frame_config(0, RegForget) & 32'hf0);
+        for (int b = 0; b < 64; b++)
+          send_beat(128'd0, 6'(b), b == 0, 1'b1);
+        frame_last_edge[3] = sent_edge;
+        while (clk_edges < frame_last_edge[3] + solve_cycles || clk_edges < reads_start + solve_cycles + 500)
+          tick();
+        register_expect(RegStatus, StatusPending, "STATUS after frame 3 under reads on every cycle");
+        register_expect(RegFrames, 32'h0002_0004, "FRAMES after frame 3 under reads on every cycle");
+        if (update_count != base + 2)
+          fail("wgt_update while reads take every cycle");
+        sweep_stop = 1'b1;
+      end
+    join
+    reads_end = clk_edges;
+    drain_reads();
+    check_reads("reads on every cycle through frames 2 and 3");
+    note($sformatf("%0d reads on every cycle from edge %0d to %0d, frame 3 solved in between", sweep_reads,
+                   reads_start, reads_end));
+
+    // One wgt_update for both solves once the buffer drains
+    wait_updates(base + 3, 40);
+    note($sformatf("one wgt_update %0d cycles after the reads stopped", update_edges[base + 2] - reads_end));
+    tick(3000);
+    if (update_count != base + 3)
+      fail($sformatf("%0d wgt_update pulses after the reads stopped, expected one for two solves",
+                     update_count - base - 2));
+    register_expect(RegFrames, 32'h0003_0004, "FRAMES after the merged wgt_update");
+    read_set(2, "weights after the merged wgt_update");
+    register_expect(RegStatus, 32'h0, "STATUS after the merged wgt_update");
+    register_expect(RegErrors, 32'h0, "ERRORS after the merged wgt_update");
+  endtask
+
+  // Error counters
+
+  // Count dropped beats up to saturation, then clear
+  task automatic test_dropped();
+    start_run();
+    note($sformatf("sending %0d stray beats", CounterFull - 1));
+    send_strays(CounterFull - 1);
+    register_expect(RegErrors, 32'(CounterFull - 1), "ERRORS one drop below saturation");
+    send_strays(1);
+    register_expect(RegErrors, 32'(CounterFull), "ERRORS.DROPPED at saturation");
+    send_strays(3);
+    register_expect(RegErrors, 32'(CounterFull), "ERRORS.DROPPED three drops past saturation");
+    register_write(RegErrors, 32'h0);
+    register_expect(RegErrors, 32'h0, "ERRORS cleared after saturation");
+    send_strays(1);
+    register_expect(RegErrors, 32'h1, "ERRORS.DROPPED after a clear");
+    note("ERRORS.DROPPED holds at ffff");
+  endtask
+
+  // Count aborted frames up to saturation, then clear
+  task automatic test_aborted();
+    start_run();
+    note($sformatf("sending %0d frame starts", CounterFull));
+    for (int i = 0; i < CounterFull; i++)
+      send_beat(noise_data(), 6'($urandom), 1'b1, 1'($urandom));
+    register_expect(RegErrors, {16'(CounterFull - 1), 16'd0}, "ERRORS one abort below saturation");
+    send_beat(noise_data(), 6'($urandom), 1'b1, 1'b0);
+    register_expect(RegErrors, {16'(CounterFull), 16'd0}, "ERRORS.ABORTED at saturation");
+    for (int i = 0; i < 3; i++)
+      send_beat(noise_data(), 6'($urandom), 1'b1, 1'b0);
+    register_expect(RegErrors, {16'(CounterFull), 16'd0}, "ERRORS.ABORTED three aborts past saturation");
+    register_write(RegErrors, 32'h0);
+    register_expect(RegErrors, 32'h0, "ERRORS cleared after saturation");
+    send_beat(noise_data(), 6'($urandom), 1'b1, 1'b0);
+    register_expect(RegErrors, 32'h0001_0000, "ERRORS.ABORTED after a clear");
+    note("ERRORS.ABORTED holds at ffff");
+  endtask
+
+  // Unit clock gates
+
+  task automatic quiet_open();
+    gates_quiet = 1'b1;
+    quiet_from = clk_edges;
+  endtask
+
+  task automatic quiet_close(input string label);
+    gates_quiet = 1'b0;
+    if (gate_cells == 0)
+      note($sformatf("%s: %0d quiet cycles, no clock gate monitor in this bench", label, clk_edges - quiet_from));
+    else
+      note($sformatf("%s: unit clocks quiet for %0d cycles, %0d of %0d clock gates watched", label,
+                     clk_edges - quiet_from, unit_gates, gate_cells));
+  endtask
+
+  // Send all beats of a frame but the last
+  task automatic send_head(input int frame);
+    plan_frame(frame, 1'b0, 0);
+    for (int i = 0; i < 63; i++)
+      send_beat(plan[i].data, plan[i].bin, plan[i].start, case_voice_of(frame));
+  endtask
+
+  task automatic send_last(input int frame);
+    send_beat(plan[63].data, plan[63].bin, plan[63].start, case_voice_of(frame));
+    frame_last_edge[frame] = sent_edge;
+  endtask
+
+  // Unit clocks stopped after the clear phase and between frames, with every port in use
+  task automatic test_gates();
+    int base;
+    load_case("partial");
+    if (!frame_config(0, RegCtrl)[0])
+      fail("case partial needs SOLVE_QUARTER set");
+    start_run();
+    configure();
+    wait_clear();
+    base = update_count;
+
+    // Idle after the clear phase
+    quiet_open();
+    send_strays(4);
+    read_set(-1, "weights while idle");
+    register_expect(RegStatus, 32'h0, "STATUS while idle");
+    register_write(RegLoading, frame_config(0, RegLoading));
+    tick(2000);
+    quiet_close("idle after the clear phase");
+
+    // Solved frame 0, then quiet until the last beat of frame 1
+    send_head(0);
+    send_last(0);
+    wait_updates(base + 1);
+    tick(2);
+    quiet_open();
+    register_expect(RegStatus, 32'h0, "STATUS after the solve of frame 0");
+    read_set(0, "weights after frame 0");
+    send_strays(2);
+    send_head(1);
+    tick(1000);
+    quiet_close("after solved frame 0");
+
+    // Update-only frame 1, then quiet until the last beat of frame 2
+    send_last(1);
+    wait_updated(2);
+    quiet_open();
+    register_expect(RegStatus, 32'h0, "STATUS after update-only frame 1");
+    read_set(0, "weights after frame 1");
+    send_strays(2);
+    send_head(2);
+    tick(1000);
+    quiet_close("after update-only frame 1");
+    send_last(2);
+    wait_updated(3);
+    register_expect(RegFrames, 32'h0001_0003, "FRAMES after the gate windows");
+    register_expect(RegErrors, 32'h0000_0008, "ERRORS after the gate windows");
+    if (update_count != base + 1)
+      fail("wgt_update from an update-only frame");
+    if (unit_gates != 4)
+      fail($sformatf("%0d unit clock gates watched, expected 4: this test needs the gate monitors", unit_gates));
+  endtask
+
   // Watchdog
   initial begin : watchdog
+    int limit;
     select_test();
     if (test_index >= 0) begin
-      #(TestCycles[test_index] * period_ns);
-      fail($sformatf("watchdog: run exceeded %0d cycles", TestCycles[test_index]));
+      limit = TestCycles[test_index] + ((next_index >= 0) ? TestCycles[next_index] : 0);
+      #(limit * period_ns);
+      fail($sformatf("watchdog: run exceeded %0d cycles", limit));
     end
   end
 
-  // Run the selected test
-  initial begin : main
-    select_test();
-    for (int i = 0; i < 8; i++) begin
+  // Clear the per-test state
+  function automatic void clear_state();
+    for (int i = 0; i < MaxFrames; i++) begin
       frame_first_edge[i] = 0;
       frame_last_edge[i] = 0;
     end
@@ -2157,6 +2528,10 @@ module mwf_engine_tb;
       seen_second[a] = 1'b0;
     for (int g = 0; g < 128; g++)
       group_new[g] = 1'b0;
+  endfunction
+
+  task automatic run_test();
+    clear_state();
     case (test)
       "workload": test_workload();
       "partial": test_partial();
@@ -2170,10 +2545,47 @@ module mwf_engine_tb;
       "queue": test_queue();
       "loud": test_loud();
       "vectors": test_vectors();
+      "idle_after", "settled", "merge", "dropped", "aborted", "gates": begin
+        later_running = 1'b1;
+        wait (!later_running);
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain_reads();
     check_reads("final");
+  endtask
+
+  // The later tests run in a process of their own. The simulator expands every task call into the
+  // process that makes it, and one process holding all tests compiles far more slowly.
+  initial begin : later
+    forever begin
+      wait (later_running);
+      case (test)
+        "idle_after": test_idle_after();
+        "settled": test_settled();
+        "merge": test_merge();
+        "dropped": test_dropped();
+        "aborted": test_aborted();
+        default: test_gates();
+      endcase
+      later_running = 1'b0;
+    end
+  end
+
+  // Run the selected test, and the second one if given
+  initial begin : main
+    select_test();
+    if (next_test != "" && next_index < 0)
+      fail($sformatf("unknown test %s after %s", next_test, test));
+    for (int part = 0; part < 2; part++) begin
+      if (part == 1) begin
+        if (next_test == "")
+          break;
+        note($sformatf("passed, %s follows", next_test));
+        test = next_test;
+      end
+      run_test();
+    end
     $display("FIGURE cycles %0d", clk_edges);
     $display("BENCH PASS");
     $finish;
