@@ -7,12 +7,11 @@ binaural Wiener filter weights. It takes the filterbank's sample stream on
 its west edge, serves the filter-and-sum unit's weight reads on its east
 edge, and has a register port, clocks, resets and scan on its south edge.
 These notes tell you what you receive and what the block assumes about its
-surroundings. Its ports and registers are described in "Interface", and its
-design in "Specification".
+surroundings. Its ports and registers are described in "Interface", its
+design in "Specification", and its power in "Power report".
 
-The block is not signed off yet. Every size and figure below that comes from
-the plan rather than from a run is marked as planned, and it will be replaced
-by the measured figure together with the run that produced it.
+Every figure below comes from the release run signoff-04, unless another
+run is named. Its record in ``runs/`` gives the commit and the verdict.
 
 Views
 =====
@@ -25,7 +24,7 @@ alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 42 30
+   :widths: 30 45 25
 
    * - File
      - Contents
@@ -35,14 +34,15 @@ alone.
      - A copy of ``build/flow/final.gds``
    * - ``mwf_engine.lef``
      - Outline, signal pins, supply pins ``VDD`` and ``VSS`` on TopMetal1,
-       and obstructions. Metal1 to TopMetal1 are blocked over the whole die,
-       and TopMetal2 over the notch only.
-     - ``write_abstract_lef -bloat_occupied_layers``
-   * - ``mwf_engine_slow.lib``
-     - Timing model of the func mode at 1.08 V, 125 C
+       an ``OVERLAP`` polygon that gives the L, and obstructions on Metal1 to
+       TopMetal1 over the L only. Nothing on TopMetal2.
+     - ``write_abstract_lef``, with the obstructions rewritten to the L
+   * - ``mwf_engine_func_slow.lib``, ``mwf_engine_shift_slow.lib``
+     - Timing models of the func and the shift mode at 1.08 V, 125 C
      - ``write_timing_model``
-   * - ``mwf_engine_fast.lib``
-     - Timing model of the func mode at 1.32 V, -40 C (memories at -55 C)
+   * - ``mwf_engine_func_fast.lib``, ``mwf_engine_shift_fast.lib``
+     - Timing models of the func and the shift mode at 1.32 V, -40 C
+       (memories at -55 C)
      - ``write_timing_model``
    * - ``mwf_engine.v``
      - The scan-inserted, routed netlist without fill cells
@@ -53,17 +53,18 @@ alone.
    * - ``mwf_engine_func.sdc``, ``mwf_engine_shift.sdc``
      - The block's constraints for the functional and the shift mode
      - ``write_sdc``
-   * - Power report
-     - Standard-cell power of the sustained, partial-load and idle runs and
-       their ratios
+   * - "Power report"
+     - Power of the sustained, partial-load and both idle runs, split by
+       group, and the ratios against their limits
      - The power runs
 
-Each timing model is written in a session of its own with only its corner's
-libraries loaded, because a second corner in the session gives the fast model
-the slow clock-to-output. The models read the functional constraints without
-their ``set_driving_cell`` line, which would add the driving cell's delay to
-every arc. The layout tool warns that the models leave out path exceptions
-with ``-through`` or ``-to``, so they may be tighter than the block.
+Each timing model is written in a session of its own with one corner's
+libraries and one mode loaded, because a second corner in the session gives
+the fast model the slow clock-to-output. The models read the constraints
+without their ``set_driving_cell`` line, which would add the driving cell's
+delay to every arc. Their delays are nominal, so apply your own derates. The
+layout tool warns that the models leave out path exceptions with
+``-through`` or ``-to``, so they may be tighter than the block.
 
 The kit's extraction rules hold one model, so the slow and the fast SPEF
 carry the same nominal resistance and capacitance. Sign-off extracts its own
@@ -74,30 +75,27 @@ The written constraints time each port against the clock pin of a register
 inside the block. Use them with the netlist and its SPEF, not with the
 Liberty models.
 
-The abstract blocks TopMetal2 only where the layout does, over the notch. The
-tool's option blocks every layer in use over the whole die, so the session
-puts the layout's own TopMetal2 obstructions back in place of that box.
-
-The checks read each view once and fail on a missing file or section. The
-run of ``make handoff`` on the routed layout of the sign-off run of the
-revised RTL (run signoff-03, 2,724.00 um outline) took about a minute, and
-every check passed:
+The checks read each view once and fail on a missing file or section. In
+the release run every check passed:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 78
 
    * - View
      - What the check found
    * - Abstract LEF
      - Size 2724.00 by 1425.06 um as the die, 314 of 314 signal pins on their
        edges (``smp_*`` west, ``wgt_*`` east, the rest south), 36 shapes each
-       of ``VDD`` and ``VSS`` on TopMetal1, Metal1 to TopMetal1 blocked over
-       the die and TopMetal2 over the notch only
+       of ``VDD`` and ``VSS`` on TopMetal1, the ``OVERLAP`` outline equal to
+       the L, Metal1 to TopMetal1 blocked over exactly the L, the notch free
+       on every layer, and no shape on TopMetal2
    * - Liberty
-     - Every port of the netlist at both corners. The late clock-to-output
-       from ``clk`` to ``wgt_rdata[0]`` at the smallest slew and load is
-       2.269 ns slow and 0.989 ns fast.
+     - Every port of the netlist in all four models. Each model's late
+       clock-to-output at zero clock slew and the constraint's load is within
+       10 ps of the routed design's, 85 arcs in each func model and 94 in each shift model. From ``clk`` to
+       ``wgt_rdata[0]`` in func mode it is 2.307 and 1.005 ns slow and fast, and
+       to ``scan_out[0]`` in shift mode 2.595 and 1.129 ns.
    * - Netlist
      - 314 port bits with ``scan_en``, ``scan_mode``, ``scan_in`` and
        ``scan_out``, 6,551 scan flops, 8 memories, no fill cells
@@ -109,20 +107,21 @@ every check passed:
    * - GDS
      - Equal to the final layout
 
-The check failed, as it should, on a copy of the views with one pin moved off
-its edge, the supply pins on Metal5 and the slow model copied as the fast
-one, and on a copy without the netlist.
+On the abstract that the earlier flow wrote, which obstructed the whole
+bounding box, the check failed 16 items, and it failed on a copy of the views
+with one pin moved off its edge, the supply pins on Metal5, the slow model
+copied as the fast one, and without the netlist (runs handoff-01 and
+signoff-03).
 
 Outline and pins
 ================
 
 The outline is an L, a rectangle of 2,724.00 by 1,425.06 um less a notch of
 1,089.60 by 570.78 um at the northeast corner, frozen with the RTL. The notch
-is kept empty for the audio codec's converters and references. The block
-places no cell, pin, wire or supply metal inside it. The abstract LEF
-describes the block as its rectangle with the notch obstructed on every
-layer, so your floorplan must let the codec overlap the block's bounding box
-in the notch.
+is kept for the audio codec's converters and references. The block places no
+cell, pin, wire or supply metal inside it, and the abstract leaves it free on
+every layer. The ``OVERLAP`` polygon gives the L, so a placer that reads it
+lets the codec sit in the block's bounding box.
 
 .. list-table::
    :header-rows: 1
@@ -146,13 +145,28 @@ in the notch.
      - None
      - The codec
 
-Signal pins are planned on Metal3 on the west and east edges and on Metal2
-on the south edge. The supply pins ``VDD`` and ``VSS``
-are the vertical TopMetal1 straps of the block's grid, so you connect the SoC
-grid to them from TopMetal2. TopMetal2 is free over the whole block for the
-SoC's grid and wiring. The block's static IR drop limit is 3% of each rail,
-measured from its TopMetal1 straps, and the drop of the SoC grid down to those
-straps adds to it.
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+south edge. Signals are routed on Metal1 to Metal5 and the block's grid uses
+Metal5 and TopMetal1. TopMetal2 is free over the whole block and the notch
+for the SoC's grid and wiring.
+
+Power grid and IR drop
+======================
+
+The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1
+straps, 2.2 um wide. They come in pairs, a ``VSS`` strap 2.2 um west of each
+``VDD`` strap, at a pitch of 75.6 um, 36 pairs in all. Over the southern arm
+they run from y = 3.2 um to 852.6 um, and over the western part of the
+northern arm to 1,421.9 um. The abstract gives each strap.
+
+Connect every ``VDD`` and every ``VSS`` strap to the SoC's grid from
+TopMetal2. The block's static IR drop is at most 0.064% of the rail (0.76 mV
+on ``VSS`` and 0.69 mV on ``VDD`` at 1.20 V, with the sign-off command's
+workload power). It was computed with every TopMetal1 strap held at the
+supply over its whole length, so it assumes a TopMetal2 grid that crosses
+each strap and feeds it. The drop of your grid down to these straps adds to
+the block's own. The specification's limit of 3% for each rail covers both,
+so the SoC grid's share may reach about 2.9%.
 
 Clocks
 ======
@@ -177,38 +191,75 @@ Clocks
 The two functional clocks have no relation, and every crossing between them
 is synchronized inside the block. Declare them asynchronous at the SoC level.
 The sample stream and the weight port are timed on ``clk`` as seen at the
-block's pin, and the register port on ``clk_reg``. The clock insertion delay
-of each port's registers is in the Liberty models. If the filterbank or the
-filter-and-sum unit runs on a divided clock, give them ``clk`` or its phase at
-the boundary.
+block's pin, and the register port on ``clk_reg``. If the filterbank or the
+filter-and-sum unit runs on a divided clock, give them ``clk`` or its phase
+at the boundary.
+
+The block's own clock trees start at its clock pins. Balance the SoC's tree
+against these insertion delays, from the pin to the clock pins of the
+registers and memories, with the routed parasitics and nominal delays. The
+earliest ``clk`` sink is the weight bank's memory clock, which leads the
+registers by design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Corner
+     - Smallest insertion (ns)
+     - Largest insertion (ns)
+   * - ``clk``
+     - slow
+     - 0.936
+     - 1.936
+   * - ``clk``
+     - fast
+     - 0.427
+     - 0.849
+   * - ``clk_reg``
+     - slow
+     - 0.410
+     - 0.427
+   * - ``clk_reg``
+     - fast
+     - 0.175
+     - 0.186
 
 Resets
 ======
 
 Both resets are active low and asserted asynchronously, and each is released
-inside the block through a synchronizer on its own clock. The clocks must run
-for the release to take effect. A release takes two clock edges, and the
-ports take transfers from the third edge (the weight port from the fourth).
-Hold each reset low for at least 100 ns, so that the other clock domain sees
-it.
+inside the block through a synchronizer on its own clock. A release takes two
+clock edges, and the ports take transfers from the third edge (the weight
+port from the fourth).
+
+At power-up, follow this sequence:
+
+#. Hold ``rst_n`` and ``rst_reg_n`` low, ``scan_mode`` and ``scan_en`` low,
+   while the supply settles and both clocks start.
+#. Keep both resets low for at least 100 ns with both clocks running, so
+   that each clock domain sees the other's reset.
+#. Release the two resets, in either order.
+#. Write the configuration registers once ``rst_reg_n`` has been released.
+   After ``rst_n`` is released the block clears its covariance memories for
+   512 ``clk`` cycles. You can send samples, read weights and write registers
+   during that time, and frames wait until the clear is done.
+#. Read weights once ``wgt_ready`` is high. Until the first weight set the
+   block returns the default unit weights.
 
 ``rst_n`` takes ``smp_ready``, ``wgt_ready``, ``wgt_rvalid`` and
-``wgt_update`` low at once. If the filterbank or the filter-and-sum unit keeps
-running through a block reset, assert ``rst_n`` in step with ``clk`` so that
-they never see these outputs change between clock edges. ``reg_ack`` always
-changes at a ``clk_reg`` edge when only ``rst_n`` is asserted.
+``wgt_update`` low at once. If the filterbank or the filter-and-sum unit
+keeps running through a block reset, assert ``rst_n`` in step with ``clk`` so
+that they never see these outputs change between clock edges. ``reg_ack``
+always changes at a ``clk_reg`` edge when only ``rst_n`` is asserted.
 
-At power-up, assert both resets while the clocks start, and release them in
-either order. After ``rst_n`` is released the block clears its covariance
-memories for 512 cycles. You can send samples, read weights and write
-registers during that time. Frames wait until the clear is done.
-
-Each reset can also be asserted alone. ``rst_n`` returns the whole core to
-its reset state, configuration included, so write the configuration again
-afterwards. ``rst_reg_n`` resets only the register port and leaves frames and
-weights running. A register transfer cut by either reset is carried out after
-both are released if the host keeps its request up. "Interface" gives the
-details.
+Each reset can also be asserted alone, for the same 100 ns. ``rst_n``
+returns the whole core to its reset state, configuration included, so write
+the configuration again afterwards. ``rst_reg_n`` resets only the register
+port and leaves frames and weights running. A register transfer cut by
+either reset is carried out after both are released if the host keeps its
+request up. "Interface" gives the details.
 
 Port budgets
 ============
@@ -243,26 +294,47 @@ edge, and every output comes from a register.
      - 22 ns in and out
      - 20 fF
      - The host bus logic and its wire fit in 22 ns of the 50 ns period.
+   * - Scan ports
+     - ``clk``, ``clk_reg``
+     - 10 ns in and out, in the shift mode
+     - 20 fF
+     - A quarter of the 40 ns shift period
    * - Other ports
      - none
      - not timed in function
      - 20 fF
-     - Resets are asynchronous, and scan pins are timed in the shift mode at
-       a quarter of the 40 ns period.
+     - Resets, ``scan_en`` and ``scan_mode`` are static or asynchronous.
 
 Scan
 ====
 
-The block has nine scan chains, chains 0 to 7 on ``clk`` and chain 8 on
-``clk_reg``. Connect ``scan_in[8:0]`` and ``scan_out[8:0]`` to the test
-controller, and drive ``scan_en`` and ``scan_mode``. In test mode
-(``scan_mode`` high) the reset pins drive the resets directly, the scan
-outputs are enabled, and ``scan_en`` also opens every clock gate during
-shift. Shift runs at 25 MHz on both clocks. In functional use hold
-``scan_en``, ``scan_mode`` and ``scan_in`` low. The scan outputs are then held
-at 0. The chain lengths and order are in the scan-inserted netlist (planned,
-about 4,500 flops on ``clk`` in eight chains). The SRAMs are outside the
-chains and their BIST pins are tied inactive.
+The block has nine scan chains through all 6,551 of its flops, eight on
+``clk`` and one on ``clk_reg``. "Scan chains" gives each chain's clock,
+length, scan input and scan output, traced from the routed netlist of the
+release run. Connect ``scan_in[8:0]`` and ``scan_out[8:0]`` to the test
+controller, and drive ``scan_en`` and ``scan_mode``.
+
+The shift procedure is this:
+
+#. Set ``scan_mode`` high and keep it high for the whole test. The reset pins
+   then drive the block's resets directly, bypassing the synchronizers, and
+   the scan outputs are enabled.
+#. Hold ``rst_n`` and ``rst_reg_n`` high, so that no flop is cleared.
+#. Set ``scan_en`` high. It opens every clock gate, and every flop loads from
+   its scan input.
+#. Pulse ``clk`` and ``clk_reg`` at up to 25 MHz, 810 times to fill the
+   longest chain. Both clocks shift together, and each chain's flops take
+   one clock only.
+#. For a capture, set ``scan_en`` low and give one clock pulse, then shift
+   the result out with ``scan_en`` high again.
+
+In functional use hold ``scan_en``, ``scan_mode`` and ``scan_in`` low. The
+scan outputs are then held at 0.
+
+The SRAMs are outside the chains, and their built-in self-test pins are tied
+inactive. The block therefore provides no test of its memories: the scan
+patterns cover only the logic around them, and the memory arrays must be
+tested by other means or accepted untested.
 
 Reading the weights
 ===================
@@ -296,16 +368,42 @@ Reads take precedence over weight writes. The frame time and the latency
 bounds of "Interface" hold while your reads leave at least one cycle free in
 every 64. The block then writes a new set at most 36,000 cycles apart and
 within 46,000 cycles of a frame's last sample. The testbench's workload run
-measures 25,557 cycles for both (run signoff-03).
+measures 25,557 cycles for both.
 
 Power
 =====
 
-The power report gives standard-cell power for the three runs that
-"Specification" defines, and the ratios against full load. The targets are
-idle at most 15% and partial load at most 45% of full load, with at least 90%
-of flops behind clock gates. On the routed netlist of run signoff-03, at the
-typical corner, full load takes 16.54 mW of standard-cell power, partial load
-31.8% of that and idle 6.6%, and 99.4% of the flops are behind clock gates.
-The whole block, memories included, takes 19.40 mW on the sign-off command's
-workload.
+"Power report" gives every power run. At the typical corner full load takes
+16.54 mW of standard-cell power. Partial load takes 31.8% of that,
+idle from reset 6.6% and idle after traffic 6.6%, against limits of
+45% and 15%. 99.4% (6,509 of 6,551) of the flops are behind clock gates, against at least
+90%. The whole block, memories included, takes 19.40 mW on the sign-off
+command's workload.
+
+Known limitations
+=================
+
+* The slow and fast SPEF files come from the kit's single extraction model
+  and carry the same nominal parasitics. Sign-off scales its own extraction
+  for each corner.
+* The block has 47,291 cells after synthesis (44,983 without buffers and
+  ties), 48% more than the planned 32,000, mostly in the solver's register
+  file and the update lanes. It stays within the specification's ceiling of
+  64,000.
+* The memories have no test. They are outside the scan chains, and their
+  self-test pins are tied inactive.
+* Two of the sign-off command's mutants survive, and no port can show
+  either. One holds the sign bit of the Rnn trace at 0, and the covariance
+  update never makes a diagonal negative. The other loads the root unit's
+  operand at every cycle but the start, and the operand register holds the
+  same value from one start to the next. Two mutants that held a clock gate
+  open are caught only by the extra bench, which does not count at a release.
+* The kit's extra DRC rules are left out of the release run, as a release of
+  a block of this size leaves them out. They are checked in a separate run
+  of the drc check on the same layout, recorded with the release run.
+* The power figures are at the typical corner, and the memories' share rests
+  on the kit's models of them. They are estimates.
+* The timing models carry nominal delays, and their check compares
+  clock-to-output arcs by value and setup and hold arcs by presence only.
+* The static IR figure assumes every TopMetal1 strap fed along its length,
+  with no bump map of the SoC.

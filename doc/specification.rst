@@ -629,16 +629,20 @@ compares every weight word with the model's output. It has these runs.
      - Weights every fourth frame, and the partial-load activity
    * - ``idle``
      - No frames with clocks running, and the idle activity
-   * - ``onset``
+   * - ``onset``, then ``settled``
      - Unvoiced frames after reset, then speech, with nonzero weights at the
-       end
+       end. After a reset, the ``settled`` case: eight noise-only frames,
+       then six voiced ones, five of the fourteen frames solved
    * - ``stream``
      - Bursts, gaps, out-of-order bins, duplicates, drops, aborts and
        backpressure
-   * - ``collide``
+   * - ``collide``, then ``merge``
      - Reads on every cycle through a solve that writes no weight, which
        still ends, and through one that writes, which stalls. Then weight
-       reads against buffered writes
+       reads against buffered writes. After a reset, reads on every cycle
+       from the last bin of a solved frame through the solve of the next
+       frame, which writes no bin, so that the two solves give exactly one
+       ``wgt_update`` and ``SOLVED`` counts one
    * - ``regs``
      - Register map, reset values and configuration timing
    * - ``reset_core``
@@ -673,15 +677,58 @@ can have answered, that ``wgt_ready`` is low from ``rst_n`` falling to edge
 3 after it rises and high otherwise, that a weight read is taken only where
 ``wgt_ready`` is high, and that no reset pulse is shorter than 100 ns.
 
-Nine planted faults are listed in the sign-off configuration, and each must
-fail the testbench: a voice flag taken from the other buffer, a weight valid
-flag set at the push, write data cleared by ``rst_reg_n``, a draining group
-read from the bank, ``wgt_ready`` tied high, weights written from a zero
-noise trace or from a power step below the floor, and the ``clk_reg`` side
-of the register port cleared asynchronously by ``rst_n`` or not cleared by
-it at all. The runs
-cover every line and branch of the RTL but the points listed as unreachable
-there, each with its reason.
+A second process of the same testbench runs four more tests, which the
+sign-off command counts for coverage and mutants as an extra bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - ``gates``
+     - The unit clocks (update lanes, solver, root unit and banks) pass no
+       edge while the block is idle after reset and the clear, and between
+       frames, from the end of a frame's work to the next frame's last beat.
+       No clock gate passes an edge while its enable and ``scan_en`` are
+       low, and every gate's test enable follows ``scan_en``
+   * - ``idle_after``
+     - Two workload frames with their weights read, then 40,000 cycles with
+       no port activity, in which no output changes and no unit clock runs.
+       The idle-after power run uses the same test without the monitor
+   * - ``dropped``
+     - 65,538 dropped beats. ``DROPPED`` reads 0xFFFE, then 0xFFFF, stays
+       there, and counts 1 after a clear
+   * - ``aborted``
+     - The same for 65,538 aborted frames and ``ABORTED``
+
+A monitor in the extra bench is bound to the kit's clock gate cell, because
+the sign-off command builds the extra bench on a flattened design, in which
+only the cell instances keep their names. The wrap of ``UPDATED`` and
+``SOLVED`` would take 65,536 frames, about 50 million cycles for update-only
+frames, which no run reaches. ``make formal`` proves it instead, on the
+register file alone, by induction from any state: each counter takes its
+previous value plus its event modulo 2^16, ``DROPPED`` and ``ABORTED``
+saturate at 0xFFFF, and a clear keeps an event at its own edge. A cover task
+reaches each wrap and saturation. The proof does not cover the path from the
+sequencer's frame end and ``wgt_update`` to the counters, which the runs
+check.
+
+Twelve planted faults are listed in the sign-off configuration, and each
+must fail the testbench or the proof: a voice flag taken from the other
+buffer, a weight valid flag set at the push, write data cleared by
+``rst_reg_n``, a draining group read from the bank, ``wgt_ready`` tied
+high, weights written from a zero noise trace or from a power step below the
+floor, the ``clk_reg`` side of the register port cleared asynchronously by
+``rst_n`` or not cleared by it at all, a ``wgt_update`` pulse at the second
+of two merged solves, one wrong word in the expected weights of ``settled``,
+and ``UPDATED`` saturating in place of wrapping. Five more patches in
+``tests/faults`` fail the extra bench (a unit gate held open, a gate's test
+enable tied to capture, ``DROPPED`` and ``ABORTED`` wrapping, and a
+``wgt_update`` pulse while idle). The sign-off command's fault check runs
+only the main bench, so these were run by hand, as recorded in run
+bench-01. The runs cover every line and branch of the RTL but the points
+listed as unreachable there, each with its reason.
 
 Engine cases
 ------------

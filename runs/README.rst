@@ -217,3 +217,12 @@ is the file of its name in this folder.
      - -
      - -
      - idle after traffic 6.6% as idle from reset; unknown share bounded per run (0.12%, 1.67%, 61.15%, 0.33%)
+   * - bench-01
+     - testbench, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - gate monitor bound to the gate cell kills survivors 5 and 18 (29 of 30, 19 of 20); counter proof; saturations and merged update run

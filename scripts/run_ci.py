@@ -12,6 +12,7 @@ STEPS = [
     ("model self-checks", ["model-test"]),
     ("root seed table", ["seed-check"]),
     ("solver unit vectors", ["solver-unit"]),
+    ("status counter proofs", ["formal"]),
     ("testbench, coverage and mutants", ["bench-ci"]),
     ("synthesis to detailed placement", ["place"]),
     ("floorplan and scan targets", ["check_floorplan"]),

@@ -1,0 +1,143 @@
+============
+Power report
+============
+
+This report gives the power of the routed ``mwf_engine`` at the typical
+corner (1.20 V, 25 C) in four testbench runs: sustained load, partial load,
+idle from reset and idle after traffic. The specification's limits are
+ratios of standard-cell power to the sustained run's: idle at most 15%,
+partial load at most 45%, and at least 90% of the flops behind clock gates.
+The memories are reported beside the standard cells and are not counted in
+the ratios.
+
+The figures below come from the routed netlist of the release run
+signoff-04. ``make signoff`` runs the power runs on that netlist and fails
+when the figures differ from the ones written here.
+
+Runs
+====
+
+Each run is a run of the project's testbench, so every weight word that it
+reads is compared with the reference model and the run must end in
+``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What the block does
+   * - Sustained (full load)
+     - The ``workload`` case. Every frame is solved, and each frame's last
+       beat is offered at the previous frame's ``wgt_update``.
+   * - Partial load
+     - The ``partial`` case with ``SOLVE_QUARTER`` set, so weights are
+       computed every fourth frame. Frames are offered at the sustained
+       frame period, and update-only and solved frames weigh three to one.
+   * - Idle from reset
+     - Both clocks running and the configuration written, with no frame
+       since reset. The datapath registers have never been loaded.
+   * - Idle after traffic
+     - The first frames of the ``workload`` case, including a solved frame,
+       with its weights read. Then both clocks run for 40,000 cycles with no
+       beat, no register access and no weight read.
+
+Method
+======
+
+A harness instantiates the testbench unchanged and logs the ``clk`` edges of
+frame starts, weight updates, weight reads and register transfers. Each run
+is simulated twice on the routed netlist, with the kit's cell and memory
+models and no delays. The first simulation is the whole testbench run, and
+its events place the activity window. The second stops at the window's end
+and writes the activity of every net from the window's start. The runs fail
+when an event before the stop differs from the first simulation's or the
+activity file does not span the window.
+
+The windows are these:
+
+* Sustained: from weight update 1 to weight update 6, five whole frame
+  periods after the first frame.
+* Partial load: from weight update 1 to weight update 2, one cycle of three
+  update-only frames and one solved frame.
+* Idle from reset: from 8 cycles after the last register transfer of the
+  set-up to the first weight read.
+* Idle after traffic: from 64 cycles after the last port event to the end of
+  the run. The last event is the bench's last register transfer. The margin
+  covers the handshake, the three-cycle read pipeline and the registered gate
+  enables. The run fails if the window is shorter than 32,000 cycles.
+
+The power script gives each net's duty and toggle density to every pin on
+the net, and fails if a net of the activity file is missing from the design
+or a net of the design has no activity. All pins were annotated in every run.
+Parasitics are extracted from the routed layout with the kit's extraction
+rules.
+
+Unknown activity
+----------------
+
+Nets that are unknown (X) for part of the window are treated as follows.
+The duty is the time high over the time known, T1 / (T0 + T1), so a net
+unknown for the whole window gets 0.5. The toggle density is the number of
+known transitions over the window. The simulator counts no transition into
+or out of an unknown value, so unknown time adds no switching power.
+
+Each run computes the share of net time that is unknown in its window and
+fails when it exceeds the run's bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Run
+     - Bound
+     - Reason
+   * - Sustained
+     - 0.5%
+     - Only memory words that no frame has written stay unknown behind their
+       valid flags, such as the eigenvector bank after the noise-only first
+       frame.
+   * - Partial load
+     - 2.0%
+     - As above, and the second sample buffer is never written because all
+       frames fit the first, while the weight bank returns unwritten words.
+   * - Idle from reset
+     - 65%
+     - Reset leaves the datapath registers and memory outputs unknown by
+       design. The bound sits just above the measured share and catches
+       control logic that reset no longer clears.
+   * - Idle after traffic
+     - 0.5%
+     - As for the sustained run.
+
+The bounds were set after the shares were measured. A run that exceeds one
+needs a look at its cause, not a wider bound. The idle after traffic exists
+because of the large unknown share of the idle from reset. The two give the
+same power, so the unknown share does not bias the idle figure.
+
+Figures
+=======
+
+.. include:: power_figures.rst
+
+The clock network is the clock buffers and clock gates, the registers are
+the flops and their internal clock power, and the combinational logic is
+everything else. The clock port nets themselves are outside the report, and
+they add about 0.005 mW.
+
+What the figures rest on
+========================
+
+* The typical corner only, with the kit's standard-cell Liberty views. The
+  ratios are expected to hold at other corners, but no other corner was run.
+* The kit's models of the SRAMs, whose internal power tables give the
+  memory column. The memory figures are estimates.
+* Zero-delay simulation, so glitches are not counted.
+* The testbench's workload, which streams the cases' frames. Real signals
+  give other toggle rates in the datapath.
+
+The sign-off command's own power check annotates the routed netlist from
+its own simulation of the whole workload run, 1,333 us from reset, at the
+same corner. It gives 19.40 mW for the whole block, of which 0.14 mW in
+the memories. Its window and its handling of activity differ from the runs
+above, so that figure is not comparable with the ratios.
