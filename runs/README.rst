@@ -226,3 +226,12 @@ is the file of its name in this folder.
      - -
      - -
      - gate monitor bound to the gate cell kills survivors 5 and 18 (29 of 30, 19 of 20); counter proof; saturations and merged update run
+   * - signoff-04
+     - release 1.0: GDS on the frozen outline; every sign-off check; own checks; hand-off
+     - +0.628
+     - 0
+     - +0.066
+     - 5 gcell edges over their free tracks, routed clean
+     - 0; extra rules 0 in a separate run
+     - 0.891 mm2 cells, 56.9% over the L
+     - SIGNOFF PASS, 30 checks; 10 of 10 own steps; idle 6.6% and 6.6%, partial 31.8%, 99.4% gated

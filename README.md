@@ -12,44 +12,53 @@ corner to the audio codec.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run signoff-03 (`make layout_routed_picture`).
+The picture is the routed layout of run signoff-04 (`make layout_routed_picture`).
 
 ## Status
 
+Release 1.0 is commit `c4cf1c5`. Its release run, signoff-04, is
+`make signoff` from a clean checkout of that commit: SIGNOFF PASS with 30
+checks passed, and the project's own checks and `make handoff` passed on the
+same layout (runs/signoff-04). The kit's extra DRC rules, left out of that
+run as a release of a block this size leaves them out, passed in a separate
+drc run on the same layout. The release notes in doc/release_notes.rst list
+what is delivered, what is checked and what is open.
+
 The RTL is frozen (see the specification's section on RTL freeze): two solver
 multipliers, 47,291 cells after synthesis (44,983 without buffers and ties),
-and an outline of 2,724.00 by 1,425.06 um. It was frozen a first time and
-signed off at commit `83bf572` (runs/signoff-02). A second review of the plan
-then showed four faults (R17 to R20 in the design review), and their fixes
-added the `wgt_ready` port (runs/review-02, runs/rtl-02). The revised design
-is signed off: the sign-off run of commit `c77e444` (runs/signoff-03) ended
-with SIGNOFF PASS, 30 checks passed, and the project's own checks passed on
-the same routed layout. The kit's extra DRC rules were left out of that run,
-as a release of a block this size leaves them out, and passed in a separate
-run of the drc check on the same layout (160 minutes on one core,
-runs/signoff-03). The planned size was about
-32,000 cells; the design is 48% larger, mostly in the solver's register file
-and the update lanes (runs/synth-01).
+and an outline of 2,724.00 by 1,425.06 um, which the locked limits hold as a
+die area goal. The planned size was about 32,000 cells; the design is 48%
+larger, mostly in the solver's register file and the update lanes
+(runs/synth-01).
+
+Open in this release: the slow and fast SPEF carry one extraction model;
+the memories have no test; two mutants survive that no port shows, and two
+clock-gate mutants are caught only by an extra bench that does not count at
+a release; the power figures are typical-corner estimates; the IR figure
+assumes every TopMetal1 strap fed by the SoC's grid; density was not
+checked.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +0.628 ns | signoff-03, `c77e444` |
-| hold at both corners | no negative slack | +0.066 ns (fast corner) | signoff-03, `c77e444` |
-| setup at placement | WNS no worse than -0.43 ns | +0.292 ns | detailed placement of signoff-03, `c77e444` |
-| scan shift mode, 25 MHz | no negative slack | +26.3 ns setup, +0.066 ns hold | signoff-03, `c77e444` |
-| frame cycles (two solver multipliers) | at most 36,000 | 25,557 | testbench workload run, signoff-03 |
-| weight latency after a frame's last beat | at most 46,000 cycles | 25,557 | testbench workload run, signoff-03 |
-| static IR drop | at most 3% per rail | 0.064% | signoff-03, `c77e444` |
-| idle power against full load | at most 15% | 6.6% | signoff-03 own power runs, `c77e444` |
-| partial-load power against full load | at most 45% | 31.8% | signoff-03 own power runs, `c77e444` |
-| flops behind clock gates | at least 90% | 99.4% (6,509 of 6,551) | signoff-03, `c77e444` |
-| starting utilization over the L | 54% | 54.0% at the floorplan, 56.9% routed | signoff-03, `c77e444` |
-| cells | about 32,000 (ceiling 64,000) | 47,291 (44,983 without buffers and ties) | synth of `c77e444` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-03 routing, floorplan check |
-| coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 90% and 95% | signoff-03, `c77e444` |
+| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +0.628 ns | signoff-04 |
+| hold at both corners | no negative slack | +0.066 ns (fast corner) | signoff-04 |
+| setup at placement | WNS no worse than -0.43 ns | +0.292 ns | detailed placement of signoff-04 |
+| scan shift mode, 25 MHz | no negative slack | +26.3 ns setup, +0.066 ns hold | signoff-04 |
+| frame cycles (two solver multipliers) | at most 36,000 | 25,557 | testbench workload run, signoff-04 |
+| weight latency after a frame's last beat | at most 46,000 cycles | 25,557 | testbench workload run, signoff-04 |
+| static IR drop | at most 3% per rail | 0.064% | signoff-04 |
+| idle power against full load | at most 15% | 6.6% from reset, 6.6% after traffic | signoff-04 own power runs |
+| partial-load power against full load | at most 45% | 31.8% | signoff-04 own power runs |
+| flops behind clock gates | at least 90% | 99.4% (6,509 of 6,551) | signoff-04 |
+| starting utilization over the L | 54% | 54.0% at the floorplan, 56.9% routed | signoff-04 |
+| outline (die area, notch included) | at most 3,881,864 um2 | 3,881,863 um2 | signoff-04 |
+| cells | about 32,000 (ceiling 64,000) | 47,291 (44,983 without buffers and ties) | signoff-04 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-04 routing, floorplan and hand-off checks |
+| coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 96.7% and 95% (90% and 95% by the main bench) | signoff-04 |
 
+All figures come from the release run signoff-04 of commit `c4cf1c5`.
 The power ratios count standard cells only, at the typical corner, against
 the full load of the same netlist. The memories are timed by the kit's
 Liberty views.
