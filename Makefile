@@ -8,9 +8,11 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include eco/eco1.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include flow/route.mk
+include flow/eco1.mk
 include flow/handoff.mk
 include tests/power/power.mk
 include tests/formal/formal.mk
@@ -58,11 +60,14 @@ ci:
 	$(PYTHON) scripts/run_ci.py
 
 # Hold the routed design to the floorplan and scan targets
-check_floorplan_final: $(FLOW_DIR)/final.def
-	CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SDC=$(FLOW_SDC) \
+FINAL_LAYOUT_DIR ?= $(FLOW_DIR)
+
+check_floorplan_final: $(FINAL_LAYOUT_DIR)/final.def
+	CHECK_DEF=$(FINAL_LAYOUT_DIR)/final.def CHECK_SDC=$(FLOW_SDC) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Build to GDS, run every sign-off check and the project's own checks
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
+# SIGNOFF_RELEASE=1 judges ECO 1 at the release bars.
 signoff:
 	$(PYTHON) scripts/run_signoff.py
