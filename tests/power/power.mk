@@ -95,10 +95,14 @@ gated-share: $(POWER_NETLIST) tests/power/gated_share.tcl
 		$(PNR) -no_init -exit tests/power/gated_share.tcl
 
 # Write the figures of the power runs for the documents
+# The report names the target that made it, which the ECO's checks set.
+POWER_FIGURES_TARGET ?= power-figures
+
 power-figures: $(POWER_OUT)/summary.txt $(POWER_OUT)/gated_share.rpt tests/power/power_figures.py
-	$(PYTHON) tests/power/power_figures.py $(POWER_OUT) doc/power_figures.rst
+	POWER_FIGURES_TARGET=$(POWER_FIGURES_TARGET) $(PYTHON) tests/power/power_figures.py $(POWER_OUT) doc/power_figures.rst
 
 # Fail when the committed figures are not those of these runs
 check-power-figures: power-runs gated-share tests/power/power_figures.py
-	$(PYTHON) tests/power/power_figures.py $(POWER_OUT) $(POWER_OUT)/power_figures.rst
+	POWER_FIGURES_TARGET=$(POWER_FIGURES_TARGET) $(PYTHON) tests/power/power_figures.py $(POWER_OUT) \
+		$(POWER_OUT)/power_figures.rst
 	diff doc/power_figures.rst $(POWER_OUT)/power_figures.rst
