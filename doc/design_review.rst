@@ -7,6 +7,9 @@ hand, by working concrete cases through it. Rows R1 to R10 are the faults that
 review showed, and rows R11 to R16 were found while the ports were specified.
 Rows R17 to R20 come from a second review of the plan, held after the first
 RTL freeze, and each was shown on the frozen design (record review-02).
+Rows R21 to R23 come from a reading of the release 1.0 RTL against
+"Interface". Each was shown failing on release 1.0 and is fixed by ECO 1
+(record bench-02).
 Each fix is part of the specification or "Interface". Testbench runs are
 named by their ``+test`` argument.
 
@@ -207,3 +210,44 @@ named by their ``+test`` argument.
        reader issues them again.
      - ``reset_core`` (reads at every edge across ``rst_n``, reads in
        flight at the reset)
+   * - R21
+     - Frame A runs from buffer 0 while frame B opens buffer 1 and sends
+       bins 1 to 62. A ends and the sequencer is idle. B's last bin is
+       taken at edge a and frame C's frame start at edge a+5. The
+       sequencer starts buffer 0, which C is filling, so A's old samples
+       run again with A's voice flag, B follows, and C's 63 beats are
+       dropped (``STATUS`` 0x19, expected 0x11, ``ERRORS`` 0x0000_003F).
+     - high
+     - The sample input clears a beat's routing after its last word, so
+       the routing cycle of the next beat no longer hides the completed
+       buffer from the idle sequencer, which then starts buffer 1.
+     - ``idle_start`` (a frame start offered 3 to 7 edges behind a frame
+       that completes with the block idle, in the run ``+test=idle
+       +then=idle_start``)
+   * - R22
+     - The host raises a write of 0x77 to ``FORGET``, and 1 ns later
+       ``rst_n`` is pulled low for 100 ns, before the core has taken the
+       request. The host lowers ``reg_req`` as ``rst_n`` rises. The
+       ``clk_reg`` side learns of the short reset late and still holds
+       the request when the core leaves reset, so the core performs the
+       abandoned write (``FORGET`` reads 0x77, expected 0x53).
+     - medium
+     - After a core reset the register file takes a request only once it
+       has seen the request low, so a request that the reset abandoned is
+       never performed.
+     - ``short_reset`` (``rst_n`` pulses of 100 to 200 ns in 10 ns steps,
+       falling 1 to 141 ns after ``reg_req`` rises, in the run
+       ``+test=reset_reg +then=short_reset``)
+   * - R23
+     - Buffer 0 is active, buffer 1 is free and no buffer is filling. A
+       frame-start beat taken at the edge that releases buffer 0 opens its
+       frame in buffer 0, where "Interface" places it in buffer 1. The
+       frame is processed correctly, and only ``STATUS.BUF0_FULL`` and
+       ``BUF1_FULL`` differ (``STATUS`` 0x0B, expected 0x13).
+     - low
+     - A release at the edge that takes a beat is held for one cycle and
+       applied after that beat has been routed, so the beat still sees the
+       buffer active.
+     - ``release_edge`` (a frame start from two edges before the release
+       of buffer 0 to two edges after, in the run ``+test=stream
+       +then=release_edge``)

@@ -10,17 +10,48 @@ These notes tell you what you receive and what the block assumes about its
 surroundings. Its ports and registers are described in "Interface", its
 design in "Specification", and its power in "Power report".
 
-Every figure below comes from the release run signoff-04, unless another
-run is named. Its record in ``runs/`` gives the commit and the verdict.
+Every figure below comes from the release run of release 1.1, signoff-05,
+unless another run is named. Its record in ``runs/`` gives the commit and the verdict.
 
 Views
 =====
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-routed layout (``build/flow/final.odb``) and then checks them. The GDS is
-made earlier by ``make final`` and copied. Set ``HANDOFF_LAYOUT_DIR`` to take
-the layout from another folder. ``make handoff_check`` repeats the checks
-alone.
+routed layout of ECO 1 (``build/eco1/flow/final.odb``) and then checks them.
+The GDS is made earlier by ``make eco1-final`` and copied. Set
+``HANDOFF_LAYOUT_DIR`` to take the layout from another folder. ``make
+handoff_check`` repeats the checks alone.
+
+Release 1.1 is ECO 1 on the release 1.0 layout ("Engineering change order
+1"). Its abstract must equal release 1.0's in its outline, pins and
+obstructions, so that your floorplan stands. ``make handoff`` also writes
+release 1.0's abstract into ``build/handoff/release-1.0`` and fails on any
+difference in size, origin, pin names, directions, uses, layers and shapes,
+or obstructions. Antenna figures are not compared, because they follow the
+wiring inside the block. Take these views again from release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - View
+     - Change from release 1.0
+   * - GDS
+     - Ten new cells and the wires of 26 nets
+   * - Netlist and SPEF
+     - Ten new cells, two of them scan registers, and their nets
+   * - Timing models
+     - Rewritten from the ECO layout, with the same arcs. The setup arc of
+       ``smp_valid`` can differ, because it now also reaches the buffer
+       states through the new release logic.
+   * - Scan chains
+     - Chains 3 and 5 hold one more register each ("Scan chains"), so scan
+       patterns must be generated again
+   * - Power report
+     - Figures of the ECO layout
+
+The abstract LEF and the constraints are unchanged, and you need not take
+them again.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +62,7 @@ alone.
      - Made by
    * - ``mwf_engine.gds``
      - The routed block with the SRAM macros merged in
-     - A copy of ``build/flow/final.gds``
+     - A copy of ``build/eco1/flow/final.gds``
    * - ``mwf_engine.lef``
      - Outline, signal pins, supply pins ``VDD`` and ``VSS`` on TopMetal1,
        an ``OVERLAP`` polygon that gives the L, and obstructions on Metal1 to
@@ -98,9 +129,9 @@ the release run every check passed:
        to ``scan_out[0]`` in shift mode 2.595 and 1.129 ns.
    * - Netlist
      - 314 port bits with ``scan_en``, ``scan_mode``, ``scan_in`` and
-       ``scan_out``, 6,551 scan flops, 8 memories, no fill cells
+       ``scan_out``, 6,553 scan flops, 8 memories, no fill cells
    * - SPEF
-     - 57,507 nets in each file
+     - 57,517 nets in each file
    * - SDC
      - Clocks ``clk`` and ``clk_reg``, ``scan_mode`` held at 0 in func and
        at 1 in shift, 616 port delays in each
@@ -308,7 +339,7 @@ edge, and every output comes from a register.
 Scan
 ====
 
-The block has nine scan chains through all 6,551 of its flops, eight on
+The block has nine scan chains through all 6,553 of its flops, eight on
 ``clk`` and one on ``clk_reg``. "Scan chains" gives each chain's clock,
 length, scan input and scan output, traced from the routed netlist of the
 release run. Connect ``scan_in[8:0]`` and ``scan_out[8:0]`` to the test
@@ -368,15 +399,15 @@ Reads take precedence over weight writes. The frame time and the latency
 bounds of "Interface" hold while your reads leave at least one cycle free in
 every 64. The block then writes a new set at most 36,000 cycles apart and
 within 46,000 cycles of a frame's last sample. The testbench's workload run
-measures 25,557 cycles for both.
+measures 25,556 cycles for both.
 
 Power
 =====
 
 "Power report" gives every power run. At the typical corner full load takes
-16.54 mW of standard-cell power. Partial load takes 31.8% of that,
-idle from reset 6.6% and idle after traffic 6.6%, against limits of
-45% and 15%. 99.4% (6,509 of 6,551) of the flops are behind clock gates, against at least
+16.55 mW of standard-cell power. Partial load takes 31.8% of that,
+idle from reset 6.7% and idle after traffic 6.7%, against limits of
+45% and 15%. 99.3% (6,509 of 6,553) of the flops are behind clock gates, against at least
 90%. The whole block, memories included, takes 19.40 mW on the sign-off
 command's workload.
 
@@ -407,3 +438,8 @@ Known limitations
   clock-to-output arcs by value and setup and hold arcs by presence only.
 * The static IR figure assumes every TopMetal1 strap fed along its length,
   with no bump map of the SoC.
+* An ``rst_n`` pulse shorter than the 100 ns minimum that the ``clk_reg``
+  side misses leaves a register transfer in flight unanswered, until
+  ``rst_reg_n`` or a full ``rst_n`` pulse frees the port.
+* The two registers that ECO 1 adds are clocked without a clock gate, so 44
+  of the 6,553 flops are ungated against 42 of 6,551 in release 1.0.

@@ -188,7 +188,10 @@ edge it can be one edge later.
 
 Hold each reset pin low for at least 100 ns, two periods of ``clk_reg``. The
 other clock domain sees a reset only through a two-flop synchronizer, and a
-shorter pulse can be missed there.
+shorter pulse can be missed there. If the ``clk_reg`` side misses an
+``rst_n`` pulse while a transfer is in flight, that transfer is never
+answered, and only ``rst_reg_n`` or a full ``rst_n`` pulse frees the register
+port again.
 
 Asserting ``rst_n`` alone does the following:
 
@@ -328,7 +331,10 @@ Beats are never lost to backpressure.
 The frame sequencer takes the oldest full buffer when it is idle, makes it
 active, and releases it (free again) when the update phase of that frame
 ends, before the solve. ``smp_ready`` can rise in the cycle after the release,
-so a waiting beat is taken one edge after the release at the earliest.
+so a waiting beat is taken one edge after the release at the earliest. A
+beat taken at the edge of a release is handled as if the release came after
+it, so a frame start taken at that edge takes the other buffer if that one is
+free.
 
 Weight port
 ===========

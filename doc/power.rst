@@ -10,9 +10,9 @@ partial load at most 45%, and at least 90% of the flops behind clock gates.
 The memories are reported beside the standard cells and are not counted in
 the ratios.
 
-The figures below come from the routed netlist of the release run
-signoff-04. ``make signoff`` runs the power runs on that netlist and fails
-when the figures differ from the ones written here.
+The figures below come from the routed netlist of ECO 1 in the release run
+of release 1.1, signoff-05. ``make signoff`` runs the power runs on that
+netlist and fails when the figures differ from the ones written here.
 
 Runs
 ====

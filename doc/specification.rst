@@ -627,15 +627,21 @@ compares every weight word with the model's output. It has these runs.
        longer than the 25,557 cycles measured at the second freeze.
    * - ``partial``
      - Weights every fourth frame, and the partial-load activity
-   * - ``idle``
-     - No frames with clocks running, and the idle activity
+   * - ``idle``, then ``idle_start``
+     - No frames with clocks running, and the idle activity. Then frames of
+       ``settled`` with the block idle, each next frame start offered 3 to 7
+       edges after the beat that completes a frame in buffer 1, with
+       ``STATUS`` and ``ERRORS`` after each and every weight word of the
+       solved sets
    * - ``onset``, then ``settled``
      - Unvoiced frames after reset, then speech, with nonzero weights at the
        end. After a reset, the ``settled`` case: eight noise-only frames,
        then six voiced ones, five of the fourteen frames solved
-   * - ``stream``
+   * - ``stream``, then ``release_edge``
      - Bursts, gaps, out-of-order bins, duplicates, drops, aborts and
-       backpressure
+       backpressure. Then a frame start taken from two edges before the
+       release of buffer 0 to two edges after it, with buffer 1 free, and
+       the buffer that each frame takes seen in ``STATUS``
    * - ``collide``, then ``merge``
      - Reads on every cycle through a solve that writes no weight, which
        still ends, and through one that writes, which stalls. Then weight
@@ -651,9 +657,12 @@ compares every weight word with the model's output. It has these runs.
        close. Weight reads at every edge across ``rst_n``, with reads in
        flight that never return. The first access of each port after it, and
        both resets released in scan mode
-   * - ``reset_reg``
+   * - ``reset_reg``, then ``short_reset``
      - ``rst_reg_n`` alone in mid-transfer, and accesses in the first cycle
-       after it
+       after it. Then a write to ``FORGET`` cut by ``rst_n`` pulses of 100
+       to 200 ns, falling 1 to 141 ns after ``reg_req`` rises, with
+       ``reg_req`` lowered as ``rst_n`` rises. ``FORGET`` must read its
+       reset value each time
    * - ``queue``
      - Two complete frames waiting behind a solve, taken oldest first from
        either buffer
@@ -722,7 +731,9 @@ high, weights written from a zero noise trace or from a power step below the
 floor, the ``clk_reg`` side of the register port cleared asynchronously by
 ``rst_n`` or not cleared by it at all, a ``wgt_update`` pulse at the second
 of two merged solves, one wrong word in the expected weights of ``settled``,
-and ``UPDATED`` saturating in place of wrapping. Five more patches in
+and ``UPDATED`` saturating in place of wrapping. The configuration of ECO 1
+lists the same faults and three more, each of which takes back one of its
+fixes and must fail the run that shows that fault. Five more patches in
 ``tests/faults`` fail the extra bench (a unit gate held open, a gate's test
 enable tied to capture, ``DROPPED`` and ``ABORTED`` wrapping, and a
 ``wgt_update`` pulse while idle). The sign-off command's fault check runs

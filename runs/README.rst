@@ -235,3 +235,21 @@ is the file of its name in this folder.
      - 0; extra rules 0 in a separate run
      - 0.891 mm2 cells, 56.9% over the L
      - SIGNOFF PASS, 30 checks; 10 of 10 own steps; idle 6.6% and 6.6%, partial 31.8%, 99.4% gated
+   * - bench-02
+     - testbench with three new tests, on release 1.0 RTL and patched
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - each new test fails on release 1.0 (STATUS 0x19, FORGET 0x77, STATUS 0x0B) and passes patched; 16 of 16, coverage 100%, mutants 29 of 30 and 19 of 20
+   * - eco1-01
+     - ECO 1 on the release 1.0 layout, to GDS
+     - +0.782 (layout tool)
+     - 0
+     - +0.067 (layout tool)
+     - -
+     - 0
+     - 10 cells added, none removed
+     - nets rerouted 32, then 26 with the new cells kept clear of other nets' Metal2; chains balanced; repair changed nothing
