@@ -68,6 +68,6 @@ check_floorplan_final: $(FINAL_LAYOUT_DIR)/final.def
 
 # Build to GDS, run every sign-off check and the project's own checks
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
-# SIGNOFF_RELEASE=1 judges ECO 1 at the release bars.
+# SIGNOFF_RELEASE=1 judges ECO 1 at the release bars, against its recorded figures.
 signoff:
 	$(PYTHON) scripts/run_signoff.py

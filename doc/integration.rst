@@ -10,7 +10,7 @@ These notes tell you what you receive and what the block assumes about its
 surroundings. Its ports and registers are described in "Interface", its
 design in "Specification", and its power in "Power report".
 
-Every figure below comes from the release run of release 1.1, signoff-05,
+Every figure below comes from the release run of release 1.1, signoff-06,
 unless another run is named. Its record in ``runs/`` gives the commit and the verdict.
 
 Views

@@ -11,7 +11,7 @@ The memories are reported beside the standard cells and are not counted in
 the ratios.
 
 The figures below come from the routed netlist of ECO 1 in the release run
-of release 1.1, signoff-05. ``make signoff`` runs the power runs on that
+of release 1.1, signoff-06. ``make signoff`` runs the power runs on that
 netlist and fails when the figures differ from the ones written here.
 
 Runs

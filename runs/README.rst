@@ -253,3 +253,12 @@ is the file of its name in this folder.
      - 0
      - 10 cells added, none removed
      - nets rerouted 32, then 26 with the new cells kept clear of other nets' Metal2; chains balanced; repair changed nothing
+   * - signoff-05
+     - release 1.0 and ECO 1 to GDS; sign-off of release 1.0; own checks on the ECO
+     - +0.628 (release 1.0)
+     - 0
+     - +0.066 (release 1.0)
+     - -
+     - 0 (release 1.0)
+     - 0.891 mm2 cells (release 1.0)
+     - release 1.0 SIGNOFF PASS again; ECO 1 SIGNOFF ERROR (--record with --release); 12 of 13 steps, every own check on the ECO passed

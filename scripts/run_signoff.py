@@ -12,9 +12,13 @@ cores = os.environ.get("SIGNOFF_CORES", "8")
 options = ["-j", cores]
 if os.environ.get("SIGNOFF_RECORD") == "1":
     options.append("--record")
+
+# Judge the ECO at the release bars on request
+# The release bars compare the figures with the recorded ones, so such a run
+# records nothing for the ECO.
 eco_options = list(options)
 if os.environ.get("SIGNOFF_RELEASE") == "1":
-    eco_options.append("--release")
+    eco_options = ["-j", cores, "--release"]
 
 # Steps in order: name, command, whether the rest needs it
 # Release 1.0 is built and judged first, then ECO 1 on its layout. The own

@@ -70,24 +70,29 @@ The test command is
     make ci
 
 It checks that the committed cases match the model, runs the model's
-self-checks, the solver's unit vectors, the proofs of the status counters and
-the testbench with coverage and mutants through the sign-off command,
-synthesizes, runs the layout flow
+self-checks, the solver's unit vectors, the proofs of the status counters,
+the release 1.0 testbench, and the patched copy of ECO 1 with its counter
+proofs and its testbench with coverage and mutants through the sign-off
+command, synthesizes, runs the layout flow
 through detailed placement with scan stitching, checks the placed design
 against the floorplan and scan targets, proves the placed netlist equal to the
 RTL, and runs the early sign-off check on the placed layout. It ends with a
 line `N passed, N failed`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs every
-check of the sign-off command, then the project's own checks on the routed
-design: the scan shift through all nine chains, the four-state reset
-simulation, the four power runs with their ratios, the share of flops behind
-clock gates, the power report's figures against the runs, the floorplan check
-(utilization over the L), the hand-off views and the scan chain table
-against the routed netlist. With `SIGNOFF_RECORD=1` it writes the run's
-figures to `runs/signoff.csv`.
+`make signoff` rebuilds release 1.0's layout from a clean checkout to GDS and
+runs every check of the sign-off command on it, then builds ECO 1 on that
+layout (doc/eco.rst) and runs the command on the ECO's configuration, and
+then the project's own checks on the ECO's layout: the scan shift through all
+nine chains, the four-state reset simulation, the four power runs with their
+ratios, the share of flops behind clock gates, the power report's figures
+against the runs, the floorplan check (utilization over the L), the hand-off
+views with the abstract compared with release 1.0's, and the scan chain
+table against the routed netlist. With `SIGNOFF_RECORD=1` it writes the
+run's figures to `runs/signoff.csv`, and with `SIGNOFF_RELEASE=1` it judges
+the ECO at the release bars, against its recorded figures.
 
 Other targets: `make bench`, `make synth`, `make place`, `make final`,
+`make eco1-sources`, `make eco1-synth`, `make eco1-final`, `make eco1-bench`,
 `make check_floorplan`, `make equivalence`, `make early`, `make cases`,
 `make formal`, `make scan-sim`, `make xprop`, `make power-runs`,
 `make gated-share`, `make power-figures`, `make handoff`,
@@ -112,9 +117,10 @@ command, and Python 3 runs the model. The IHP SG13G2 kit is read from
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated cases, the solver's unit testbench, planted faults, counter proofs, scan, four-state and power runs |
 | `constraints/` | the timing constraints of the func and shift modes |
-| `flow/` | the layout stages, floorplan to GDS |
+| `flow/` | the layout stages, floorplan to GDS, and the stages of ECO 1 |
 | `scripts/` | the floorplan check and the CI and sign-off runners |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `eco/` | the RTL and test patches of ECO 1 and the make rules of the patched copy |
+| `signoff/` | the sign-off configurations of release 1.0 and ECO 1 and the specification's limits |
 | `doc/` | the specification, interface, arithmetic, design review, integration notes, scan chains, power report and release notes |
 | `runs/` | the table of runs, the record of each, and the recorded sign-off figures |
 | `tools/` | everything that names the tools of the flow |
