@@ -408,7 +408,7 @@ Power
 16.55 mW of standard-cell power. Partial load takes 31.8% of that,
 idle from reset 6.7% and idle after traffic 6.7%, against limits of
 45% and 15%. 99.3% (6,509 of 6,553) of the flops are behind clock gates, against at least
-90%. The whole block, memories included, takes 19.40 mW on the sign-off
+90%. The whole block, memories included, takes 19.42 mW on the sign-off
 command's workload.
 
 Known limitations

@@ -138,6 +138,6 @@ What the figures rest on
 
 The sign-off command's own power check annotates the routed netlist from
 its own simulation of the whole workload run, 1,333 us from reset, at the
-same corner. It gives 19.40 mW for the whole block, of which 0.14 mW in
+same corner. It gives 19.42 mW for the whole block, of which 0.14 mW in
 the memories. Its window and its handling of activity differ from the runs
 above, so that figure is not comparable with the ratios.

@@ -2,6 +2,120 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 is commit ``60a45dd``. It is release 1.0's routed layout with
+ECO 1, which "Engineering change order 1" describes. Its release run,
+signoff-06, was ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of
+the release commit. It rebuilt release 1.0's layout and signed it off
+again, built the ECO on it, signed the ECO off at the release bars, and ran
+the project's own checks on the ECO's layout. Both configurations gave
+SIGNOFF PASS, release 1.0 with 31 checks and ECO 1 at the release bars with
+32, and all 13 steps passed, ``make handoff`` among them.
+
+Faults of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Fault
+     - Who can meet it
+     - Fix in release 1.1
+   * - A frame launched from the wrong buffer (high)
+     - A bursty filterbank. With the block idle and a complete frame in
+       buffer 1, a frame start taken 5 cycles after that frame's last beat
+       makes the block start buffer 0 over the new frame. The frame before
+       is solved again with its old samples, and the new frame is lost
+       (``STATUS`` 0x19, 63 beats counted as dropped). Gaps of 4 and 6
+       cycles work.
+     - A beat's routing is cleared after its last word, so the routing
+       cycle of the next beat hides no complete buffer.
+   * - A register write that survives a short core reset (medium)
+     - A reset controller whose ``rst_n`` pulses are near the 100 ns
+       minimum, shorter than about 130 ns, while the host has a write in
+       flight that the core has not yet taken, and the host lowers
+       ``reg_req``. The write is performed
+       on the reset registers. In the bench sweep pulses of 100 to 122 ns
+       failed and every pulse from 130 ns passed.
+     - After a core reset, the core takes a request only once it has seen
+       the request low.
+   * - A frame start taken at a buffer's release goes to that buffer (low)
+     - Any source whose frame start is taken at exactly the edge at which
+       buffer 0 is released while buffer 1 is free. The frame is processed
+       correctly, and only ``STATUS.BUF0_FULL`` and ``BUF1_FULL`` show the
+       other buffer.
+     - A release that meets a taken beat is applied one cycle later.
+
+The runs that show each fault are ``idle_start``, ``short_reset`` and
+``release_edge`` (runs bench-02). Each failed on release 1.0 and passes on
+release 1.1, and the ECO's sign-off configuration plants each fault back
+into the ECO and sees its run fail.
+
+What the SoC must take again
+----------------------------
+
+Take the GDS, the netlist, the SPEF, the four timing models and the power
+report again. The abstract LEF and the constraints are unchanged: ``make
+handoff`` compares the ECO's abstract with release 1.0's in size, pins and
+obstructions. Chains 3 and 5 hold one more register each, so scan patterns
+must be generated again from "Scan chains". "Integration notes" lists each
+view.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Limit
+     - Release 1.0 (signoff-04)
+     - Release 1.1 (signoff-06)
+   * - Setup slack, slow corner, 115 MHz
+     - 0 ns or more
+     - +0.628 ns
+     - +0.628 ns
+   * - Hold slack, fast corner
+     - 0 ns or more
+     - +0.066 ns
+     - +0.066 ns
+   * - Frame time and weight latency
+     - 36,000 and 46,000 cycles
+     - 25,557 and 25,557
+     - 25,556 and 25,556
+   * - Static IR drop
+     - 3% of each rail
+     - 0.064%
+     - 0.064%
+   * - Idle from reset, idle after traffic
+     - 15% of full load
+     - 6.6% and 6.6%
+     - 6.7% and 6.7%
+   * - Partial load
+     - 45% of full load
+     - 31.8%
+     - 31.8%
+   * - Flops behind clock gates
+     - 90%
+     - 99.4%
+     - 99.3%
+   * - Cells added, removed, nets rerouted by the ECO
+     - 10, 0 and 30 (the ECO's goals)
+     -
+     - 10, 0 and 26
+
+Open
+----
+
+The open items of release 1.0 below stay open. In addition, the kit's
+extra DRC rules were not run on the ECO's layout, and a core reset pulse
+shorter than the 100 ns minimum that the register side misses now leaves a
+transfer in flight unanswered until ``rst_reg_n`` or a full ``rst_n`` pulse.
+
 Release 1.0
 ===========
 

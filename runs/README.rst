@@ -262,3 +262,12 @@ is the file of its name in this folder.
      - 0 (release 1.0)
      - 0.891 mm2 cells (release 1.0)
      - release 1.0 SIGNOFF PASS again; ECO 1 SIGNOFF ERROR (--record with --release); 12 of 13 steps, every own check on the ECO passed
+   * - signoff-06
+     - release 1.1: release 1.0 and ECO 1 to GDS; both signed off; own checks on the ECO
+     - +0.628
+     - 0
+     - +0.066
+     - -
+     - 0
+     - 0.892 mm2 cells, 56.9% over the L
+     - release 1.0 SIGNOFF PASS, 31 checks; ECO 1 SIGNOFF PASS at the release bars, 32 checks; 13 of 13 steps; 10 cells added, 26 nets rerouted

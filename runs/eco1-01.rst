@@ -131,7 +131,7 @@ The layout tool's timing of the final ECO layout against release 1.0:
 
 The worst shift setup path of release 1.0 runs from ``rst_n`` to
 ``smp_ready``, and that of the ECO from ``smp_valid`` to ``ready_q``, which
-now passes through ``release_apply``. A whole sign-off run of the ECO
-configuration on the second trial's layout passed every check but the
-frozen one, then without its exceptions, and the record, which needs a
-recorded run.
+now passes through ``release_apply``. A whole sign-off run of a trial copy
+of the ECO configuration on the second trial's layout passed every check
+but two: the frozen one, whose exception list lacked its written reason,
+and the record, which needs a recorded run.

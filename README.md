@@ -12,53 +12,65 @@ corner to the audio codec.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run signoff-04 (`make layout_routed_picture`).
+The picture is the routed layout of ECO 1 in run signoff-06 (`make eco1-picture`).
 
 ## Status
 
-Release 1.0 is commit `c4cf1c5`. Its release run, signoff-04, is
-`make signoff` from a clean checkout of that commit: SIGNOFF PASS with 30
-checks passed, and the project's own checks and `make handoff` passed on the
-same layout (runs/signoff-04). The kit's extra DRC rules, left out of that
-run as a release of a block this size leaves them out, passed in a separate
-drc run on the same layout. The release notes in doc/release_notes.rst list
-what is delivered, what is checked and what is open.
+Release 1.1 is commit `60a45dd`. It is release 1.0's routed layout with
+ECO 1 (doc/eco.rst), which fixes three faults of release 1.0 that the
+testbench had not caught: a frame launched from the wrong buffer, a
+register write that survived a short core reset, and a frame start taken at
+a buffer's release that went to the released buffer. Its release run,
+signoff-06, is `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of that
+commit: SIGNOFF PASS for release 1.0 (31 checks) and SIGNOFF PASS for
+ECO 1 at the release bars (32 checks), and the project's own checks and
+`make handoff` passed on the ECO's layout, 13 steps of 13 (runs/signoff-06). The release notes in
+doc/release_notes.rst give the faults, who can meet them, what the SoC must
+take again, and what is open.
 
-The RTL is frozen (see the specification's section on RTL freeze): two solver
-multipliers, 47,291 cells after synthesis (44,983 without buffers and ties),
-and an outline of 2,724.00 by 1,425.06 um, which the locked limits hold as a
-die area goal. The planned size was about 32,000 cells; the design is 48%
-larger, mostly in the solver's register file and the update lanes
-(runs/synth-01).
+ECO 1 adds ten cells (two of them scan registers), removes none and reroutes
+26 nets; the ports, pins, outline, clock tree and placement of release 1.0
+are unchanged, and so is the abstract. The kit's extra DRC rules, which
+passed on release 1.0's layout in a separate run, were not run on the ECO's
+layout.
 
-Open in this release: the slow and fast SPEF carry one extraction model;
-the memories have no test; two mutants survive that no port shows, and two
-clock-gate mutants are caught only by an extra bench that does not count at
-a release; the power figures are typical-corner estimates; the IR figure
-assumes every TopMetal1 strap fed by the SoC's grid; density was not
-checked.
+The RTL of release 1.0 is frozen (see the specification's section on RTL
+freeze): two solver multipliers, 47,291 cells after synthesis (44,983
+without buffers and ties), and an outline of 2,724.00 by 1,425.06 um, which
+the locked limits hold as a die area goal. The planned size was about
+32,000 cells; the design is 48% larger, mostly in the solver's register file
+and the update lanes (runs/synth-01).
+
+Open in this release: the kit's extra DRC rules on the ECO's layout; the
+slow and fast SPEF carry one extraction model; the memories have no test;
+two mutants survive that no port shows, and two clock-gate mutants are
+caught only by an extra bench that does not count at a release; the power
+figures are typical-corner estimates; the IR figure assumes every TopMetal1
+strap fed by the SoC's grid; density was not checked.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +0.628 ns | signoff-04 |
-| hold at both corners | no negative slack | +0.066 ns (fast corner) | signoff-04 |
-| setup at placement | WNS no worse than -0.43 ns | +0.292 ns | detailed placement of signoff-04 |
-| scan shift mode, 25 MHz | no negative slack | +26.3 ns setup, +0.066 ns hold | signoff-04 |
-| frame cycles (two solver multipliers) | at most 36,000 | 25,557 | testbench workload run, signoff-04 |
-| weight latency after a frame's last beat | at most 46,000 cycles | 25,557 | testbench workload run, signoff-04 |
-| static IR drop | at most 3% per rail | 0.064% | signoff-04 |
-| idle power against full load | at most 15% | 6.6% from reset, 6.6% after traffic | signoff-04 own power runs |
-| partial-load power against full load | at most 45% | 31.8% | signoff-04 own power runs |
-| flops behind clock gates | at least 90% | 99.4% (6,509 of 6,551) | signoff-04 |
-| starting utilization over the L | 54% | 54.0% at the floorplan, 56.9% routed | signoff-04 |
-| outline (die area, notch included) | at most 3,881,864 um2 | 3,881,863 um2 | signoff-04 |
-| cells | about 32,000 (ceiling 64,000) | 47,291 (44,983 without buffers and ties) | signoff-04 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-04 routing, floorplan and hand-off checks |
-| coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 96.7% and 95% (90% and 95% by the main bench) | signoff-04 |
+| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +0.628 ns | signoff-06 |
+| hold at both corners | no negative slack | +0.066 ns (fast corner) | signoff-06 |
+| setup at placement | WNS no worse than -0.43 ns | +0.292 ns | detailed placement of release 1.0, signoff-04 |
+| scan shift mode, 25 MHz | no negative slack | +25.97 ns setup, +0.066 ns hold | signoff-06 |
+| frame cycles (two solver multipliers) | at most 36,000 | 25,556 | testbench workload run, signoff-06 |
+| weight latency after a frame's last beat | at most 46,000 cycles | 25,556 | testbench workload run, signoff-06 |
+| static IR drop | at most 3% per rail | 0.064% | signoff-06 |
+| idle power against full load | at most 15% | 6.7% from reset, 6.7% after traffic | signoff-06 own power runs |
+| partial-load power against full load | at most 45% | 31.8% | signoff-06 own power runs |
+| flops behind clock gates | at least 90% | 99.3% (6,509 of 6,553) | signoff-06 |
+| starting utilization over the L | 54% | 54.0% at the floorplan, 56.9% routed | signoff-06 |
+| outline (die area, notch included) | at most 3,881,864 um2 | 3,881,863 um2 | signoff-06 |
+| cells | about 32,000 (ceiling 64,000) | 47,291 (44,983 without buffers and ties) in release 1.0, and 10 added by ECO 1 | signoff-04, signoff-06 |
+| ECO 1 cells added, removed and nets rerouted | at most 10, 0 and 30 (the ECO's own goals) | 10, 0 and 26 | signoff-06 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-06 routing, floorplan and hand-off checks |
+| coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 96.7% and 95% (90% and 95% by the main bench) | signoff-06 |
 
-All figures come from the release run signoff-04 of commit `c4cf1c5`.
+All figures come from the release run signoff-06 of commit `60a45dd`, on
+ECO 1's layout, unless the row names release 1.0.
 The power ratios count standard cells only, at the typical corner, against
 the full load of the same netlist. The memories are timed by the kit's
 Liberty views.
