@@ -29,8 +29,9 @@ doc/release_notes.rst give the faults, who can meet them, what the SoC must
 take again, and what is open.
 
 ECO 1 adds ten cells (two of them scan registers), removes none and reroutes
-26 nets; the ports, pins, outline, clock tree and placement of release 1.0
-are unchanged, and so is the abstract. The kit's extra DRC rules, which
+26 nets. The ports, pins, outline and placement of release 1.0 are
+unchanged, its clock tree gains only the two new registers as sinks, and the
+abstract is the same. The kit's extra DRC rules, which
 passed on release 1.0's layout in a separate run, were not run on the ECO's
 layout.
 
