@@ -62,10 +62,10 @@
     "plusargs": [
       "+test=workload",
       "+test=partial",
-      "+test=idle",
+      "+test=idle +then=idle_start",
       "+test=reset_core",
-      "+test=reset_reg",
-      "+test=stream",
+      "+test=reset_reg +then=short_reset",
+      "+test=stream +then=release_edge",
       "+test=collide +then=merge",
       "+test=regs",
       "+test=onset +then=settled",

@@ -509,7 +509,7 @@ Register map
 ============
 
 Registers are 32 bits wide and word addressed. Unused bits read 0 and ignore
-writes. Addresses 0x08 to 0xFF read 0 and ignore writes, and writes to the
+writes. Addresses 0x09 to 0xFF read 0 and ignore writes, and writes to the
 read-only registers are ignored. ``rst_reg_n`` does not change any of them.
 
 .. list-table::
@@ -563,6 +563,12 @@ read-only registers are ignored. ``rst_reg_n`` does not change any of them.
      - RO, a write clears
      - [15:0] ``DROPPED``, [31:16] ``ABORTED``, both saturate at 0xFFFF
      - 0x0000_0000
+   * - 0x08
+     - ``MEMTEST``
+     - RW, see `Memory self-test`_
+     - [0] ``START`` (write 1) and ``RUNNING`` (read), [1] ``DONE``,
+       [2] ``FAIL``, [15:8] ``MEM_FAIL``, one bit a memory
+     - 0x0000_0000
 
 The fields are these:
 
@@ -585,6 +591,10 @@ The fields are these:
 * Any write to ``ERRORS`` clears both counters, whatever the data. An event at
   the same edge as the clear is counted after it, so the counter reads 1.
 
+* ``MEMTEST`` starts and reports the memory self-test, described under
+  `Memory self-test`_. Bit 0 is ``START`` when written and ``RUNNING`` when
+  read. ``DONE``, ``FAIL`` and ``MEM_FAIL`` are read-only.
+
 When configuration takes effect
 -------------------------------
 
@@ -601,6 +611,136 @@ of frames started since ``rst_n`` was 0 modulo 4 at its start. Frames 0, 4,
 update-only and give no ``wgt_update``. The count runs regardless of
 ``SOLVE_QUARTER``, so changing the bit between frames never shifts the
 pattern. Aborted frames are never started and are not counted.
+
+Memory self-test
+================
+
+The block tests its eight memories itself, for production test and at power
+on, while the filterbank and the filter-and-sum unit are not using it. The
+test writes and reads every word of every memory through the same pins that
+the function uses, at the core clock, and reports one pass or fail bit a
+memory in ``MEMTEST``. It destroys the contents of every memory, so the
+block must be reset with ``rst_n`` after it.
+
+Sequence
+--------
+
+1. Stop the sample stream and the weight reads that matter. Beats offered
+   during the test are not taken, and weight reads return default words.
+2. Write ``MEMTEST`` with bit 0 set (``START``).
+3. Read ``MEMTEST`` until ``DONE`` is 1. The test takes about 90 us.
+4. Read the result: ``FAIL`` is 0 when every memory passed, and each set bit
+   of ``MEM_FAIL`` names a memory that failed.
+5. Pulse ``rst_n`` for at least 100 ns. A core reset returns ``CTRL``,
+   ``FORGET``, ``LOADING``, ``FLOOR``, ``FRAMES``, ``ERRORS`` and
+   ``MEMTEST`` to their reset values, so write the configuration again.
+6. Start the sample stream again.
+
+Algorithm and result
+--------------------
+
+The test runs March C- twice, first with a solid background and then with a
+checkerboard background:
+
+* any order: write 0;
+* up: read 0, write 1;
+* up: read 1, write 0;
+* down: read 0, write 1;
+* down: read 1, write 0;
+* any order: read 0.
+
+With the solid background a 0 is a word of zero bits and a 1 a word of one
+bits. With the checkerboard background a 0 is a word whose bits alternate,
+starting with 0 at bit 0 on even addresses and with 1 at bit 0 on odd
+addresses, and a 1 is its inverse. All eight memories are tested at once,
+with one sweep of a 9-bit address from 0 to 511 (up) or 511 to 0 (down),
+one access a cycle. A 256-word memory is not accessed while the address is
+256 or more. A read is compared with the word expected, and a memory's
+``MEM_FAIL`` bit is set by the first read that differs and stays set until
+the next ``START`` or ``rst_n``.
+
+``MEM_FAIL`` bits follow the memory table of the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Bit
+     - Memory
+     - Contents
+   * - 8
+     - ``u_smp_buf0``
+     - Sample buffer 0
+   * - 9
+     - ``u_smp_buf1``
+     - Sample buffer 1
+   * - 10
+     - ``u_cov_yy0``
+     - Speech-plus-noise covariance, lane 0
+   * - 11
+     - ``u_cov_yy1``
+     - Speech-plus-noise covariance, lane 1
+   * - 12
+     - ``u_cov_nn0``
+     - Noise covariance, lane 0
+   * - 13
+     - ``u_cov_nn1``
+     - Noise covariance, lane 1
+   * - 14
+     - ``u_wgt_bank``
+     - Weights
+   * - 15
+     - ``u_eig_bank``
+     - Eigenvectors
+
+``FAIL`` is the OR of the eight ``MEM_FAIL`` bits.
+
+Timing
+------
+
+Take edge S as the rising edge of ``clk`` at which the write of ``START`` is
+performed. ``RUNNING`` reads 1 from edge S. The test makes 2 x 10 x 512 =
+10,240 accesses, one a cycle, after a wait for the weight read pipeline to
+empty, and then lets its last compare finish. ``RUNNING`` falls and
+``DONE`` rises together at one edge, at most 10,300 cycles after edge S
+(``FIGURE memtest_cycles`` of the testbench gives the count). ``FAIL`` and
+``MEM_FAIL`` are valid when ``DONE`` is 1.
+
+A write of ``START`` while ``RUNNING`` is 1 is ignored. A write of
+``START`` after ``DONE`` starts the test again: ``DONE``, ``FAIL`` and
+``MEM_FAIL`` read 0 from its edge S. A write with bit 0 clear changes
+nothing.
+
+Ports and function during and after the test
+--------------------------------------------
+
+From edge S until the next core reset:
+
+* ``smp_ready`` is low, so no beat is taken. A beat taken at edge S or
+  before is handled as usual. The core reset ends as after any ``rst_n``,
+  with ``smp_ready`` high from edge 2 (see `Resets`_).
+* ``wgt_ready`` keeps its behavior: it is low only during a core reset and
+  until edge 3 after it. Every weight read taken at edge S or later returns
+  its group's default word (see `Address and data`_). A read taken before
+  edge S returns its word as usual.
+* ``wgt_update`` is low. Words in the weight write buffer are dropped, and
+  so is every word that the solver writes from edge S on.
+  ``STATUS.WBUF_PENDING`` reads 0.
+* No frame starts. A frame that started before edge S runs to its end, with
+  ``STATUS.BUSY`` and ``STATUS.SOLVING`` as usual and ``FRAMES.UPDATED``
+  counting it, but its results are lost. A complete frame waiting in a
+  buffer stays there, with its ``BUFn_FULL`` bit set, and is discarded by
+  the core reset.
+* ``ERRORS`` counts no event, since no beat is taken.
+* Register transfers work as usual. A write to ``CTRL``, ``FORGET``,
+  ``LOADING``, ``FLOOR`` or ``ERRORS`` takes effect, and the core reset that
+  follows the test returns it to its reset value.
+
+A core reset during the test stops it and clears ``MEMTEST``. The block then
+leaves reset as after any ``rst_n``: the clear phase zeroes the covariance
+banks, and the written-bin masks, the eigenvector valid flags and the weight
+valid flags are reset, so no word that the test wrote is ever used.
+``rst_reg_n`` alone does not touch the test or ``MEMTEST``.
 
 Throughput and latency
 ======================
@@ -723,3 +863,32 @@ buffer or register. Where the order is free it says so.
      - Frames, weight reads and the sample stream continue unaffected.
    * - A transfer at the first edge after a reset ends
      - Taken normally, as listed under `Resets`_.
+   * - ``START`` and a frame-start beat at the same edge
+     - The beat is taken, as any beat at edge S, and its frame is never
+       started. A frame-start beat offered later is not taken.
+   * - ``START`` while a beat is being written or a frame is filling
+     - The beat is written. The partial frame stays as it is and is
+       discarded by the core reset.
+   * - ``START`` during a frame
+     - The frame runs to its end. Its weights are dropped and no
+       ``wgt_update`` follows.
+   * - ``START`` and a weight read at the same edge
+     - The read returns the default word. A read taken one edge earlier
+       returns its word as usual.
+   * - ``START`` with weight words in the write buffer
+     - The words are dropped and never reach the bank.
+   * - ``START`` and another register transfer
+     - Transfers are taken one at a time. A transfer after ``START`` is
+       performed as usual during the test, and a read of ``MEMTEST`` returns
+       its value before the edge of the access.
+   * - ``rst_n`` during the test
+     - The test stops, ``MEMTEST`` reads 0, and the block leaves reset as
+       after any core reset.
+   * - ``rst_reg_n`` during the test
+     - The test goes on. A ``START`` write cut by the reset is performed
+       whole or not at all.
+   * - ``START`` while ``RUNNING``
+     - Ignored.
+   * - ``START`` after ``DONE``
+     - The test runs again, with ``DONE``, ``FAIL`` and ``MEM_FAIL``
+       cleared at its edge S.

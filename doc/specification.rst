@@ -121,6 +121,13 @@ fill one sample buffer while the current frame uses the other.
      - Four-phase handshake on ``clk_reg``, carried into ``clk`` by
        synchronizers. The configuration and status registers are on ``clk``.
      - Synchronizers, register file
+   * - Memory self-test (``mwf_mem_test``, test paths of the three SRAM
+       wrappers)
+     - Runs March C- on all eight memories at once through their functional
+       pins, compares each read at the macro's pins and keeps one sticky fail
+       flag a memory (see "Memory self-test").
+     - Address and data sequencer, a test mux, a compare and a fail flag in
+       each wrapper
 
 Each lane reads one pair of samples every two cycles and updates one entry of
 its half of the matrix. A bin has six off-diagonal pairs, so a bin takes six
@@ -328,6 +335,114 @@ abandoned transfer into a write of wrong data.
 
 What each reset does at the ports, and the first edge that takes a transfer
 after each, are given in "Interface".
+
+Memory self-test
+================
+
+Revision 2.0 adds a self-test of the eight memories, which release 1.x
+leaves untested. Its register, sequence, result and port behavior are given
+in "Interface" (Memory self-test). This section gives its structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Design
+   * - Start
+     - A write of 1 to ``MEMTEST.START`` at 0x08, performed at one ``clk``
+       edge like any register write, taken while no test is running. It
+       starts the controller, clears ``DONE`` and the fail flags, clears the
+       weight valid flags and empties the weight write buffer at that edge,
+       and sets a hold flag that keeps ``smp_ready`` low, drops the solver's
+       words, keeps ``wgt_update`` low and stops frame starts until the next
+       core reset.
+   * - Algorithm
+     - March C- (any order w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+       any order r0), run with a solid and then with a checkerboard
+       background.
+   * - Sweep
+     - One 9-bit address sweep, one access a cycle, for all eight memories
+       at once. A 256-word memory is idle while address bit 8 is 1.
+   * - Controller
+     - ``mwf_mem_test``, in the bottom-row gap beside the register file. It
+       registers what it broadcasts: the test select, the access enable, the
+       write flag, the address and two data bits (the value of the March
+       element's data and the background). Each wrapper builds its test word
+       from those bits and the address's lowest bit, so the broadcast is 14
+       wires wide.
+   * - Access
+     - Through each macro's functional pins. Each SRAM wrapper has a 2:1
+       mux on its own ``enable``, ``write``, ``addr`` and ``wdata`` inputs,
+       selected by the broadcast test select. The mux sits ahead of the
+       wrapper's read flag, which opens the read data register's clock gate,
+       so a test read loads that register as a functional read does. The
+       BIST pins stay tied inactive.
+   * - Pipeline
+     - A wrapper far from the controller (both sample buffers, the
+       eigenvector bank and the weight bank) registers the broadcast once
+       more near its macro. Its compare follows its own mux, so it needs no
+       other adjustment.
+   * - Compare
+     - The read data register at the macro's pins is compared with the
+       expected word in the cycle after it loads. The expected word comes
+       from the broadcast bits of the access, delayed in the wrapper by the
+       same two edges. One sticky fail flag a memory sits in its wrapper.
+   * - Result
+     - ``MEMTEST`` reads ``RUNNING``, ``DONE``, ``FAIL`` (the OR of the
+       flags) and the eight flags in the order of the memory table. All are
+       0 after ``rst_n``.
+   * - Length
+     - 2 x 10 x 512 = 10,240 accesses, after a wait for the weight read
+       pipeline to empty and followed by the last compares, at most 10,300
+       cycles (90 us)
+   * - Clocks
+     - The controller's and the wrappers' test registers are behind one
+       clock gate, open from the edge of ``START`` to ``DONE``. The bank
+       clock gate is held open while the test runs, because four of the
+       eight macros are behind it. Every test register is reset by
+       ``rst_n`` and is on a ``clk`` scan chain.
+
+The test uses the functional pins because the kit's timing views give
+``A_DOUT`` an arc from ``A_CLK`` only and give ``A_BIST_EN`` none, so a test
+through the BIST port would run on paths that sign-off cannot time. Through
+the functional pins every test path is an ordinary ``func`` path at
+115 MHz, and the test covers the access path that the function uses. The
+test paths into the macros meet the same hold requirement as the functional
+ones, up to about 1 ns at the slow corner, met by the early SRAM clock and
+delay cells as in "Early SRAM clock".
+
+The test is meant for production test and for power-on, while the
+filterbank and the filter-and-sum unit are not using the block. It abandons
+the frame in progress and every buffered beat, and no functional state is
+valid after it until a core reset, which clears the covariance banks and the
+written-bin masks, eigenvector valid flags and weight valid flags, so that no
+word the test wrote is ever used.
+
+Spare cells
+===========
+
+Revision 2.0 adds groups of spare cells so that a later fix can be made in
+the metal layers alone. About 1% of the standard cells are spares, in groups
+of ten placed on a grid of about 200 um over the L's standard-cell rows,
+outside the macro halos and the notch. Each group holds the cells that
+ECO 1 needed: a resettable scan flop, ``and2``, ``or2``, ``nand2``, ``nor2``,
+``nor2b`` (a nor2 with one inverted input), two inverters and a buffer.
+Each cell is named ``spare_<group>_<cell>``.
+
+The groups are placed after the macros and before global placement, and
+fixed. Their logic inputs are tied low through tie cells and their outputs
+are open. A spare flop is an ordinary scan flop to every check: its clock
+comes from the self-test's gated clock, which is closed in the function, so
+it costs no functional clock power and counts as gated; its scan enable is
+``scan_en``; it is stitched into a ``clk`` chain; its D input is tied low
+and its reset is ``rst_n``'s synchronized core reset. A flop with a tied
+clock would stop the scan stitching and leave an unclocked register.
+
+The ECO flow (``make eco``, described in the ECO document) takes a change as
+its input and rewires the spare cells of the nearest group where the change
+fits one, so that only metal and via layers change, or places new cells
+where it does not.
 
 Floorplan
 =========

@@ -50,6 +50,7 @@ module mwf_reg_file (
     logic        write_q;
     logic        read_q;
     logic        answer_q;
+    logic        armed_q;
 
     logic        command_clk;
     logic [7:0]  addr_q;
@@ -88,19 +89,23 @@ module mwf_reg_file (
     // Capture, perform once, answer
     // The register port's reset clears these flops at a clock edge, through a plain synchronizer, so that
     // a write that it cuts is performed whole or not at all.
+    // After a core reset a request is taken only once it has been seen low. The register side learns of
+    // a short core reset late and may still hold the request of the transfer that the reset abandoned.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             capture_q <= 1'b0;
             write_q <= 1'b0;
             read_q <= 1'b0;
             answer_q <= 1'b0;
+            armed_q <= 1'b0;
         end else if (!host_active) begin
             capture_q <= 1'b0;
             write_q <= 1'b0;
             read_q <= 1'b0;
             answer_q <= 1'b0;
         end else begin
-            capture_q <= request_sync & ~capture_q & ~write_q & ~read_q & ~answer_q;
+            armed_q <= armed_q | ~request_sync;
+            capture_q <= request_sync & armed_q & ~capture_q & ~write_q & ~read_q & ~answer_q;
             write_q <= capture_q & command_we;
             read_q <= capture_q & ~command_we;
             if (write_q || read_q) begin
