@@ -8,11 +8,11 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
-include eco/eco1.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include flow/route.mk
-include flow/eco1.mk
+include flow/eco.mk
+include flow/trial.mk
 include flow/handoff.mk
 include tests/power/power.mk
 include tests/formal/formal.mk
@@ -52,8 +52,8 @@ bench-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # Judge the placed design's constraints before routing
-early: $(FLOW_DIR)/8_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/8_detail_place.def --out $(BUILD)/signoff-early
+early: $(FLOW_DIR)/9_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/9_detail_place.def --out $(BUILD)/signoff-early
 
 # Everything that runs on every landing
 ci:
@@ -63,11 +63,11 @@ ci:
 FINAL_LAYOUT_DIR ?= $(FLOW_DIR)
 
 check_floorplan_final: $(FINAL_LAYOUT_DIR)/final.def
-	CHECK_DEF=$(FINAL_LAYOUT_DIR)/final.def CHECK_SDC=$(FLOW_SDC) \
+	CHECK_DEF=$(FINAL_LAYOUT_DIR)/final.def CHECK_SDC=$(FLOW_SDC) CHECK_FLOORPLAN_FIGURE=$(FINAL_LAYOUT_DIR)/1_floorplan.utilization \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Build to GDS, run every sign-off check and the project's own checks
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
-# SIGNOFF_RELEASE=1 judges ECO 1 at the release bars, against its recorded figures.
+# SIGNOFF_RELEASE=1 judges the block at the release bars.
 signoff:
 	$(PYTHON) scripts/run_signoff.py

@@ -67,8 +67,13 @@ set notch_width [expr {$die_width - $notch_x}]
 set core_l [expr {($die_width - 2 * $space_x) * $core_height - $notch_width * $notch_height}]
 puts [format "Width %.2f um, notch %.2f um (%.1f%%)" \
   $die_width $notch_width [expr {100 * $notch_width / $die_width}]]
-puts [format "Core L %.0f um2, utilization %.1f%%" \
-  $core_l [expr {100 * ($cell_area + $scan_growth + $macro_area) / $core_l}]]
+set floorplan_utilization [expr {100 * ($cell_area + $scan_growth + $macro_area) / $core_l}]
+puts [format "Core L %.0f um2, utilization %.1f%%" $core_l $floorplan_utilization]
+
+# Record the utilization for the floorplan check
+set figure [open $::env(FLOW_TO).utilization w]
+puts $figure [format "floorplan_utilization_pct %.2f" $floorplan_utilization]
+close $figure
 
 # Make the die and rows
 initialize_floorplan -site CoreSite \

@@ -46,6 +46,15 @@ export PDN_MACRO_SPACING ?= 2.0
 export PDN_MACRO_PITCH ?= 30
 export PDN_MACRO_OFFSET ?= 4
 
+# Spare cells
+# One group on each node of a grid over the rows, about 1% of the cells, with
+# the cells that ECO 1 needed.
+export SPARE_PITCH ?= 250
+export SPARE_CELLS ?= flop sg13g2_sdfrbpq_1 and2 sg13g2_and2_1 or2 sg13g2_or2_1 nand2 sg13g2_nand2_1 \
+  nor2 sg13g2_nor2_1 nor2b sg13g2_nor2b_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 buf sg13g2_buf_1
+export SPARE_TIE ?= sg13g2_tielo
+export SPARE_CLOCK_REGISTERS ?= u_mem_test.*
+
 # Placement
 export MIN_ROUTING_LAYER ?= Metal2
 export MAX_ROUTING_LAYER ?= Metal5
@@ -54,7 +63,7 @@ export REPAIR_SLEW_MARGIN ?= 80
 export PLACE_NORTH_WEST_DENSITY ?= 20
 export DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-FLOW_STAGES := floorplan macros pins scan_replace pdn global_place scan_stitch detail_place
+FLOW_STAGES := floorplan macros pins scan_replace pdn spares global_place scan_stitch detail_place
 
 .PHONY: $(FLOW_STAGES) place check_floorplan layout_picture
 
@@ -74,20 +83,21 @@ $(eval $(call flow_stage,2,macros,1_floorplan,flow/macros.tcl,flow/macros.tcl))
 $(eval $(call flow_stage,3,pins,2_macros,flow/pins.tcl,flow/pins.tcl))
 $(eval $(call flow_stage,4,scan_replace,3_pins,flow/scan_replace.tcl flow/hook.tcl,flow/hook.tcl,FLOW_HOOK=flow/scan_replace.tcl))
 $(eval $(call flow_stage,5,pdn,4_scan_replace,flow/pdn.tcl,flow/pdn.tcl))
-$(eval $(call flow_stage,6,global_place,5_pdn,flow/global_place.tcl $(FLOW_SDC),flow/global_place.tcl))
-$(eval $(call flow_stage,7,scan_stitch,6_global_place,flow/scan_stitch.tcl flow/hook.tcl,flow/hook.tcl,FLOW_HOOK=flow/scan_stitch.tcl SCAN_CHAIN_FILE=$(FLOW_DIR)/scan_chains.txt))
-$(eval $(call flow_stage,8,detail_place,7_scan_stitch,flow/detail_place.tcl $(FLOW_SDC),flow/detail_place.tcl))
+$(eval $(call flow_stage,6,spares,5_pdn,flow/spares.tcl,flow/spares.tcl))
+$(eval $(call flow_stage,7,global_place,6_spares,flow/global_place.tcl $(FLOW_SDC),flow/global_place.tcl))
+$(eval $(call flow_stage,8,scan_stitch,7_global_place,flow/scan_stitch.tcl flow/hook.tcl,flow/hook.tcl,FLOW_HOOK=flow/scan_stitch.tcl SCAN_CHAIN_FILE=$(FLOW_DIR)/scan_chains.txt))
+$(eval $(call flow_stage,9,detail_place,8_scan_stitch,flow/detail_place.tcl $(FLOW_SDC),flow/detail_place.tcl))
 
 place: detail_place
 
 # Hold the placed design to the floorplan and scan targets
-check_floorplan: $(FLOW_DIR)/8_detail_place.odb
-	CHECK_DEF=$(FLOW_DIR)/8_detail_place.def CHECK_SDC=$(FLOW_SDC) \
+check_floorplan: $(FLOW_DIR)/9_detail_place.odb
+	CHECK_DEF=$(FLOW_DIR)/9_detail_place.def CHECK_SDC=$(FLOW_SDC) CHECK_FLOORPLAN_FIGURE=$(FLOW_DIR)/1_floorplan.utilization \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Draw the placed layout
 layout_picture: doc/layout_placed.png
 
-doc/layout_placed.png: $(FLOW_DIR)/8_detail_place.odb flow/image.tcl
-	IMAGE_DEF=$(FLOW_DIR)/8_detail_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=3.75 QT_QPA_PLATFORM=offscreen \
+doc/layout_placed.png: $(FLOW_DIR)/9_detail_place.odb flow/image.tcl
+	IMAGE_DEF=$(FLOW_DIR)/9_detail_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=3.75 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/image.tcl

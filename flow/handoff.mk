@@ -1,11 +1,10 @@
 # Hand-off views of the routed block
 
-# The views are those of ECO 1. Release 1.0's abstract is written beside them
-# as the reference that the ECO's pins, outline and obstructions must equal.
+# The abstract must equal release 1.1's, which is kept as a committed
+# description of its outline, pins and obstructions.
 HANDOFF_DIR := build/handoff
-HANDOFF_LAYOUT_DIR ?= $(ECO1_FLOW_DIR)
-HANDOFF_REFERENCE_DIR := $(HANDOFF_DIR)/release-1.0
-HANDOFF_REFERENCE_LEF := $(HANDOFF_REFERENCE_DIR)/mwf_engine.lef
+HANDOFF_LAYOUT_DIR ?= $(FLOW_DIR)
+HANDOFF_REFERENCE := tests/cases/abstract_release_1.1.txt
 HANDOFF_THREADS ?= 3
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/setup.tcl flow/handoff.mk $(FLOW_SDC)
@@ -16,14 +15,14 @@ HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 	$(HANDOFF_DIR)/mwf_engine_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/mwf_engine.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS)
 
-.PHONY: handoff handoff_check handoff_reference scan_chains check_scan_chains
+.PHONY: handoff handoff_check abstract_description scan_chains check_scan_chains
 
 # Write and check every view
 HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_LAYOUT_DIR)/final.def \
-	HANDOFF_GDS=$(HANDOFF_LAYOUT_DIR)/final.gds HANDOFF_REFERENCE_LEF=$(HANDOFF_REFERENCE_LEF) \
+	HANDOFF_GDS=$(HANDOFF_LAYOUT_DIR)/final.gds HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) \
 	sta -no_init -exit flow/handoff_check.tcl
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCE_LEF)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCE) flow/abstract.tcl
 	$(HANDOFF_CHECK)
 
 handoff_check:
@@ -40,14 +39,11 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_LAYOUT_DIR)/final.odb $(HANDOFF_SCRIPTS)
 	FLOW_FROM=$< HANDOFF_DIR=$(HANDOFF_DIR) FLOW_THREADS=$(HANDOFF_THREADS) \
 	  $(PNR) -no_init -exit -log $(HANDOFF_WORK)/views.log flow/handoff.tcl
 
-# Write release 1.0's abstract with the same script
-# The script writes its netlist, parasitics and constraints too, which stay unused.
-handoff_reference: $(HANDOFF_REFERENCE_LEF)
-
-$(HANDOFF_REFERENCE_LEF): $(FLOW_DIR)/final.odb $(HANDOFF_SCRIPTS)
-	@mkdir -p $(HANDOFF_REFERENCE_DIR)
-	FLOW_FROM=$< HANDOFF_DIR=$(HANDOFF_REFERENCE_DIR) FLOW_THREADS=$(HANDOFF_THREADS) \
-	  $(PNR) -no_init -exit -log $(HANDOFF_REFERENCE_DIR)/views.log flow/handoff.tcl
+# Describe an abstract for the comparison
+# make abstract_description LEF=... RELEASE=... writes the committed
+# description from a release's abstract.
+abstract_description:
+	tclsh flow/abstract_description.tcl $(LEF) $(HANDOFF_REFERENCE) $(RELEASE)
 
 # Drop the driving cell from the models' constraints
 $(HANDOFF_WORK)/model.sdc: $(FLOW_SDC)

@@ -305,95 +305,17 @@ check {[llength $free_layers] == [dict size $shapes]} \
 set taken [expr {[dict exists $shapes TopMetal2] ? [llength [dict get $shapes TopMetal2]] : 0}]
 check {$taken == 0} "TopMetal2 free over the whole block: $taken shapes"
 
-# Read the outline, pins and obstructions of an abstract
-# Antenna figures are left out, since they follow the wiring inside the
-# block. Numbers are rounded to the database unit, so that 0 and 0.0 agree.
-proc read_abstract {path} {
-  if {![file exists $path] || [file size $path] == 0} {
-    puts "FAIL  $path is missing or empty"
-    exit 1
-  }
-  set file [open $path]
-  set text [read $file]
-  close $file
-  set abstract [dict create SIZE none ORIGIN none FOREIGN none pins {} obstructions {}]
-  set section ""
-  set pin ""
-  set layer ""
-  set statement ""
-  foreach line [split $text \n] {
-    append statement " $line"
-    set words [regexp -all -inline {\S+} $statement]
-    if {[lindex $words 0] in {RECT POLYGON} && [lindex $words end] ne ";"} {
-      continue
-    }
-    set statement ""
-    set keyword [lindex $words 0]
-    switch -- $keyword {
-      SIZE -
-      ORIGIN -
-      FOREIGN {
-        if {$section eq ""} {
-          dict set abstract $keyword [lrange $words 1 end-1]
-        }
-      }
-      PIN {
-        set section pin
-        set pin [lindex $words 1]
-        dict set abstract pins $pin {}
-      }
-      DIRECTION -
-      USE {
-        if {$section eq "pin"} {
-          dict set abstract pins $pin [list {*}[dict get $abstract pins $pin] [lrange $words 0 1]]
-        }
-      }
-      OBS {
-        set section obs
-      }
-      LAYER {
-        set layer [lindex $words 1]
-      }
-      RECT -
-      POLYGON {
-        set shape [list $layer $keyword]
-        foreach value [lrange $words 1 end-1] {
-          if {[string is double -strict $value]} {
-            set value [format %.3f $value]
-          }
-          lappend shape $value
-        }
-        if {$section eq "pin"} {
-          dict set abstract pins $pin [list {*}[dict get $abstract pins $pin] $shape]
-        } elseif {$section eq "obs"} {
-          dict lappend abstract obstructions $shape
-        }
-      }
-      END {
-        if {$section eq "pin" && [lindex $words 1] eq $pin} {
-          set section ""
-        } elseif {$section eq "obs" && [llength $words] == 1} {
-          set section ""
-        }
-      }
-    }
-  }
-  dict for {name items} [dict get $abstract pins] {
-    dict set abstract pins $name [lsort $items]
-  }
-  dict set abstract obstructions [lsort [dict get $abstract obstructions]]
-  return $abstract
-}
-
-# Compare the abstract with the reference release's
+# Compare the abstract with the released one
 # The SoC places the block by this abstract, so the pins, the outline and the
-# obstructions must not move.
-if {![info exists ::env(HANDOFF_REFERENCE_LEF)] || $::env(HANDOFF_REFERENCE_LEF) eq ""} {
-  puts "FAIL  no reference abstract given in HANDOFF_REFERENCE_LEF"
+# obstructions must not move. The released abstract is kept as a committed
+# description.
+source [file join [file dirname [info script]] abstract.tcl]
+if {![info exists ::env(HANDOFF_REFERENCE)] || $::env(HANDOFF_REFERENCE) eq ""} {
+  puts "FAIL  no released abstract given in HANDOFF_REFERENCE"
   exit 1
 }
-puts "Comparing the abstract with $::env(HANDOFF_REFERENCE_LEF)"
-set reference [read_abstract $::env(HANDOFF_REFERENCE_LEF)]
+puts "Comparing the abstract with $::env(HANDOFF_REFERENCE)"
+set reference [read_description $::env(HANDOFF_REFERENCE)]
 set abstract [read_abstract $view_dir/mwf_engine.lef]
 foreach key {SIZE ORIGIN FOREIGN} {
   check {[dict get $abstract $key] eq [dict get $reference $key]} \

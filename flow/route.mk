@@ -36,18 +36,18 @@ ROUTE_STAGES := cts repair global_route fill detail_route
 
 .PHONY: $(ROUTE_STAGES) final layout_routed_picture
 
-$(eval $(call flow_stage,9,cts,8_detail_place,flow/cts.tcl $(ROUTE_STAGE_FILES),flow/cts.tcl,FLOW_THREADS=$(ROUTE_THREADS)))
-$(eval $(call flow_stage,10,repair,9_cts,flow/repair.tcl $(ROUTE_STAGE_FILES),flow/repair.tcl,FLOW_THREADS=$(ROUTE_THREADS)))
-$(eval $(call flow_stage,11,global_route,10_repair,flow/global_route.tcl $(ROUTE_STAGE_FILES),flow/global_route.tcl,FLOW_THREADS=$(ROUTE_THREADS)))
-$(eval $(call flow_stage,12,fill,11_global_route,flow/fill.tcl flow/route.mk,flow/fill.tcl,FLOW_THREADS=$(ROUTE_THREADS)))
-$(eval $(call flow_stage,13,detail_route,12_fill,flow/detail_route.tcl $(ROUTE_STAGE_FILES),flow/detail_route.tcl,FLOW_THREADS=$(ROUTE_THREADS)))
+$(eval $(call flow_stage,10,cts,9_detail_place,flow/cts.tcl $(ROUTE_STAGE_FILES),flow/cts.tcl,FLOW_THREADS=$(ROUTE_THREADS)))
+$(eval $(call flow_stage,11,repair,10_cts,flow/repair.tcl $(ROUTE_STAGE_FILES),flow/repair.tcl,FLOW_THREADS=$(ROUTE_THREADS)))
+$(eval $(call flow_stage,12,global_route,11_repair,flow/global_route.tcl $(ROUTE_STAGE_FILES),flow/global_route.tcl,FLOW_THREADS=$(ROUTE_THREADS)))
+$(eval $(call flow_stage,13,fill,12_global_route,flow/fill.tcl flow/route.mk,flow/fill.tcl,FLOW_THREADS=$(ROUTE_THREADS)))
+$(eval $(call flow_stage,14,detail_route,13_fill,flow/detail_route.tcl $(ROUTE_STAGE_FILES),flow/detail_route.tcl,FLOW_THREADS=$(ROUTE_THREADS)))
 
 # Write the final layout
 # The DEF, database and netlist come from the routed database, and the GDS
 # merges the kit's cell and memory layouts into the DEF.
 final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/13_detail_route.odb flow/final.tcl $(ROUTE_STAGE_FILES)
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/14_detail_route.odb flow/final.tcl $(ROUTE_STAGE_FILES)
 	FLOW_FROM=$< FLOW_TO=$(FLOW_DIR)/final FLOW_THREADS=$(ROUTE_THREADS) \
 	  $(PNR) -no_init -exit -log $(FLOW_DIR)/final.log flow/final.tcl
 

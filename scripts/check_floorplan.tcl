@@ -49,6 +49,8 @@ proc overlaps {box x0 y0 x1 y1} {
 set notch_share 0.4
 set utilization_min 52.0
 set utilization_max 60.0
+set release_floorplan_utilization 54.0
+set release_routed_utilization 56.9
 set opening_min 100.0
 set macro_clearance_min 20.0
 set edge_clearance_min 10.0
@@ -210,6 +212,30 @@ item "utilization" [expr {$utilization >= $utilization_min && $utilization <= $u
   [format "%.1f%% over an L core of %.3f mm2 (cells %.3f mm2, memories %.3f mm2), allowed %.0f to %.0f%%" \
     $utilization [expr {$core_l / 1e6}] [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] \
     $utilization_min $utilization_max]
+
+# Compare with release 1.x at the floorplan and here
+# The floorplan's figure counts the synthesized cells with their scan twins
+# and the memories, before spares, repair and the clock tree.
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set floorplan_utilization ""
+if {[info exists ::env(CHECK_FLOORPLAN_FIGURE)] && [file exists $::env(CHECK_FLOORPLAN_FIGURE)]} {
+  set figure [open $::env(CHECK_FLOORPLAN_FIGURE)]
+  regexp {floorplan_utilization_pct\s+([0-9.]+)} [read $figure] -> floorplan_utilization
+  close $figure
+}
+item "floorplan utilization" [expr {$floorplan_utilization ne "" && $floorplan_utilization <= $utilization_max}] \
+  [expr {$floorplan_utilization eq "" ? "no figure from the floorplan stage" : \
+    [format "%.1f%% at the floorplan, release 1.x %.1f%%, ceiling %.0f%%" \
+      $floorplan_utilization $release_floorplan_utilization $utilization_max]}]
+puts [format "      %-22s %.1f%% here, release 1.x %.1f%% routed, %.1f points to the ceiling; spares %.4f mm2 (%.2f points)" \
+  "against release 1.x" $utilization $release_routed_utilization [expr {$utilization_max - $utilization}] \
+  [expr {$spare_area / 1e6}] [expr {100 * $spare_area / $core_l}]]
 
 # Find a memory by its wrapper instance
 proc find_macro {wrapper} {

@@ -10,34 +10,28 @@ import time
 
 cores = os.environ.get("SIGNOFF_CORES", "8")
 options = ["-j", cores]
-if os.environ.get("SIGNOFF_RECORD") == "1":
+
+# Judge at the release bars, or record the figures
+# The release bars compare the figures with the recorded ones, so a release
+# run records nothing.
+if os.environ.get("SIGNOFF_RELEASE") == "1":
+    options.append("--release")
+elif os.environ.get("SIGNOFF_RECORD") == "1":
     options.append("--record")
 
-# Judge the ECO at the release bars on request
-# The release bars compare the figures with the recorded ones, so such a run
-# records nothing for the ECO.
-eco_options = list(options)
-if os.environ.get("SIGNOFF_RELEASE") == "1":
-    eco_options = ["-j", cores, "--release"]
-
 # Steps in order: name, command, whether the rest needs it
-# Release 1.0 is built and judged first, then ECO 1 on its layout. The own
-# checks run on the ECO's layout, with the patched RTL and bench.
 STEPS = [
-    ("release 1.0 layout to GDS", ["make", "final"], True),
-    ("sign-off command on release 1.0, every check", ["signoff", "run", "signoff/mwf_engine.toml", *options], False),
-    ("ECO 1 sources, patched, and their synthesis", ["make", "eco1-synth"], True),
-    ("ECO 1 layout to GDS", ["make", "eco1-final"], True),
-    ("sign-off command on ECO 1, every check", ["signoff", "run", "signoff/mwf_engine_eco1.toml", *eco_options], False),
-    ("ECO 1 scan shift through all nine chains", ["make", "eco1-scan-sim"], False),
-    ("ECO 1 four-state reset simulation", ["make", "eco1-xprop"], False),
-    ("ECO 1 power runs: sustained, partial load, idle from reset, idle after traffic",
-     ["make", "eco1-power-runs"], False),
-    ("ECO 1 flops behind clock gates", ["make", "eco1-gated-share"], False),
-    ("ECO 1 power figures of the power report", ["make", "eco1-check-power-figures"], False),
-    ("ECO 1 utilization over the L and floorplan targets", ["make", "eco1-check-floorplan"], False),
-    ("hand-off views of ECO 1, abstract against release 1.0", ["make", "handoff"], False),
-    ("ECO 1 scan chain table of the specification", ["make", "check_scan_chains"], False),
+    ("layout to GDS", ["make", "final"], True),
+    ("sign-off command, every check", ["signoff", "run", "signoff/mwf_engine.toml", *options], False),
+    ("scan shift through all nine chains", ["make", "scan-sim"], False),
+    ("four-state reset simulation", ["make", "xprop"], False),
+    ("power runs: sustained, partial load, idle from reset, idle after traffic, self-test",
+     ["make", "power-runs"], False),
+    ("flops behind clock gates", ["make", "gated-share"], False),
+    ("power figures of the power report", ["make", "check-power-figures"], False),
+    ("utilization over the L and floorplan targets", ["make", "check_floorplan_final"], False),
+    ("hand-off views, abstract against release 1.1", ["make", "handoff"], False),
+    ("scan chain table of the specification", ["make", "check_scan_chains"], False),
 ]
 
 log_dir = pathlib.Path("build/signoff-steps")

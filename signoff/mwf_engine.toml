@@ -205,3 +205,23 @@ max = 2724.0
 figure = "die_height_um"
 min = 1425.06
 max = 1425.06
+
+# ECO 1's fixes, each taken back, caught by the run that shows its fault
+[[fault]]
+patch = "tests/faults/stale_routing_mask.patch"
+fails = "bench:run/test=idle,then=idle_start"
+
+[[fault]]
+patch = "tests/faults/request_not_armed.patch"
+fails = "bench:run/test=reset_reg,then=short_reset"
+
+[[fault]]
+patch = "tests/faults/release_not_held.patch"
+fails = "bench:run/test=stream,then=release_edge"
+
+# Length of the memory self-test: 2 x 10 x 512 accesses and at most 60 cycles
+# of start and pipeline, from the plan's count of about 10,300
+[[goal]]
+figure = "bench_memtest_cycles"
+min = 10240
+max = 10300

@@ -18,7 +18,7 @@ POWER_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # The routed layout's netlist is taken once it exists, then the placed one, then the synthesized one.
 ifneq ($(wildcard $(FLOW_DIR)/final.def),)
 POWER_STAGE ?= routed
-else ifneq ($(wildcard $(FLOW_DIR)/8_detail_place.odb),)
+else ifneq ($(wildcard $(FLOW_DIR)/9_detail_place.odb),)
 POWER_STAGE ?= placed
 else
 POWER_STAGE ?= synth
@@ -31,7 +31,7 @@ POWER_LAYOUT ?= $(FLOW_DIR)/final.def
 POWER_SPEF := $(POWER_OUT)/final.spef
 else ifeq ($(POWER_STAGE),placed)
 POWER_NETLIST ?= $(SCAN_DIR)/mwf_engine_placed.v
-POWER_LAYOUT ?= $(FLOW_DIR)/8_detail_place.def
+POWER_LAYOUT ?= $(FLOW_DIR)/9_detail_place.def
 else
 POWER_NETLIST ?= $(SYNTH_NETLIST)
 endif

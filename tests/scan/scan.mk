@@ -1,6 +1,6 @@
 # Scan shift simulation
 
-SCAN_LAYOUT ?= build/flow/8_detail_place.odb
+SCAN_LAYOUT ?= build/flow/9_detail_place.odb
 SCAN_CHAINS ?= build/flow/scan_chains.txt
 SCAN_DIR := build/scan
 SCAN_NETLIST ?= $(SCAN_DIR)/mwf_engine_placed.v

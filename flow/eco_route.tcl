@@ -1,4 +1,4 @@
-# ECO 1 detailed route
+# ECO detailed route
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1

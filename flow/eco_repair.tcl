@@ -1,4 +1,4 @@
-# ECO 1 timing repair on the routed layout
+# ECO timing repair on the routed layout
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
@@ -13,15 +13,21 @@ read_spef $::env(FLOW_TO).spef
 report_scenes
 
 # Repair setup and hold at both corners and in both modes
-# Only endpoints below the margins are repaired, so that the routed release
+# Only endpoints below the margins are repaired, so that the routed layout
 # keeps every cell that meets timing.
 set before [instance_names]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$::env(ECO_METAL_ONLY)} {
+  puts "Metal-only change: no repair"
+  report_worst_slack -max
+  report_worst_slack -min
+} else {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # List what repair changed
 set changed {}

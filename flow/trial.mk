@@ -1,0 +1,1 @@
+# Metal-only ECO trial on a scratch layout

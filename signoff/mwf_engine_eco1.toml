@@ -1,265 +1,0 @@
-# MWF weight engine, ECO 1 on the release 1.0 layout: sign-off configuration
-
-name = "mwf_engine_eco1"
-include = "signoff/mwf_engine_eco1.limits.toml"
-patience = 3
-
-# The patched copy of the sources, written by make eco1-sources
-design = "build/eco1/design.json"
-
-# The kit's extra DRC rules run on one core for over an hour on this die; a
-# release of a block over 10,000 cells leaves them out too
-[decks]
-extra_rules = false
-
-[files]
-synth = "build/eco1/synth/mwf_engine.v"
-def = "build/eco1/flow/final.def"
-gds = "build/eco1/flow/final.gds"
-
-# Release 1.0 layout, which the ECO edits in place
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The patch adds two registers, each a new sink of a clock tree leaf; the
-# repair stage changed no cell, and no start cell moved or was removed
-except = ["u_reg_file.armed_q$_DFFE_PP0P_", "u_sample_input.release_held_q$_DFF_PP0_"]
-reason = "armed_q (fault B, a request is taken only once seen low after a core reset) and release_held_q (fault C, a release meeting a taken beat is held one cycle) are the patch's two new registers, each clocked from an existing leaf of the clk tree"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mwf_engine.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mwf_engine.sdc"]
-
-# scan ports keep their shift budget in func mode, where scan_en and scan_mode cut their paths
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# scan chains are stitched after placement
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_out*"]
-stage = "layout"
-reason = "the scan chains and their gated outputs are stitched by the layout flow after global placement"
-
-# Clock-domain crossings of the register port
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port.request_q", "u_reg_file.answer_q"]
-reason = "request and acknowledge levels of the four-phase handshake, each through a two-flop synchronizer of the receiving clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.command_we_q", "u_reg_port.command_addr_q", "u_reg_port.command_wdata_q"]
-reason = "held from the transfer's start until the acknowledge returns; the core loads them only after its synchronized request rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_file.rdata_q"]
-reason = "loaded by the core before it raises its answer and held until the request falls; the register side loads it after its synchronized answer rises"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_core_reset.first_q", "u_core_reset.second_q"]
-reason = "core reset pin, asserted asynchronously and released through its reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_reg_n"]
-to = ["u_port_reset.first_q", "u_port_reset.second_q"]
-reason = "register port reset pin, asserted asynchronously and released through its reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-modes = ["func"]
-from = ["rst_reg_n"]
-to = ["u_core_port_sync.first_q"]
-reason = "the register port's reset reaches the core side of the handshake as a level through a two-flop synchronizer, which clears it at a clock edge"
-
-[[crossing]]
-scheme = "synchroniser"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_port_core_sync.first_q"]
-reason = "the core reset reaches the register side of the handshake as a level through a two-flop synchronizer, which clears it at a clock edge"
-
-# Allowed structure
-[[allow]]
-what = "constant_output"
-names = ["wgt_rdata[48]", "wgt_rdata[49]", "wgt_rdata[50]", "wgt_rdata[51]", "wgt_rdata[52]", "wgt_rdata[53]", "wgt_rdata[54]", "wgt_rdata[55]", "wgt_rdata[56]", "wgt_rdata[57]", "wgt_rdata[58]", "wgt_rdata[59]", "wgt_rdata[60]", "wgt_rdata[61]", "wgt_rdata[62]", "wgt_rdata[63]"]
-reason = "the upper 16 bits of a weight word are zero by the interface; a weight component is 24 bits"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register has a writable field above bit 23"
-
-# coverage points that no input reaches
-[[coverage.exclude]]
-module = "mwf_update_lane"
-text = ["return value[34] ? 32'sh8000_0000"]
-reason = "an update moves an entry from its stored value toward the outer product, and neither is below -2^31 (the smallest product component is -2^31 + 2^15), so the sum never saturates low; the exclusion takes the whole line, whose high arm the loud run reaches"
-
-[[coverage.exclude]]
-module = "mwf_solver"
-text = ["end else if (loaded[25]) begin"]
-reason = "the loaded diagonal is a normalized Rnn diagonal, which the update never makes negative, plus the unsigned LOADING, so it never falls below -2^23"
-
-[[coverage.exclude]]
-module = "mwf_solver_regfile"
-text = ["if (scale_hit) begin", "c_data = c_imag ?"]
-reason = "the scale lane's write and read ports exist only with three solver multipliers, and the bench runs the default of two; the exclusion takes each whole line"
-
-[[coverage.exclude]]
-module = "mwf_solver_regfile"
-text = ["a_word = (a_address <= 6'(ROOT_VIEW))", "b_data = (b_address <= 6'(ROOT_VIEW))", "r_data = (r_address < 3'd7)"]
-reason = "the schedule names complex operands up to ROOT_VIEW (44) and real registers 0 to 6 only, so the zero arms for other addresses are never read; the exclusion takes each whole line"
-
-# faults the bench must catch
-# Each patch lands on the release sources, so its build copies and patches them again. The ECO's patches
-# apply on top of every patch below.
-# The voice flag taken from the other buffer updates the wrong covariance when the buffers' flags differ.
-[[fault]]
-patch = "tests/faults/voice_wrong_buffer.patch"
-build = "make -B eco1-sources"
-fails = "bench"
-
-# A weight valid flag set at the push lets a read return the bank's old word while the new one waits in the write buffer.
-[[fault]]
-patch = "tests/faults/weight_flag_on_push.patch"
-build = "make -B eco1-sources"
-fails = "bench"
-
-# A write-data register cleared by rst_reg_n lets the core side write zero after that reset.
-[[fault]]
-patch = "tests/faults/write_data_reset.patch"
-build = "make -B eco1-sources"
-fails = "bench"
-
-# A read of the group draining from the write buffer, served from the bank, mixes two versions.
-[[fault]]
-patch = "tests/faults/weight_group_from_bank.patch"
-build = "make -B eco1-sources"
-fails = "bench"
-
-# wgt_ready tied high takes reads during and just after a core reset.
-[[fault]]
-patch = "tests/faults/weight_ready_high.patch"
-build = "make -B eco1-sources"
-fails = "bench"
-
-# Weights written from a zero Rnn trace.
-[[fault]]
-patch = "tests/faults/weights_zero_trace.patch"
-build = "make -B eco1-sources"
-fails = "bench"
-
-# Weights written from a power step below FLOOR.
-[[fault]]
-patch = "tests/faults/weights_below_floor.patch"
-build = "make -B eco1-sources"
-fails = "bench"
-
-# The clk_reg side cleared asynchronously by rst_n, so reg_ack falls between clk_reg edges.
-[[fault]]
-patch = "tests/faults/reg_ack_async_core_reset.patch"
-build = "make -B eco1-sources"
-fails = "bench"
-
-# The clk_reg side ignores the core reset, so reg_ack stays high after edge 3.
-[[fault]]
-patch = "tests/faults/reg_ack_no_core_clear.patch"
-build = "make -B eco1-sources"
-fails = "bench"
-
-# Two solves under reads on every cycle give one wgt_update, which a pulse at the second solve's end splits.
-[[fault]]
-patch = "tests/faults/merged_update_split.patch"
-build = "make -B eco1-sources"
-fails = "bench:run/test=collide,then=merge"
-
-# One expected weight word of the settled case changed, which its run must report.
-[[fault]]
-name = "settled_weight_word"
-build = "python3 -c \"p='tests/cases/settled.weights.hex'; s=open(p).read().split(chr(10)); s[-2]=format(int(s[-2],16)^1,'016x'); open(p,'w').write(chr(10).join(s))\""
-fails = "bench:run/test=onset,then=settled"
-
-# FRAMES.UPDATED held at 0xFFFF breaks the counter proof.
-[[fault]]
-patch = "tests/faults/frames_saturate.patch"
-build = "make -B eco1-sources"
-command = "make eco1-formal"
-says = "FORMAL FAIL counters prove"
-
-# Unit clock gates and the long counter runs, with monitors bound to the kit's clock gate cell.
-# The mutant runs flatten the design and lose its internal names, so the monitors follow the cell
-# instances, which keep theirs. These runs are not part of the bench check that a fault entry reruns,
-# so the patches update_gate_open, capture_test_enable, dropped_wraps, aborted_wraps and
-# idle_update_pulse in tests/faults are applied to a copy and these runs repeated by hand.
-# For the ECO, apply them to rtl/ and run make eco1-sources before the runs.
-[[extra_bench]]
-top = "mwf_engine_tb"
-files = ["build/eco1/src/tb/mwf_engine_tb.sv", "build/eco1/src/tb/mwf_unit_clocks.sv"]
-plusargs = ["+test=gates", "+test=idle_after", "+test=dropped", "+test=aborted"]
-
-# Outline frozen with the RTL: the die's bounding box, less the notch at the northeast
-[[goal]]
-figure = "die_width_um"
-min = 2724.0
-max = 2724.0
-
-[[goal]]
-figure = "die_height_um"
-min = 1425.06
-max = 1425.06
-
-# Size of the change against release 1.0, from the ECO's plan: eight gates
-# and two registers added, nothing removed, and the nets that the patch
-# creates or rewires rerouted with some room
-[[goal]]
-figure = "cells_added"
-max = 10
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 30
-
-# ECO 1 with one of its fixes taken back, each caught by the run that shows
-# that fault
-[[fault]]
-patch = "tests/faults/eco1_stale_routing_mask.patch"
-build = "make -B eco1-sources"
-fails = "bench:run/test=idle,then=idle_start"
-
-[[fault]]
-patch = "tests/faults/eco1_request_not_armed.patch"
-build = "make -B eco1-sources"
-fails = "bench:run/test=reset_reg,then=short_reset"
-
-[[fault]]
-patch = "tests/faults/eco1_release_not_held.patch"
-build = "make -B eco1-sources"
-fails = "bench:run/test=stream,then=release_edge"
