@@ -23,6 +23,7 @@
     "rtl/mwf_weight_port.sv",
     "rtl/mwf_reg_port.sv",
     "rtl/mwf_reg_file.sv",
+    "rtl/mwf_mem_test.sv",
     "rtl/mwf_engine.sv"
   ],
   "inc": [],

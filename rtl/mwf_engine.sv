@@ -154,6 +154,22 @@ module mwf_engine #(
     logic         answer;
     logic [31:0]  answer_rdata;
 
+    logic         memtest_start;
+    logic         memtest_running;
+    logic         memtest_done;
+    logic [7:0]   memtest_fail;
+    logic         test_clk;
+    logic         test_start;
+    logic         test_hold;
+    logic         test_select;
+    logic         test_enable;
+    logic         test_write;
+    logic [8:0]   test_addr;
+    logic         test_value;
+    logic         test_background;
+    logic [7:0]   test_fail;
+    logic         frame_offered;
+
     // Core resets, own and from the register port
     mwf_reset_sync u_core_reset (
         .clk       (clk),
@@ -193,7 +209,8 @@ module mwf_engine #(
     // from power-up gives none, so each unit gate opens during reset.
     assign update_gate_enable = update_clock_en | ~core_rst_n;
     assign solve_gate_enable = solve_clock_en | ~core_rst_n;
-    assign bank_gate_enable = bank_clock_en | ~core_rst_n;
+    // Hold the bank clock open for the self-test, which reaches four memories behind it
+    assign bank_gate_enable = bank_clock_en | test_select | ~core_rst_n;
 
     mwf_clock_gate u_update_gate (
         .clk       (clk),
@@ -245,15 +262,19 @@ module mwf_engine #(
         .frame_release   (frame_release),
         .release_buffer  (active_buffer),
         .beat_dropped    (beat_dropped),
-        .frame_aborted   (frame_aborted)
+        .frame_aborted   (frame_aborted),
+        .hold            (test_hold)
     );
+
+    // Start no frame from the start of the memory self-test
+    assign frame_offered = frame_ready & ~test_hold & ~test_start;
 
     // Frame sequencer
     mwf_sequencer u_sequencer (
         .clk               (clk),
         .rst_n             (core_rst_n),
         .scan_en           (scan_en),
-        .frame_ready       (frame_ready),
+        .frame_ready       (frame_offered),
         .frame_buffer      (frame_buffer),
         .buffer_voice      (buffer_voice),
         .frame_take        (frame_take),
@@ -404,76 +425,160 @@ module mwf_engine #(
     );
 
     // Sample buffers
-    mwf_sram_256x32 u_smp_buf0 (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .enable  (smp_enable[0]),
-        .write   (smp_write[0]),
-        .addr    (smp_addr[0]),
-        .wdata   (smp_wdata[0]),
-        .rdata   (smp_rdata[0])
+    mwf_sram_256x32 #(
+        .TEST_STAGE (1)
+    ) u_smp_buf0 (
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .enable          (smp_enable[0]),
+        .write           (smp_write[0]),
+        .addr            (smp_addr[0]),
+        .wdata           (smp_wdata[0]),
+        .rdata           (smp_rdata[0]),
+        .test_clk        (test_clk),
+        .test_start      (test_start),
+        .test_select     (test_select),
+        .test_enable     (test_enable),
+        .test_write      (test_write),
+        .test_addr       (test_addr),
+        .test_value      (test_value),
+        .test_background (test_background),
+        .test_fail       (test_fail[0])
     );
 
-    mwf_sram_256x32 u_smp_buf1 (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .enable  (smp_enable[1]),
-        .write   (smp_write[1]),
-        .addr    (smp_addr[1]),
-        .wdata   (smp_wdata[1]),
-        .rdata   (smp_rdata[1])
+    mwf_sram_256x32 #(
+        .TEST_STAGE (1)
+    ) u_smp_buf1 (
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .enable          (smp_enable[1]),
+        .write           (smp_write[1]),
+        .addr            (smp_addr[1]),
+        .wdata           (smp_wdata[1]),
+        .rdata           (smp_rdata[1]),
+        .test_clk        (test_clk),
+        .test_start      (test_start),
+        .test_select     (test_select),
+        .test_enable     (test_enable),
+        .test_write      (test_write),
+        .test_addr       (test_addr),
+        .test_value      (test_value),
+        .test_background (test_background),
+        .test_fail       (test_fail[1])
     );
 
     // Covariance banks
-    mwf_sram_512x64 u_cov_yy0 (
-        .clk     (bank_clk),
-        .scan_en (scan_en),
-        .enable  (cov_enable[0]),
-        .write   (cov_write[0]),
-        .addr    (cov_bank_addr[0]),
-        .wdata   (cov_wdata[0]),
-        .rdata   (cov_rdata[0])
+    mwf_sram_512x64 #(
+        .TEST_STAGE (0)
+    ) u_cov_yy0 (
+        .clk             (bank_clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .enable          (cov_enable[0]),
+        .write           (cov_write[0]),
+        .addr            (cov_bank_addr[0]),
+        .wdata           (cov_wdata[0]),
+        .rdata           (cov_rdata[0]),
+        .test_clk        (test_clk),
+        .test_start      (test_start),
+        .test_select     (test_select),
+        .test_enable     (test_enable),
+        .test_write      (test_write),
+        .test_addr       (test_addr),
+        .test_value      (test_value),
+        .test_background (test_background),
+        .test_fail       (test_fail[2])
     );
 
-    mwf_sram_512x64 u_cov_yy1 (
-        .clk     (bank_clk),
-        .scan_en (scan_en),
-        .enable  (cov_enable[1]),
-        .write   (cov_write[1]),
-        .addr    (cov_bank_addr[1]),
-        .wdata   (cov_wdata[1]),
-        .rdata   (cov_rdata[1])
+    mwf_sram_512x64 #(
+        .TEST_STAGE (0)
+    ) u_cov_yy1 (
+        .clk             (bank_clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .enable          (cov_enable[1]),
+        .write           (cov_write[1]),
+        .addr            (cov_bank_addr[1]),
+        .wdata           (cov_wdata[1]),
+        .rdata           (cov_rdata[1]),
+        .test_clk        (test_clk),
+        .test_start      (test_start),
+        .test_select     (test_select),
+        .test_enable     (test_enable),
+        .test_write      (test_write),
+        .test_addr       (test_addr),
+        .test_value      (test_value),
+        .test_background (test_background),
+        .test_fail       (test_fail[3])
     );
 
-    mwf_sram_512x64 u_cov_nn0 (
-        .clk     (bank_clk),
-        .scan_en (scan_en),
-        .enable  (cov_enable[2]),
-        .write   (cov_write[2]),
-        .addr    (cov_bank_addr[2]),
-        .wdata   (cov_wdata[2]),
-        .rdata   (cov_rdata[2])
+    mwf_sram_512x64 #(
+        .TEST_STAGE (0)
+    ) u_cov_nn0 (
+        .clk             (bank_clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .enable          (cov_enable[2]),
+        .write           (cov_write[2]),
+        .addr            (cov_bank_addr[2]),
+        .wdata           (cov_wdata[2]),
+        .rdata           (cov_rdata[2]),
+        .test_clk        (test_clk),
+        .test_start      (test_start),
+        .test_select     (test_select),
+        .test_enable     (test_enable),
+        .test_write      (test_write),
+        .test_addr       (test_addr),
+        .test_value      (test_value),
+        .test_background (test_background),
+        .test_fail       (test_fail[4])
     );
 
-    mwf_sram_512x64 u_cov_nn1 (
-        .clk     (bank_clk),
-        .scan_en (scan_en),
-        .enable  (cov_enable[3]),
-        .write   (cov_write[3]),
-        .addr    (cov_bank_addr[3]),
-        .wdata   (cov_wdata[3]),
-        .rdata   (cov_rdata[3])
+    mwf_sram_512x64 #(
+        .TEST_STAGE (0)
+    ) u_cov_nn1 (
+        .clk             (bank_clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .enable          (cov_enable[3]),
+        .write           (cov_write[3]),
+        .addr            (cov_bank_addr[3]),
+        .wdata           (cov_wdata[3]),
+        .rdata           (cov_rdata[3]),
+        .test_clk        (test_clk),
+        .test_start      (test_start),
+        .test_select     (test_select),
+        .test_enable     (test_enable),
+        .test_write      (test_write),
+        .test_addr       (test_addr),
+        .test_value      (test_value),
+        .test_background (test_background),
+        .test_fail       (test_fail[5])
     );
 
     // Eigenvector bank
-    mwf_sram_256x64 u_eig_bank (
-        .clk     (bank_clk),
-        .scan_en (scan_en),
-        .enable  (eig_enable),
-        .write   (eig_write),
-        .addr    (eig_bank_addr),
-        .wdata   (eig_bank_wdata),
-        .rdata   (eig_rdata)
+    mwf_sram_256x64 #(
+        .TEST_STAGE (1)
+    ) u_eig_bank (
+        .clk             (bank_clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .enable          (eig_enable),
+        .write           (eig_write),
+        .addr            (eig_bank_addr),
+        .wdata           (eig_bank_wdata),
+        .rdata           (eig_rdata),
+        .test_clk        (test_clk),
+        .test_start      (test_start),
+        .test_select     (test_select),
+        .test_enable     (test_enable),
+        .test_write      (test_write),
+        .test_addr       (test_addr),
+        .test_value      (test_value),
+        .test_background (test_background),
+        .test_fail       (test_fail[7])
     );
 
     // Weight port and bank
@@ -497,17 +602,31 @@ module mwf_engine #(
         .bank_addr   (wgt_bank_addr),
         .bank_wdata  (wgt_wdata),
         .bank_rdata  (wgt_bank_rdata),
-        .pending     (weights_pending)
+        .pending     (weights_pending),
+        .test_start  (test_start),
+        .hold        (test_hold)
     );
 
-    mwf_sram_512x64 u_wgt_bank (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .enable  (wgt_enable),
-        .write   (wgt_write),
-        .addr    (wgt_bank_addr),
-        .wdata   (wgt_wdata),
-        .rdata   (wgt_bank_rdata)
+    mwf_sram_512x64 #(
+        .TEST_STAGE (1)
+    ) u_wgt_bank (
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .enable          (wgt_enable),
+        .write           (wgt_write),
+        .addr            (wgt_bank_addr),
+        .wdata           (wgt_wdata),
+        .rdata           (wgt_bank_rdata),
+        .test_clk        (test_clk),
+        .test_start      (test_start),
+        .test_select     (test_select),
+        .test_enable     (test_enable),
+        .test_write      (test_write),
+        .test_addr       (test_addr),
+        .test_value      (test_value),
+        .test_background (test_background),
+        .test_fail       (test_fail[6])
     );
 
     // Register port, host side and core side
@@ -554,7 +673,32 @@ module mwf_engine #(
         .frame_done        (frame_done),
         .weights_done      (wgt_update),
         .beat_dropped      (beat_dropped),
-        .frame_aborted     (frame_aborted)
+        .frame_aborted     (frame_aborted),
+        .memtest_start     (memtest_start),
+        .memtest_running   (memtest_running),
+        .memtest_done      (memtest_done),
+        .memtest_fail      (memtest_fail)
+    );
+
+    // Memory self-test
+    mwf_mem_test u_mem_test (
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .start           (memtest_start),
+        .running         (memtest_running),
+        .done            (memtest_done),
+        .mem_fail        (memtest_fail),
+        .test_start      (test_start),
+        .hold            (test_hold),
+        .test_clk        (test_clk),
+        .test_select     (test_select),
+        .test_enable     (test_enable),
+        .test_write      (test_write),
+        .test_addr       (test_addr),
+        .test_value      (test_value),
+        .test_background (test_background),
+        .test_fail       (test_fail)
     );
 
     // Scan chains are stitched after placement

@@ -32,7 +32,13 @@ module mwf_reg_file (
     input  logic        frame_done,
     input  logic        weights_done,
     input  logic        beat_dropped,
-    input  logic        frame_aborted
+    input  logic        frame_aborted,
+
+    // Memory self-test
+    output logic        memtest_start,
+    input  logic        memtest_running,
+    input  logic        memtest_done,
+    input  logic [7:0]  memtest_fail
 );
 
     localparam logic [7:0] ADDR_ID = 8'h00;
@@ -43,6 +49,7 @@ module mwf_reg_file (
     localparam logic [7:0] ADDR_STATUS = 8'h05;
     localparam logic [7:0] ADDR_FRAMES = 8'h06;
     localparam logic [7:0] ADDR_ERRORS = 8'h07;
+    localparam logic [7:0] ADDR_MEMTEST = 8'h08;
     localparam logic [31:0] ID_VALUE = 32'h4D57_4631;
 
     logic        request_sync;
@@ -207,6 +214,9 @@ module mwf_reg_file (
         end
     end
 
+    // Start the memory self-test
+    assign memtest_start = write_q & (addr_q == ADDR_MEMTEST) & wdata_q[0];
+
     // Select the read value
     always_comb begin
         case (addr_q)
@@ -218,6 +228,7 @@ module mwf_reg_file (
             ADDR_STATUS: read_value = {26'd0, weights_pending, buffer_full, clearing, solving, busy};
             ADDR_FRAMES: read_value = {weight_sets_q, frames_done_q};
             ADDR_ERRORS: read_value = {aborted_q, dropped_q};
+            ADDR_MEMTEST: read_value = {16'd0, memtest_fail, 5'd0, |memtest_fail, memtest_done, memtest_running};
             default: read_value = 32'd0;
         endcase
     end

@@ -29,7 +29,10 @@ module mwf_sample_input (
 
     // Error events
     output logic         beat_dropped,
-    output logic         frame_aborted
+    output logic         frame_aborted,
+
+    // Memory self-test
+    input  logic         hold
 );
 
     localparam logic [1:0] FREE = 2'd0;
@@ -252,7 +255,7 @@ module mwf_sample_input (
         end
     end
 
-    assign smp_ready = rst_n & ready_q;
+    assign smp_ready = rst_n & ready_q & ~hold;
     assign beat_dropped = beat_dropped_q;
     assign frame_aborted = frame_aborted_q;
 

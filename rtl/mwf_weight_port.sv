@@ -28,7 +28,11 @@ module mwf_weight_port (
     input  logic [63:0] bank_rdata,
 
     // Status
-    output logic        pending
+    output logic        pending,
+
+    // Memory self-test
+    input  logic        test_start,
+    input  logic        hold
 );
 
     localparam int DEPTH = 8;
@@ -68,6 +72,7 @@ module mwf_weight_port (
     logic        pointer_clk;
     logic        store;
     logic        drain;
+    logic        drop;
     logic        head_started;
     logic        head_free;
     logic [8:0]  head_addr;
@@ -175,8 +180,10 @@ module mwf_weight_port (
     // The solver pushes whole groups in mic order, so the low pointer bits are the mic. A group is
     // written into the bank only once all four words are in its slot, because every read of it is
     // served from the slot from its mic 0 write on.
-    assign push_ready = (write_ptr_q[1:0] != 2'd0) | ~slot_busy_q[write_ptr_q[2]];
-    assign store = push & push_ready;
+    // From the start of the memory self-test every word is taken and dropped.
+    assign drop = test_start | hold;
+    assign push_ready = (write_ptr_q[1:0] != 2'd0) | ~slot_busy_q[write_ptr_q[2]] | drop;
+    assign store = push & push_ready & ~drop;
     assign drain = ~read_q & slot_full_q[read_ptr_q[2]];
     assign head_started = (read_ptr_q[1:0] != 2'd0);
     assign head_free = drain & (read_ptr_q[1:0] == 2'd3);
@@ -220,7 +227,7 @@ module mwf_weight_port (
 
     // A simulator applies an asynchronous reset only on an edge, and a reset that is low
     // from power-up gives none, so each gate in front of reset flops opens during reset.
-    assign pointer_enable = store | drain | ~rst_n;
+    assign pointer_enable = store | drain | test_start | ~rst_n;
 
     mwf_clock_gate u_pointer_gate (
         .clk       (clk),
@@ -231,6 +238,11 @@ module mwf_weight_port (
 
     always_ff @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
+            write_ptr_q <= 3'd0;
+            read_ptr_q <= 3'd0;
+            slot_busy_q <= 2'b00;
+            slot_full_q <= 2'b00;
+        end else if (test_start) begin
             write_ptr_q <= 3'd0;
             read_ptr_q <= 3'd0;
             slot_busy_q <= 2'b00;
@@ -264,8 +276,8 @@ module mwf_weight_port (
     assign bank_addr = read_q ? read_addr_q : head_addr;
     assign bank_wdata = {16'd0, head_data};
 
-    // Mark a group valid when its mic 3 word is written
-    assign flag_enable = drain | ~rst_n;
+    // Mark a group valid when its mic 3 word is written, and clear every group for the self-test
+    assign flag_enable = drain | test_start | ~rst_n;
 
     mwf_clock_gate u_flag_gate (
         .clk       (clk),
@@ -276,6 +288,8 @@ module mwf_weight_port (
 
     always_ff @(posedge flag_clk or negedge rst_n) begin
         if (!rst_n) begin
+            valid_q <= 128'd0;
+        end else if (test_start) begin
             valid_q <= 128'd0;
         end else if (head_addr[1:0] == 2'd3) begin
             valid_q[head_addr[8:2]] <= 1'b1;
@@ -291,8 +305,8 @@ module mwf_weight_port (
             solve_waiting_q <= 1'b0;
             update_q <= 1'b0;
         end else begin
-            solve_waiting_q <= solve_ended & ~buffer_emptied;
-            update_q <= solve_ended & buffer_emptied;
+            solve_waiting_q <= solve_ended & ~buffer_emptied & ~drop;
+            update_q <= solve_ended & buffer_emptied & ~drop;
         end
     end
 

@@ -17,7 +17,10 @@ module reg_file_counters (
     input logic        frame_done,
     input logic        weights_done,
     input logic        beat_dropped,
-    input logic        frame_aborted
+    input logic        frame_aborted,
+    input logic        memtest_running,
+    input logic        memtest_done,
+    input logic [7:0]  memtest_fail
 );
 
     localparam logic [7:0] ADDR_FRAMES = 8'h06;
@@ -30,6 +33,7 @@ module reg_file_counters (
     logic [3:0]  cfg_knn;
     logic [23:0] cfg_loading;
     logic [23:0] cfg_floor;
+    logic        memtest_start;
 
     mwf_reg_file dut (
         .clk               (clk),
@@ -55,7 +59,11 @@ module reg_file_counters (
         .frame_done        (frame_done),
         .weights_done      (weights_done),
         .beat_dropped      (beat_dropped),
-        .frame_aborted     (frame_aborted)
+        .frame_aborted     (frame_aborted),
+        .memtest_start     (memtest_start),
+        .memtest_running   (memtest_running),
+        .memtest_done      (memtest_done),
+        .memtest_fail      (memtest_fail)
     );
 
     // Take the counters and events before each clk edge. The counters may start anywhere, since
