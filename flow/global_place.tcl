@@ -102,6 +102,29 @@ foreach inst [$block getInsts] {
 }
 puts "Synchronizers held together: [expr {[llength $sync_pairs] / 2}]"
 
+# Keep the self-test controller in the bottom-row gap
+# It takes its start from the register file there and broadcasts to all
+# eight wrappers, so the placer would pull it to the middle of the channel.
+# A region holds it between the bottom-row banks, beside the register file.
+set gap_west [[find_macro u_cov_nn0] getBBox]
+set gap_east [[find_macro u_cov_nn1] getBBox]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set test_region [odb::dbRegion_create $block mem_test_gap]
+odb::dbBox_create $test_region [expr {[$gap_west xMax] + $halo}] [$core yMin] \
+  [expr {[$gap_east xMin] - $halo}] [$gap_west yMax]
+set test_group [odb::dbGroup_create $test_region mem_test]
+set test_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_mem_test.* [$inst getName]]} {
+    $test_group addInst $inst
+    incr test_cells
+  }
+}
+if {$test_cells == 0} {
+  error "no cell of u_mem_test found"
+}
+puts "Self-test controller: $test_cells cells held in the bottom-row gap"
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 foreach {first second} $sync_pairs {

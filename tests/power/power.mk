@@ -3,7 +3,7 @@
 include tools/power.mk
 
 POWER_DIR ?= build/power
-POWER_RUNS := workload partial idle idle_after
+POWER_RUNS := workload partial idle idle_after memtest
 POWER_SCOPE := power_harness/bench/dut
 POWER_BENCH := tb/mwf_engine_tb.sv
 POWER_HARNESS := tests/power/power_harness.sv

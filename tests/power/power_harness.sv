@@ -15,6 +15,10 @@ module power_harness;
   bit read_before = 1'b0;
   bit ack_before = 1'b0;
   bit request_before = 1'b0;
+  bit request_write = 1'b0;
+  logic [7:0] request_addr;
+  logic [31:0] request_wdata;
+  logic [31:0] answer_rdata;
 
   // End the run at the close of the activity window
   initial begin : window_end
@@ -40,10 +44,24 @@ module power_harness;
       $display("POWER read edge %0d time %0d", edges, edge_ps);
     if (!bench.wgt_ren && read_before)
       $display("POWER read_end edge %0d time %0d", edges, edge_ps);
-    if (bench.reg_req && !request_before)
+    if (bench.reg_req && !request_before) begin
       $display("POWER register_start edge %0d time %0d", edges, edge_ps);
-    if (!bench.reg_ack && ack_before)
+      request_write = bench.reg_we;
+      request_addr = bench.reg_addr;
+      request_wdata = bench.reg_wdata;
+    end
+    if (bench.reg_ack)
+      answer_rdata = bench.reg_rdata;
+    if (!bench.reg_ack && ack_before) begin
       $display("POWER register_done edge %0d time %0d", edges, edge_ps);
+      // Mark the self-test's start and the reads of MEMTEST that see it running or done
+      if (request_addr == 8'h08 && request_write && request_wdata[0])
+        $display("POWER memtest_start edge %0d time %0d", edges, edge_ps);
+      if (request_addr == 8'h08 && !request_write && answer_rdata[0])
+        $display("POWER memtest_running edge %0d time %0d", edges, edge_ps);
+      if (request_addr == 8'h08 && !request_write && answer_rdata[1])
+        $display("POWER memtest_done edge %0d time %0d", edges, edge_ps);
+    end
     ready_before = bench.smp_ready;
     read_before = bench.wgt_ren;
     ack_before = bench.reg_ack;

@@ -4,12 +4,12 @@
 import json
 import sys
 
-RUNS = ("workload", "partial", "idle", "idle_after")
+RUNS = ("workload", "partial", "idle", "idle_after", "memtest")
 GROUPS = ("Sequential", "Combinational", "Clock")
 KINDS = ("internal", "switching", "leakage", "total")
 TARGETS = {"idle": 15.0, "idle_after": 15.0, "partial": 45.0}
 LABELS = {"workload": "Sustained", "partial": "Partial load", "idle": "Idle from reset",
-          "idle_after": "Idle after traffic"}
+          "idle_after": "Idle after traffic", "memtest": "Memory self-test"}
 
 
 def fail(message):
@@ -85,6 +85,7 @@ def main(argv):
         lines.append(f"{LABELS[run]} against full load: {shares[run]:.1f}% (at most {limit:.0f}%) {verdict}")
         if shares[run] > limit:
             misses.append(f"{run} {shares[run]:.1f}% above {limit:.0f}%")
+    lines.append(f"{LABELS['memtest']} against full load: {shares['memtest']:.1f}% (no target)")
     with open(summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

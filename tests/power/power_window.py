@@ -29,7 +29,11 @@ BUSY_EVENTS = ("frame_start", "update", "read", "read_end", "register_start", "r
 # written stay unknown, behind their valid flags: the eigenvector bank after a noise-only first frame, and in the
 # partial-load case, whose solved frames are both noise-only and whose frames all fit the first sample buffer,
 # also the weight bank and the second sample buffer.
-UNKNOWN_LIMITS = {"workload": 0.5, "partial": 2.0, "idle": 65.0, "idle_after": 0.5}
+UNKNOWN_LIMITS = {"workload": 0.5, "partial": 2.0, "idle": 65.0, "idle_after": 0.5, "memtest": 65.0}
+
+# Fail a self-test window shorter than this
+# The test makes 10,240 accesses, and MEMTEST is polled every few hundred cycles.
+MEMTEST_MIN_CYCLES = 9000
 
 EVENT = re.compile(r"^POWER (\w+) edge (\d+) time (\d+)$")
 STOP = re.compile(r"^POWER stop time (\d+) edges (\d+)$")
@@ -176,6 +180,28 @@ def pick_idle_after(events, period, end):
     return start, end, 0, note
 
 
+# Pick the self-test window
+# It runs from just after the transfer that starts the test to the last read of MEMTEST that still sees it
+# running, so that it lies inside the test.
+def pick_memtest(events, period):
+    starts = of_kind(events, "memtest_start")
+    if len(starts) != 1:
+        fail(f"memtest run has {len(starts)} self-test starts, expected 1")
+    done = [d for d in of_kind(events, "memtest_done") if d[0] > starts[0][0]]
+    if not done:
+        fail("memtest run has no read of MEMTEST that sees the test done")
+    running = [r for r in of_kind(events, "memtest_running") if starts[0][0] < r[0] < done[0][0]]
+    if not running:
+        fail("memtest run has no read of MEMTEST that sees the test running")
+    start = (starts[0][0] + IDLE_MARGIN_CYCLES, starts[0][1] + IDLE_MARGIN_CYCLES * period)
+    end = running[-1]
+    if end[0] - start[0] < MEMTEST_MIN_CYCLES:
+        fail(f"memtest window has {end[0] - start[0]} cycles, fewer than {MEMTEST_MIN_CYCLES}")
+    note = (f"from {IDLE_MARGIN_CYCLES} cycles after the transfer that starts the test "
+            "to the last read of MEMTEST that sees it running")
+    return start, end, 0, note
+
+
 def pick(run, full_log, window_file):
     print(f"power window: picking the {run} window from {full_log}")
     check_passed(full_log)
@@ -189,6 +215,8 @@ def pick(run, full_log, window_file):
         start, end, frames, note = pick_idle(events, period)
     elif run == "idle_after":
         start, end, frames, note = pick_idle_after(events, period, read_end(full_log))
+    elif run == "memtest":
+        start, end, frames, note = pick_memtest(events, period)
     else:
         fail(f"unknown run {run}")
     cycles = end[0] - start[0]
