@@ -9,7 +9,10 @@ Rows R17 to R20 come from a second review of the plan, held after the first
 RTL freeze, and each was shown on the frozen design (record review-02).
 Rows R21 to R23 come from a reading of the release 1.0 RTL against
 "Interface". Each was shown failing on release 1.0 and is fixed by ECO 1
-(record bench-02).
+(record bench-02), whose fixes are part of the RTL from revision 2.0 on.
+Rows R24 to R27 come from a review of the plan of revision 2.0 (memory
+self-test and spare cells), held before its design work with the
+requirements, the plan and the released design at hand.
 Each fix is part of the specification or "Interface". Testbench runs are
 named by their ``+test`` argument.
 
@@ -251,3 +254,56 @@ named by their ``+test`` argument.
      - ``release_edge`` (a frame start from two edges before the release
        of buffer 0 to two edges after, in the run ``+test=stream
        +then=release_edge``)
+   * - R24
+     - A spare scan flop with its clock, D and scan pins tied low is
+       collected by the scan stitcher, which finds it clocked from a tie
+       cell and stops the flow. Were it skipped, the floorplan check's
+       scan-enable and chain-coverage items would fail, and the sign-off
+       command would report an unclocked register pin.
+     - high
+     - A spare flop is an ordinary scan flop: clocked from the self-test's
+       gated clock, which is closed in the function, with ``scan_en`` on its
+       scan enable, stitched into a ``clk`` chain, its D input tied low and
+       its reset on the core reset.
+     - Scan stitching and the floorplan check (spare flops counted in the
+       chains), the scan shift simulation, the gated share and the sign-off
+       run of the 2.0 layout
+   * - R25
+     - With the test mux on ``A_MEN``, ``A_WEN`` and ``A_REN`` at the macro
+       pins, a test read leaves the wrapper's read flag low, because that
+       flag follows the wrapper's own ``enable`` and ``write`` inputs, so the
+       read data register's clock gate never opens. Every compare sees the
+       last functional word: a good memory fails, or, with a stale word of
+       0, every read of 0 passes whatever the array holds.
+     - medium
+     - The test mux sits on the wrapper's ``enable``, ``write``, ``addr``
+       and ``wdata`` inputs, ahead of the read flag.
+     - ``memtest`` (a clean test passes) and ``memtest_faults`` (a bit stuck
+       at 0 and one stuck at 1 in each memory in turn set exactly that
+       memory's fail bit)
+   * - R26
+     - The released interface keeps ``wgt_ready`` low only during a core
+       reset and three edges after it. A filter-and-sum unit built to it
+       waits for a ``wgt_rvalid`` that never comes while the test holds
+       ``wgt_ready`` low, for 10,300 cycles and then until ``rst_n``.
+     - medium
+     - ``wgt_ready`` keeps its released behavior. ``START`` clears the
+       weight valid flags, so reads return default words without a bank
+       access until weights are written after the next core reset.
+       ``smp_ready`` is low from ``START`` to the end of the next core
+       reset. "Interface" gives the SoC's sequence.
+     - ``memtest_frames`` (weight reads on every cycle across ``START``,
+       through the test and across the reset after it; beats offered during
+       the test are not taken) and ``memtest_reset``
+   * - R27
+     - The plan quoted 54.0% as the utilization baseline, which is the
+       floorplan figure. The same check measures 56.9% on the routed layout,
+       so with the self-test, the spare groups and the hold buffers of the
+       test paths the routed figure lands near 58.2%, 1.8 points under the
+       60% ceiling, not near 55%.
+     - low
+     - The floorplan check reports the utilization at the floorplan and on
+       the layout it reads against release 1.x's 54.0% and 56.9%, and keeps
+       the 60% ceiling.
+     - Floorplan check of the 2.0 layout (``make check_floorplan_final``)
+

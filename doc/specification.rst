@@ -524,8 +524,9 @@ Regions
        edge facing east, and the weight port in the strip between its pins
        and the east edge
    * - Gap between the bottom-row banks
-     - Register port, clock and reset entry, scan ports, frame sequencer and
-       register file
+     - Register port, clock and reset entry, scan ports, frame sequencer,
+       register file, and the self-test controller in a strip along the
+       gap's north side
    * - Northwest region
      - Sample input at the west edge, both sample buffers and ``u_eig_bank``
 
@@ -534,6 +535,12 @@ runs east to west, so no signal crosses a macro row from north to south. The
 northwest region reaches the channel only through a gap of at least 100 um at
 the west end of the top row and one between the two top-row banks. The sample
 read bus and the eigenvector bus cross there, registered on each side.
+
+Each SRAM wrapper's test mux and compare sit in the strip along its memory's
+pin edge. The eigenvector bank stands 110 um above the top row (60 um in
+release 1.x), because its channel also holds its wrapper's test logic. The
+spare groups keep 40 um from every memory and from the notch, so that none
+stands in a channel beside a pin edge or in an opening at the notch's corner.
 
 Pin edges
 ---------

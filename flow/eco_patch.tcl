@@ -299,7 +299,7 @@ source $::env(ECO_CHANGE)
 
 # Find the free spare cells of a master
 # A spare is free while its output drives nothing but the scan chain and its
-# logic inputs sit on its group's tie net.
+# logic inputs sit on its group's tie nets, directly or through buffers.
 proc free_spares {master} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -312,7 +312,7 @@ proc free_spares {master} {
       if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match spare_* [$net getName]]} {
         set free 0
       }
-      if {[[$iterm getMTerm] getName] in {A B B_N D} && ($net eq "NULL" || ![string match spare_*_low [$net getName]])} {
+      if {[[$iterm getMTerm] getName] in {A B B_N D} && ($net eq "NULL" || ![string match spare_*_low* [[tree_root $net] getName]])} {
         set free 0
       }
     }

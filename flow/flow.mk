@@ -28,7 +28,7 @@ export MACRO_GAP ?= 120
 export WEST_STRIP ?= 80
 export EAST_STRIP ?= 100
 export SAMPLE_CHANNEL ?= 80
-export EIGEN_CHANNEL ?= 60
+export EIGEN_CHANNEL ?= 110
 
 # Power grid
 # The core's Metal5 straps sit between two rails, clear of the rails' stacked
@@ -50,6 +50,7 @@ export PDN_MACRO_OFFSET ?= 4
 # One group on each node of a grid over the rows, about 1% of the cells, with
 # the cells that ECO 1 needed.
 export SPARE_PITCH ?= 250
+export SPARE_CLEARANCE ?= 40
 export SPARE_CELLS ?= flop sg13g2_sdfrbpq_1 and2 sg13g2_and2_1 or2 sg13g2_or2_1 nand2 sg13g2_nand2_1 \
   nor2 sg13g2_nor2_1 nor2b sg13g2_nor2b_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 buf sg13g2_buf_1
 export SPARE_TIE ?= sg13g2_tielo
@@ -61,6 +62,7 @@ export MAX_ROUTING_LAYER ?= Metal5
 export PLACE_DENSITY ?= 0.60
 export REPAIR_SLEW_MARGIN ?= 80
 export PLACE_NORTH_WEST_DENSITY ?= 20
+export TEST_REGION_DEPTH ?= 50
 export DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 FLOW_STAGES := floorplan macros pins scan_replace pdn spares global_place scan_stitch detail_place

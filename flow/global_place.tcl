@@ -105,12 +105,16 @@ puts "Synchronizers held together: [expr {[llength $sync_pairs] / 2}]"
 # Keep the self-test controller in the bottom-row gap
 # It takes its start from the register file there and broadcasts to all
 # eight wrappers, so the placer would pull it to the middle of the channel.
-# A region holds it between the bottom-row banks, beside the register file.
+# A region along the gap's north side, toward the channel, holds it beside
+# the register file. The legalizer keeps other cells out of a region, so the
+# region is only as large as the controller needs and leaves the rest of the
+# gap to the register port and the register file.
 set gap_west [[find_macro u_cov_nn0] getBBox]
 set gap_east [[find_macro u_cov_nn1] getBBox]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set test_region [odb::dbRegion_create $block mem_test_gap]
-odb::dbBox_create $test_region [expr {[$gap_west xMax] + $halo}] [$core yMin] \
+odb::dbBox_create $test_region [expr {[$gap_west xMax] + $halo}] \
+  [expr {[$gap_west yMax] - round($::env(TEST_REGION_DEPTH) * $dbu)}] \
   [expr {[$gap_east xMin] - $halo}] [$gap_west yMax]
 set test_group [odb::dbGroup_create $test_region mem_test]
 set test_cells 0
@@ -126,6 +130,37 @@ if {$test_cells == 0} {
 puts "Self-test controller: $test_cells cells held in the bottom-row gap"
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Move each wrapper's compare to its memory's pin row
+# The compare reads the read data registers at the pins, but its expected-word
+# registers and fail flag are pulled toward the controller. They are moved to
+# the read data registers' centre, and legalization finds them room there.
+# The broadcast registers of the distant wrappers stay where they are, since a
+# source right at the pins would need more delay cells for hold.
+foreach wrapper {u_smp_buf0 u_smp_buf1 u_cov_yy0 u_cov_yy1 u_cov_nn0 u_cov_nn1 u_wgt_bank u_eig_bank} {
+  set read_x 0
+  set read_y 0
+  set reads 0
+  set compare {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "${wrapper}.rdata_q*" $name]} {
+      lassign [$inst getLocation] x y
+      incr read_x $x
+      incr read_y $y
+      incr reads
+    } elseif {[regexp "^${wrapper}\\.(check\[12\]_q|even\[12\]_q|odd\[12\]_q|fail_q)" $name]} {
+      lappend compare $inst
+    }
+  }
+  if {$reads == 0 || [llength $compare] == 0} {
+    error "$wrapper has $reads read data registers and [llength $compare] compare registers"
+  }
+  foreach inst $compare {
+    $inst setLocation [expr {$read_x / $reads}] [expr {$read_y / $reads}]
+  }
+  puts "$wrapper: [llength $compare] compare registers moved to its $reads read data registers"
+}
 
 foreach {first second} $sync_pairs {
   [[$first findITerm Q] getNet] setDoNotTouch 0

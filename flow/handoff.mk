@@ -15,7 +15,7 @@ HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 	$(HANDOFF_DIR)/mwf_engine_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/mwf_engine.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS)
 
-.PHONY: handoff handoff_check abstract_description scan_chains check_scan_chains
+.PHONY: handoff handoff_check abstract_description scan_chains check_scan_chains spare_cells check_spare_cells
 
 # Write and check every view
 HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_LAYOUT_DIR)/final.def \
@@ -79,3 +79,15 @@ check_scan_chains: $(HANDOFF_LAYOUT_DIR)/final.v scripts/scan_chains.py
 	@mkdir -p $(HANDOFF_DIR)
 	$(PYTHON) scripts/scan_chains.py $< $(HANDOFF_DIR)/scan_chains.rst $(addprefix --lef ,$(HANDOFF_CELL_LEFS))
 	diff doc/scan_chains.rst $(HANDOFF_DIR)/scan_chains.rst
+
+# List the spare cell groups of the routed layout
+spare_cells: doc/spare_cells.rst
+
+doc/spare_cells.rst: $(HANDOFF_LAYOUT_DIR)/final.def scripts/spare_cells.py
+	$(PYTHON) scripts/spare_cells.py $< $@
+
+# Fail when the committed spare cell table is not the one of this layout
+check_spare_cells: $(HANDOFF_LAYOUT_DIR)/final.def scripts/spare_cells.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) scripts/spare_cells.py $< $(HANDOFF_DIR)/spare_cells.rst
+	diff doc/spare_cells.rst $(HANDOFF_DIR)/spare_cells.rst

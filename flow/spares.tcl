@@ -18,13 +18,24 @@ foreach {name master} $::env(SPARE_CELLS) {
   }
   lappend members $name [$db findMaster $master]
 }
+# The group's inputs are shared among tie cells of at most eight loads each,
+# the library's fanout limit, so that repair puts no buffer on a tie net.
 set tie [$db findMaster $::env(SPARE_TIE)]
-set group_width [$tie getWidth]
+set inputs 0
+foreach {name master} $members {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ni {SCD SCE RESET_B}} {
+      incr inputs
+    }
+  }
+}
+set ties [expr {($inputs + 7) / 8}]
+set group_width [expr {$ties * [$tie getWidth]}]
 foreach {name master} $members {
   incr group_width [$master getWidth]
 }
-puts [format "spares: a group is %d cells and a tie, %.2f um wide" \
-  [expr {[llength $members] / 2}] [expr {double($group_width) / $dbu}]]
+puts [format "spares: a group is %d cells, %d inputs and %d tie cells, %.2f um wide" \
+  [expr {[llength $members] / 2}] $inputs $ties [expr {double($group_width) / $dbu}]]
 
 # Find the nets of the spare flops
 # The clock is the self-test's gated clock, closed in the function, and the
@@ -51,18 +62,25 @@ set scan_enable_net [[$block findBTerm scan_en] getNet]
 puts "spares: clock [$clock_net getName], reset [$reset_net getName], scan enable [$scan_enable_net getName]"
 
 # Collect what the groups must avoid
-# Macros with their halos are cut out of the rows already. The notch and
-# every placed cell are kept clear as well.
+# Every placed cell is kept clear. Macros and the notch are kept clear by
+# SPARE_CLEARANCE as well: the channels beside the memories' pin edges hold
+# their wrappers' logic, and the openings at the notch's corner and between
+# the arm and the north-west region carry most of the wires between them, so
+# a group there would crowd the routing where it is tightest.
+set clearance [expr {round($::env(SPARE_CLEARANCE) * $dbu)}]
 set taken {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
     set box [$inst getBBox]
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set margin [expr {[[$inst getMaster] isBlock] ? $clearance : 0}]
+    lappend taken [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend taken [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
 }
 
 proc is_free {x0 y0 x1 y1} {
@@ -120,11 +138,16 @@ for {set node_y [expr {[$core yMin] + $pitch / 2}]} {$node_y < [$core yMax]} {in
       continue
     }
     lassign $place x y orient
-    set low [odb::dbNet_create $block spare_${group}_low]
     set cells {}
-    set tie_inst [odb::dbInst_create $block $tie spare_${group}_tie]
-    [$tie_inst findITerm L_LO] connect $low
-    lappend cells $tie_inst
+    set lows {}
+    for {set index 0} {$index < $ties} {incr index} {
+      set low [odb::dbNet_create $block spare_${group}_low$index]
+      set tie_inst [odb::dbInst_create $block $tie spare_${group}_tie$index]
+      [$tie_inst findITerm L_LO] connect $low
+      lappend cells $tie_inst
+      lappend lows $low
+    }
+    set tied 0
     foreach {name master} $members {
       set inst [odb::dbInst_create $block $master spare_${group}_$name]
       foreach mterm [$master getMTerms] {
@@ -137,7 +160,10 @@ for {set node_y [expr {[$core yMin] + $pitch / 2}]} {$node_y < [$core yMax]} {in
           RESET_B { [$inst findITerm $pin] connect $reset_net }
           SCE { [$inst findITerm $pin] connect $scan_enable_net }
           SCD { }
-          default { [$inst findITerm $pin] connect $low }
+          default {
+            [$inst findITerm $pin] connect [lindex $lows [expr {$tied / 8}]]
+            incr tied
+          }
         }
       }
       if {[$inst findITerm Q] ne "NULL"} {

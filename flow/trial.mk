@@ -24,7 +24,7 @@ trial-sources: $(TRIAL_DESIGN)
 $(TRIAL_DESIGN): $(DESIGN_RTL) $(TRIAL_PATCH) design.json scripts/copy_design.py
 	rm -rf $(TRIAL_SRC)
 	mkdir -p $(TRIAL_SRC)
-	cp -rp rtl design.json $(TRIAL_SRC)/
+	cp -rp rtl tb design.json $(TRIAL_SRC)/
 	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(TRIAL_SRC) -i $(CURDIR)/$(TRIAL_PATCH)
 	$(PYTHON) scripts/copy_design.py $(TRIAL_SRC) $@
 

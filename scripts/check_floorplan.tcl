@@ -53,6 +53,7 @@ set release_floorplan_utilization 54.0
 set release_routed_utilization 56.9
 set opening_min 100.0
 set macro_clearance_min 20.0
+set test_strip_max 120.0
 set edge_clearance_min 10.0
 set arm_margin_min 25.0
 set strip_min 50.0
@@ -383,6 +384,75 @@ if {[dict size $placed] == [llength $memories] / 4} {
   }
   item "clearances" [expr {[llength $problems] == 0}] \
     "nearest memory (um): [join $report {, }]; edges flush or at least $edge_clearance_min um[expr {$problems eq {} ? "" : "; [join $problems {; }]"}]"
+
+  # Self-test placement
+  # The controller stands in the bottom-row gap beside the register file, and
+  # each wrapper's compare registers in the strip along its memory's pin edge.
+  set controller 0
+  set outside 0
+  set strips {}
+  set far {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set cell [$inst getBBox]
+    if {[string match u_mem_test.* $name]} {
+      incr controller
+      if {[$cell xMin] < [$nn0 xMax] || [$cell xMax] > [$nn1 xMin] || [$cell yMax] > [$nn0 yMax]} {
+        incr outside
+      }
+      continue
+    }
+    if {![regexp {^(u_\w+)\.(check[12]_q|even[12]_q|odd[12]_q|fail_q)} $name -> wrapper]
+        || ![dict exists $placed $wrapper]} {
+      continue
+    }
+    set box [dict get $placed $wrapper]
+    set edge [lindex $memories [expr {[lsearch -exact $memories $wrapper] + 3}]]
+    switch -- $edge {
+      north { set distance [expr {[$cell yMin] - [$box yMax]}] }
+      south { set distance [expr {[$box yMin] - [$cell yMax]}] }
+      east { set distance [expr {[$cell xMin] - [$box xMax]}] }
+      west { set distance [expr {[$box xMin] - [$cell xMax]}] }
+    }
+    set along [expr {$edge in {north south} ? max([$box xMin] - [$cell xMax], [$cell xMin] - [$box xMax], 0) \
+      : max([$box yMin] - [$cell yMax], [$cell yMin] - [$box yMax], 0)}]
+    set distance [expr {max($distance, $along)}]
+    if {![dict exists $strips $wrapper] || $distance > [dict get $strips $wrapper]} {
+      dict set strips $wrapper $distance
+    }
+  }
+  item "self-test controller" [expr {$controller > 0 && $outside == 0}] \
+    "$controller cells of u_mem_test, $outside outside the bottom-row gap"
+
+  # Keep the register port beside its pins
+  # A region that held the controller would keep other cells out of its area.
+  set port_cells 0
+  set port_inside 0
+  foreach inst [$block getInsts] {
+    if {[string match {u_reg_port.*} [string map {\\ {}} [$inst getName]]]} {
+      incr port_cells
+      set cell [$inst getBBox]
+      if {[$cell xMin] >= [$nn0 xMax] && [$cell xMax] <= [$nn1 xMin] && [$cell yMax] <= [$nn0 yMax]} {
+        incr port_inside
+      }
+    }
+  }
+  item "register port" [expr {$port_cells > 0 && 2 * $port_inside >= $port_cells}] \
+    "$port_inside of $port_cells cells of u_reg_port in the bottom-row gap, at least half"
+  set report {}
+  foreach {wrapper cell orient edge} $memories {
+    if {![dict exists $strips $wrapper]} {
+      lappend far "$wrapper has no compare registers"
+      continue
+    }
+    set distance [um [dict get $strips $wrapper]]
+    lappend report [format "%s %.0f" $wrapper $distance]
+    if {$distance > $test_strip_max} {
+      lappend far $wrapper
+    }
+  }
+  item "self-test at pin rows" [expr {[llength $far] == 0}] \
+    "farthest compare register from its memory's pin edge (um): [join $report {, }]; at most $test_strip_max um[expr {$far eq {} ? "" : "; [join $far {, }]"}]"
 }
 
 # Pins by interface

@@ -32,6 +32,7 @@ STEPS = [
     ("utilization over the L and floorplan targets", ["make", "check_floorplan_final"], False),
     ("hand-off views, abstract against release 1.1", ["make", "handoff"], False),
     ("scan chain table of the specification", ["make", "check_scan_chains"], False),
+    ("spare cell table of the integration notes", ["make", "check_spare_cells"], False),
 ]
 
 log_dir = pathlib.Path("build/signoff-steps")
