@@ -22,6 +22,13 @@ module mwf_reset_sync (
     end
 
     // Hand the pin straight through in test mode
-    assign rst_n_out = scan_mode ? rst_n_in : second_q;
+    // The bypass is a cell of its own, so that synthesis can't fold the pin into the functional reset,
+    // where the pin would reach the reset tree beside the synchronizer.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (second_q),
+        .A1 (rst_n_in),
+        .S  (scan_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule
