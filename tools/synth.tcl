@@ -49,6 +49,11 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 puts "synth: [llength $clock_gates] clock gates in the RTL"
 set_dont_touch $clock_gates
 
+# Keep the reset synchronizers' test bypass as placed
+set bypass_muxes [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
+puts "synth: [llength $bypass_muxes] reset bypass multiplexers in the RTL"
+set_dont_touch $bypass_muxes
+
 # Note the units
 set units {}
 foreach cell [get_cells *] {
