@@ -424,15 +424,16 @@ Spare cells
 
 Revision 2.0 adds groups of spare cells so that a later fix can be made in
 the metal layers alone. About 1% of the standard cells are spares, in groups
-of ten placed on a grid of about 200 um over the L's standard-cell rows,
-outside the macro halos and the notch. Each group holds the cells that
-ECO 1 needed: a resettable scan flop, ``and2``, ``or2``, ``nand2``, ``nor2``,
-``nor2b`` (a nor2 with one inverted input), two inverters and a buffer.
-Each cell is named ``spare_<group>_<cell>``.
+placed on a grid of 250 um over the L's standard-cell rows, 40 um clear of
+every memory and of the notch. Each group holds the cells that ECO 1 needed:
+a resettable scan flop, ``and2``, ``or2``, ``nand2``, ``nor2``, ``nor2b`` (a
+nor2 with one inverted input), two inverters and a buffer, and two tie
+cells. Each cell is named ``spare_<group>_<cell>``.
 
 The groups are placed after the macros and before global placement, and
-fixed. Their logic inputs are tied low through tie cells and their outputs
-are open. A spare flop is an ordinary scan flop to every check: its clock
+fixed. Their fourteen logic inputs are tied low through the two tie cells,
+at most eight on each, so that no repair buffers a tie net, and their
+outputs are open. A spare flop is an ordinary scan flop to every check: its clock
 comes from the self-test's gated clock, which is closed in the function, so
 it costs no functional clock power and counts as gated; its scan enable is
 ``scan_en``; it is stitched into a ``clk`` chain; its D input is tied low

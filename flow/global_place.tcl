@@ -133,11 +133,23 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Move each wrapper's compare to its memory's pin row
 # The compare reads the read data registers at the pins, but its expected-word
-# registers and fail flag are pulled toward the controller. They are moved to
-# the read data registers' centre, and legalization finds them room there.
-# The broadcast registers of the distant wrappers stay where they are, since a
-# source right at the pins would need more delay cells for hold.
+# registers and fail flag are pulled toward the controller, and the read data
+# registers toward their readers. The compare registers are moved to the
+# strip just outside the pin edge, at the read data registers' centre along
+# it, and legalization finds them room there. The broadcast registers of the
+# distant wrappers stay where they are, since a source right at the pins
+# would need more delay cells for hold.
+set strip_offset [expr {round(($::env(MACRO_HALO) + $::env(TEST_STRIP_OFFSET)) * $dbu)}]
 foreach wrapper {u_smp_buf0 u_smp_buf1 u_cov_yy0 u_cov_yy1 u_cov_nn0 u_cov_nn1 u_wgt_bank u_eig_bank} {
+  set macro [find_macro $wrapper]
+  set box [$macro getBBox]
+  set pins [odb::Rect]
+  $pins mergeInit
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      $pins merge [$iterm getBBox]
+    }
+  }
   set read_x 0
   set read_y 0
   set reads 0
@@ -156,10 +168,22 @@ foreach wrapper {u_smp_buf0 u_smp_buf1 u_cov_yy0 u_cov_yy1 u_cov_nn0 u_cov_nn1 u
   if {$reads == 0 || [llength $compare] == 0} {
     error "$wrapper has $reads read data registers and [llength $compare] compare registers"
   }
-  foreach inst $compare {
-    $inst setLocation [expr {$read_x / $reads}] [expr {$read_y / $reads}]
+  set along_x [expr {min(max($read_x / $reads, [$box xMin]), [$box xMax])}]
+  set along_y [expr {min(max($read_y / $reads, [$box yMin]), [$box yMax])}]
+  if {[$pins yMax] == [$box yMax] && [$pins dy] < [$box dy] / 10} {
+    set target [list $along_x [expr {[$box yMax] + $strip_offset}]]
+  } elseif {[$pins yMin] == [$box yMin] && [$pins dy] < [$box dy] / 10} {
+    set target [list $along_x [expr {[$box yMin] - $strip_offset}]]
+  } elseif {[$pins xMax] == [$box xMax] && [$pins dx] < [$box dx] / 10} {
+    set target [list [expr {[$box xMax] + $strip_offset}] $along_y]
+  } else {
+    error "$wrapper has its pins on no single edge"
   }
-  puts "$wrapper: [llength $compare] compare registers moved to its $reads read data registers"
+  foreach inst $compare {
+    $inst setLocation {*}$target
+  }
+  puts [format "%s: %d compare registers moved to %.1f %.1f, beside its pin edge" $wrapper [llength $compare] \
+    [expr {double([lindex $target 0]) / $dbu}] [expr {double([lindex $target 1]) / $dbu}]]
 }
 
 foreach {first second} $sync_pairs {
