@@ -62,16 +62,16 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=partial",
+      "+test=partial +then=memtest_reset",
       "+test=idle +then=idle_start",
       "+test=reset_core",
       "+test=reset_reg +then=short_reset",
       "+test=stream +then=release_edge",
       "+test=collide +then=merge",
-      "+test=regs",
+      "+test=regs +then=memtest",
       "+test=onset +then=settled",
       "+test=queue",
-      "+test=loud",
+      "+test=loud +then=memtest_frames",
       "+test=vectors"
     ]
   },

@@ -179,21 +179,42 @@ name = "settled_weight_word"
 build = "python3 -c \"p='tests/cases/settled.weights.hex'; s=open(p).read().split(chr(10)); s[-2]=format(int(s[-2],16)^1,'016x'); open(p,'w').write(chr(10).join(s))\""
 fails = "bench:run/test=onset,then=settled"
 
+# A self-test compare taken one cycle early fails the 512-word memories of a clean test.
+[[fault]]
+patch = "tests/faults/memtest_compare_early.patch"
+fails = "bench:run/test=regs,then=memtest"
+
+# Sample buffers accessed in the upper half of the sweep wrap onto their lower half and fail a clean test.
+[[fault]]
+patch = "tests/faults/memtest_upper_half_access.patch"
+fails = "bench:run/test=regs,then=memtest"
+
+# Weight valid flags kept at START let a read in the self-test return a word of the bank.
+[[fault]]
+patch = "tests/faults/memtest_flags_kept.patch"
+fails = "bench:run/test=loud,then=memtest_frames"
+
+# smp_ready that ignores the self-test's hold takes the beats offered during the test.
+[[fault]]
+patch = "tests/faults/memtest_ready_high.patch"
+fails = "bench:run/test=partial,then=memtest_reset"
+
 # FRAMES.UPDATED held at 0xFFFF breaks the counter proof.
 [[fault]]
 patch = "tests/faults/frames_saturate.patch"
 command = "make formal"
 says = "FORMAL FAIL counters prove"
 
-# Unit clock gates and the long counter runs, with monitors bound to the kit's clock gate cell.
-# The mutant runs flatten the design and lose its internal names, so the monitors follow the cell
-# instances, which keep theirs. These runs are not part of the bench check that a fault entry reruns,
-# so the patches update_gate_open, capture_test_enable, dropped_wraps, aborted_wraps and
-# idle_update_pulse in tests/faults are applied to a copy and these runs repeated by hand.
+# Unit clock gates, the long counter runs and faulty memories, with monitors bound to the kit's clock
+# gate cell and SRAM model. The mutant runs flatten the design and lose its internal names, so the
+# monitors follow the cell instances, which keep theirs. These runs are not part of the bench check that
+# a fault entry reruns, so the patches update_gate_open, capture_test_enable, dropped_wraps,
+# aborted_wraps, idle_update_pulse and memtest_fail_not_sticky in tests/faults are applied to a copy
+# and these runs repeated by hand.
 [[extra_bench]]
 top = "mwf_engine_tb"
-files = ["tb/mwf_engine_tb.sv", "tb/mwf_unit_clocks.sv"]
-plusargs = ["+test=gates", "+test=idle_after", "+test=dropped", "+test=aborted"]
+files = ["tb/mwf_engine_tb.sv", "tb/mwf_unit_clocks.sv", "tb/mwf_memory_watch.sv"]
+plusargs = ["+test=gates", "+test=idle_after", "+test=dropped", "+test=aborted", "+test=memtest_faults"]
 
 # Outline frozen with the RTL: the die's bounding box, less the notch at the northeast
 [[goal]]

@@ -35,6 +35,7 @@ module mwf_engine_tb;
   localparam logic [7:0] RegStatus = 8'h05;
   localparam logic [7:0] RegFrames = 8'h06;
   localparam logic [7:0] RegErrors = 8'h07;
+  localparam logic [7:0] RegMemtest = 8'h08;
   localparam logic [31:0] IdValue = 32'h4D57_4631;
   localparam logic [31:0] StatusBusy = 32'h01;
   localparam logic [31:0] StatusSolving = 32'h02;
@@ -45,16 +46,31 @@ module mwf_engine_tb;
   localparam logic [31:0] StatusAll = 32'h3f;
   localparam logic [63:0] UnitWord = 64'h0000_0000_0010_0000;
 
+  // Memory self-test
+  localparam logic [31:0] MemtestRunning = 32'h1;
+  localparam logic [31:0] MemtestDone = 32'h2;
+  localparam int MemtestAccesses = 10240;
+  localparam int MemtestLimit = 10300;
+  localparam int Memories = 8;
+  localparam string MemoryNames [Memories] = '{
+    "u_smp_buf0", "u_smp_buf1", "u_cov_yy0", "u_cov_yy1", "u_cov_nn0", "u_cov_nn1", "u_wgt_bank", "u_eig_bank"
+  };
+  localparam int MemoryWords [Memories] = '{256, 256, 512, 512, 512, 512, 512, 256};
+  localparam int MemoryBits [Memories] = '{32, 32, 64, 64, 64, 64, 64, 64};
+  localparam int FaultStuck = 1;
+  localparam int FaultAlias = 2;
+  localparam int FaultBridge = 3;
+
   // Runs
-  localparam int Tests = 21;
+  localparam int Tests = 25;
   localparam string TestNames [Tests] = '{
     "workload", "partial", "idle", "reset_core", "reset_reg", "stream", "collide", "regs", "onset", "queue",
     "loud", "vectors", "idle_after", "settled", "merge", "dropped", "aborted", "gates", "idle_start",
-    "short_reset", "release_edge"
+    "short_reset", "release_edge", "memtest", "memtest_faults", "memtest_frames", "memtest_reset"
   };
   localparam int TestCycles [Tests] = '{
     260000, 340000, 30000, 180000, 110000, 120000, 180000, 150000, 180000, 180000, 180000, 240000,
-    140000, 500000, 150000, 300000, 300000, 80000, 120000, 30000, 60000
+    140000, 500000, 150000, 300000, 300000, 80000, 120000, 30000, 60000, 80000, 240000, 160000, 90000
   };
 
   string test;
@@ -215,6 +231,46 @@ module mwf_engine_tb;
   // Set while the process of the later tests runs one
   bit later_running = 1'b0;
 
+  // Set while the process of the self-test runs one
+  bit memory_running = 1'b0;
+
+  // Self-test state: edge S of the running test (Never before the first START after rst_n), and the port
+  // flags around S. The port takes reg_req into a register at the edge that starts a transfer and raises its
+  // request at the next clk_reg edge, so the bench counts an access from that edge (the transfer's base edge).
+  int memtest_edge = Never;
+  bit memtest_hold = 1'b0;
+  int access_offset = -1;
+  bit start_watch = 1'b0;
+  int start_seen_edge = Never;
+  int transfer_base_edge = 0;
+  int last_ready_edge = -1;
+  int last_beat_edge = -1;
+  int last_update_edge = -1;
+
+  // DONE lies after edge S + done_after and at or before S + done_by, over the tests of equal length
+  int done_after = 0;
+  int done_by = Never;
+
+  // Memory watches bound to the SRAM model: faults to plant and the self-test's trace at the pins
+  int memory_watches [Memories];
+  int memory_watch_unknown = 0;
+  bit memory_log_on = 1'b0;
+  int memory_log_round = 0;
+  int memory_check_round = 0;
+  int memory_reports = 0;
+  int memory_complete [Memories];
+  int memory_errors [Memories];
+  int solid_last_edge [Memories];
+  int checker_read_edge [Memories];
+  int fault_kind = 0;
+  int fault_memory = -1;
+  int fault_address = 0;
+  int fault_other = 0;
+  int fault_bit = 0;
+  logic fault_value = 1'b0;
+  int bridge_changes = 0;
+  int bridge_first_edge = Never;
+
   // Reset history
   real core_fall_time = -1000.0;
   real core_rise_time = -1000.0;
@@ -235,7 +291,7 @@ module mwf_engine_tb;
   int first_taken_edge = -1;
 
   // Read kinds: a word of either of two sets, one word of a group version, or part of a group read
-  typedef enum {ReadWord, ReadVersionWord, ReadGroup} read_kind_t;
+  typedef enum {ReadWord, ReadVersionWord, ReadGroup, ReadAroundStart} read_kind_t;
 
   typedef struct {
     logic [8:0] address;
@@ -401,8 +457,10 @@ module mwf_engine_tb;
     if (!reg_req)
       transfer_start_time = -1.0;
     else if (transfer_start_time < 0.0 && reg_ack !== 1'b1 && rst_n && rst_reg_n
-             && reg_edges + 1 >= register_ready_edge())
+             && reg_edges + 1 >= register_ready_edge()) begin
       transfer_start_time = $realtime;
+      transfer_base_edge = clk_edges + int'($floor(($realtime + RegisterPeriod - clk_rise_time) / period_ns));
+    end
   end
 
   logic [3:0] core_flags_seen = 4'b0;
@@ -510,6 +568,28 @@ module mwf_engine_tb;
     if (!scan_mode && scan_out !== 9'd0)
       fail($sformatf("scan_out is %03h with scan_mode low", scan_out));
 
+    // Find edge S, where smp_ready falls with no beat taken
+    if (start_watch && rst_n && ready_seen && smp_ready === 1'b0 && !smp_valid) begin
+      start_seen_edge = clk_edges;
+      start_watch = 1'b0;
+      memtest_edge = clk_edges;
+      memtest_hold = 1'b1;
+    end
+    if (smp_valid && ready_seen && rst_n)
+      last_beat_edge = clk_edges;
+    if (smp_ready === 1'b1)
+      last_ready_edge = clk_edges;
+    if (wgt_update === 1'b1)
+      last_update_edge = clk_edges;
+
+    // Check the ports from edge S until the core reset
+    if (memtest_hold && rst_n && clk_edges >= memtest_edge) begin
+      if (smp_ready !== 1'b0)
+        fail($sformatf("smp_ready high at edge S+%0d of the self-test", clk_edges - memtest_edge));
+      if (wgt_update !== 1'b0)
+        fail($sformatf("wgt_update at edge S+%0d of the self-test", clk_edges - memtest_edge));
+    end
+
     // Check the input rate after every taken beat
     if (smp_valid && ready_seen && rst_n)
       quiet_until = clk_edges + 2;
@@ -558,6 +638,7 @@ module mwf_engine_tb;
         case (request.kind)
           ReadWord: check_read(request);
           ReadVersionWord: check_version_word(request);
+          ReadAroundStart: check_start_read(request);
           default: collect_group(request);
         endcase
       end
@@ -629,6 +710,23 @@ module mwf_engine_tb;
                        word_name(request.address)));
       word_reads_old++;
     end
+  endfunction
+
+  int start_reads_before = 0;
+  int start_reads_after = 0;
+
+  // A read taken before edge S returns its word, and one taken at S or later the default word
+  function automatic void check_start_read(input read_t request);
+    bit after_start = request.request_edge >= memtest_edge;
+    logic [63:0] expected = after_start ? default_word(request.address) : request.first;
+    if (after_start)
+      start_reads_after++;
+    else
+      start_reads_before++;
+    if (wgt_rdata !== expected)
+      fail($sformatf("%s read at edge %s%0d gives %016h, expected %016h", word_name(request.address),
+                     after_start ? "S+" : "S-", after_start ? request.request_edge - memtest_edge
+                     : memtest_edge - request.request_edge, wgt_rdata, expected));
   endfunction
 
   // Gather the four words of a group read and check them as one version
@@ -757,6 +855,10 @@ module mwf_engine_tb;
   task automatic core_reset_assert();
     note_core_fall();
     rst_n = 1'b0;
+    memtest_edge = Never;
+    memtest_hold = 1'b0;
+    start_watch = 1'b0;
+    memory_log_on = 1'b0;
     reads.delete();
     ready_seen = 1'b0;
     core_ready_edge = Never;
@@ -828,6 +930,10 @@ module mwf_engine_tb;
     reg_fall_time = $realtime;
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
+    memtest_edge = Never;
+    memtest_hold = 1'b0;
+    start_watch = 1'b0;
+    memory_log_on = 1'b0;
     core_ready_edge = Never;
     reg_ready_core = Never;
     reg_ready_port = Never;
@@ -1895,6 +2001,7 @@ module mwf_engine_tb;
     register_expect(RegFloor, 32'h100, "FLOOR reset value");
     register_expect(RegFrames, 32'h0, "FRAMES reset value");
     register_expect(RegErrors, 32'h0, "ERRORS reset value");
+    register_expect(RegMemtest, 32'h0, "MEMTEST reset value");
     wait_clear();
     register_expect(RegStatus, 32'h0, "STATUS after the clear phase");
 
@@ -1930,14 +2037,18 @@ module mwf_engine_tb;
     register_expect(RegFrames, 32'h0, "FRAMES after a write");
 
     // Write and read every unmapped address
-    for (int a = 8; a < 256; a++) begin
+    for (int a = RegMemtest + 1; a < 256; a++) begin
       register_write(8'(a), 32'hffff_ffff);
       register_expect(8'(a), 32'h0, "unmapped address");
     end
     for (int r = 0; r < 4; r++)
       register_expect(RegCtrl + 8'(r), values[r], "RW registers after unmapped writes");
     register_expect(RegId, IdValue, "ID after unmapped writes");
-    note("unmapped addresses 08 to ff checked");
+    note("unmapped addresses 09 to ff checked");
+
+    // A write to MEMTEST with START clear changes nothing
+    register_write(RegMemtest, 32'hffff_fffe);
+    register_expect(RegMemtest, 32'h0, "MEMTEST after a write with START clear");
 
     // Count strays and an abort, then clear ERRORS with any data
     configure();
@@ -2762,6 +2873,560 @@ module mwf_engine_tb;
     expect_configuration("configuration after a frame start at the release");
   endtask
 
+  // Memory self-test
+
+  bit watched = 1'b0;
+
+  // Check the memory watches: the main bench has none, the extra bench one on each memory
+  task automatic check_memory_watches(input bit required = 1'b0);
+    int total = memory_watch_unknown;
+    for (int m = 0; m < Memories; m++)
+      total += memory_watches[m];
+    watched = total != 0;
+    if (!watched) begin
+      if (required)
+        fail("this test needs the memory watches of the extra bench");
+      note("no memory watch in this bench, so the accesses at the memories' pins go unchecked");
+      return;
+    end
+    for (int m = 0; m < Memories; m++)
+      if (memory_watches[m] != 1)
+        fail($sformatf("%0d memory watches bound to %s, expected 1", memory_watches[m], MemoryNames[m]));
+    if (memory_watch_unknown != 0)
+      fail($sformatf("%0d memory watches bound to an SRAM model of no known memory", memory_watch_unknown));
+    note("one memory watch bound to each of the eight memories");
+  endtask
+
+  task automatic wait_edge(input int edge_number);
+    while (clk_edges < edge_number)
+      tick();
+  endtask
+
+  // Edge of the access of a transfer raised now, or one clk_reg period later, from a clk_reg drive point
+  function automatic int next_access_edge(input int later = 0);
+    real base_time = reg_edge_time + (2 + later) * RegisterPeriod;
+    return clk_edges + int'($floor((base_time - clk_rise_time) / period_ns)) + access_offset;
+  endfunction
+
+  // Wait at the clk_reg drive points until a transfer raised now performs its access at an edge or later,
+  // or at the reachable edge nearest to it
+  task automatic wait_access_edge(input int edge_number, input bit nearest = 1'b0);
+    while (next_access_edge(1) < edge_number)
+      tick_reg();
+    if (next_access_edge() >= edge_number)
+      return;
+    if (nearest && edge_number - next_access_edge() < next_access_edge(1) - edge_number)
+      return;
+    tick_reg();
+  endtask
+
+  // Write START and find edge S, where smp_ready falls with no beat offered, or else from the transfer's
+  // start and the access offset measured at an earlier START. With begins clear a test is running and
+  // the write must change nothing.
+  task automatic memtest_start(input string label, input bit begins = 1'b1);
+    logic [31:0] data;
+    int offset;
+    int start_edge;
+    if (begins) begin
+      start_seen_edge = Never;
+      start_watch = 1'b1;
+      for (int m = 0; m < Memories; m++) begin
+        solid_last_edge[m] = -1;
+        checker_read_edge[m] = Never;
+      end
+      bridge_changes = 0;
+      bridge_first_edge = Never;
+      memory_log_round++;
+      memory_log_on = 1'b1;
+    end
+    register_raise(1'b1, RegMemtest, {31'($urandom), 1'b1});
+    register_wait_ack(data);
+    start_edge = transfer_base_edge;
+    start_watch = 1'b0;
+    if (begins) begin
+      if (start_seen_edge != Never) begin
+        offset = start_seen_edge - start_edge;
+        if (access_offset < 0) begin
+          access_offset = offset;
+          note($sformatf("register accesses are performed %0d clk edges after the clk_reg edge that follows a transfer's start",
+                         offset));
+        end else if (offset != access_offset) begin
+          fail($sformatf("START performed %0d clk edges after its transfer's base edge, %0d at the first START",
+                         offset, access_offset));
+        end
+      end else begin
+        if (access_offset < 0)
+          fail("smp_ready did not fall at START, and no earlier START gave the access offset, so edge S is unknown");
+        memtest_edge = start_edge + access_offset;
+        memtest_hold = 1'b1;
+        if (last_ready_edge >= memtest_edge)
+          fail($sformatf("smp_ready high at edge S+%0d of the self-test", last_ready_edge - memtest_edge));
+        if (last_beat_edge > memtest_edge)
+          fail($sformatf("beat taken at edge S+%0d of the self-test", last_beat_edge - memtest_edge));
+        if (last_update_edge >= memtest_edge)
+          fail($sformatf("wgt_update at edge S+%0d of the self-test", last_update_edge - memtest_edge));
+      end
+      note($sformatf("%s: START performed at edge %0d (S)", label, memtest_edge));
+    end else begin
+      note($sformatf("%s: START written at edge S+%0d", label, start_edge + access_offset - memtest_edge));
+    end
+    register_close(data);
+  endtask
+
+  // Read MEMTEST and give the edge of the access
+  task automatic memtest_read(output logic [31:0] data, output int access_edge);
+    register_read(RegMemtest, data);
+    access_edge = transfer_base_edge + access_offset;
+  endtask
+
+  // Check a value of MEMTEST read from edge S on: RUNNING or DONE, FAIL the OR of MEM_FAIL, and only the
+  // failing memories' bits, all of them once DONE is set
+  function automatic void check_memtest(input logic [31:0] data, input logic [7:0] failing, input int access_edge,
+                                        input string label);
+    string where = $sformatf("%s: MEMTEST %08h at edge S+%0d", label, data, access_edge - memtest_edge);
+    if ((data & ~32'h0000_ff07) != 0)
+      fail($sformatf("%s has unused bits set", where));
+    if (data[0] == data[1])
+      fail($sformatf("%s, expected exactly one of RUNNING and DONE", where));
+    if (data[2] != |data[15:8])
+      fail($sformatf("%s, FAIL is not the OR of MEM_FAIL", where));
+    if ((data[15:8] & ~failing) != 0)
+      fail($sformatf("%s, MEM_FAIL names a memory with no fault (faulty %02h)", where, failing));
+    if (data[1] && data[15:8] != failing)
+      fail($sformatf("%s, expected MEM_FAIL %02h at DONE", where, failing));
+    if (data[1] && access_edge - memtest_edge < MemtestAccesses)
+      fail($sformatf("%s, DONE before 10,240 accesses could be made", where));
+  endfunction
+
+  // Wait for DONE with progress reads, check MEMTEST on the way and the accesses at the memories' pins.
+  // A plain test has no read in flight at S, so its length must equal that of the plain tests before it.
+  task automatic memtest_finish(input string label, input logic [7:0] failing, input bit plain,
+                                output int done_edge);
+    logic [31:0] data;
+    logic [7:0] seen = 8'h0;
+    int access;
+    int running_to = 0;
+    int target;
+    int polls = 0;
+    int reports;
+
+    // Read MEMTEST every 2,500 cycles while the test runs
+    for (int mark = 2500; mark < MemtestAccesses; mark += 2500) begin
+      if (next_access_edge() >= memtest_edge + mark)
+        continue;
+      wait_access_edge(memtest_edge + mark);
+      memtest_read(data, access);
+      check_memtest(data, failing, access, label);
+      if ((seen & ~data[15:8]) != 0)
+        fail($sformatf("%s: MEM_FAIL %02h at edge S+%0d after %02h", label, data[15:8], access - memtest_edge,
+                       seen));
+      seen = data[15:8];
+      running_to = access - memtest_edge;
+      note($sformatf("%s: MEMTEST %08h at edge S+%0d", label, data, running_to));
+    end
+
+    // Poll from the middle of the window that the plain tests left, or from the last access
+    if (plain && done_by != Never)
+      target = memtest_edge + (done_after + done_by + 1) / 2;
+    else
+      target = memtest_edge + MemtestAccesses;
+    wait_access_edge(target, 1'b1);
+    forever begin
+      memtest_read(data, access);
+      polls++;
+      check_memtest(data, failing, access, label);
+      if ((seen & ~data[15:8]) != 0)
+        fail($sformatf("%s: MEM_FAIL %02h at edge S+%0d after %02h", label, data[15:8], access - memtest_edge,
+                       seen));
+      seen = data[15:8];
+      if (data[1])
+        break;
+      running_to = access - memtest_edge;
+      if (running_to >= MemtestLimit)
+        fail($sformatf("%s: RUNNING still set at edge S+%0d, beyond %0d", label, running_to, MemtestLimit));
+      if (polls > 40)
+        fail($sformatf("%s: DONE not seen in %0d reads", label, polls));
+    end
+    done_edge = access - memtest_edge;
+    note($sformatf("%s: MEMTEST %08h, DONE rose after edge S+%0d and by S+%0d", label, data, running_to, done_edge));
+
+    // Keep one window for the plain tests of the run
+    if (plain) begin
+      if (running_to >= done_by || done_edge <= done_after)
+        fail($sformatf("%s: DONE after S+%0d and by S+%0d, earlier tests after S+%0d and by S+%0d", label,
+                       running_to, done_edge, done_after, done_by));
+      if (running_to > done_after)
+        done_after = running_to;
+      if (done_edge < done_by)
+        done_by = done_edge;
+    end
+
+    // Check the accesses of every memory
+    memory_log_on = 1'b0;
+    if (!watched)
+      return;
+    reports = memory_reports;
+    memory_check_round++;
+    tick();
+    if (memory_reports != reports + Memories)
+      fail($sformatf("%0d of %0d memory watches reported", memory_reports - reports, Memories));
+    for (int m = 0; m < Memories; m++)
+      if (memory_errors[m] != 0 || memory_complete[m] != MemoryWords[m])
+        fail($sformatf("%s: %s took March C- whole at %0d of %0d addresses, %0d out of order", label,
+                       MemoryNames[m], memory_complete[m], MemoryWords[m], memory_errors[m]));
+    note($sformatf("%s: every address of the eight memories saw the 20 accesses of March C- in order", label));
+  endtask
+
+  // Plant a fault in one memory model, for the watch bound to it
+  task automatic plant_fault(input int kind, input int memory, input int address, input int other, input int bit_index,
+                             input logic value);
+    fault_memory = memory;
+    fault_address = address;
+    fault_other = other;
+    fault_bit = bit_index;
+    fault_value = value;
+    fault_kind = kind;
+  endtask
+
+  // Clean test, START after DONE, START while RUNNING, rst_reg_n in mid-test
+  task automatic test_memtest();
+    int done_edge;
+    int base = update_count;
+    start_run();
+    check_memory_watches();
+    done_after = 0;
+    done_by = Never;
+    register_expect(RegMemtest, 32'h0, "MEMTEST reset value");
+    wait_clear();
+    register_expect(RegStatus, 32'h0, "STATUS before the self-test");
+
+    // A write with START clear changes nothing
+    register_write(RegMemtest, 32'hffff_fffe);
+    register_expect(RegMemtest, 32'h0, "MEMTEST after a write with START clear");
+    tick(20);
+    if (smp_ready !== 1'b1)
+      fail("smp_ready low after a write of MEMTEST with START clear");
+
+    // Clean test
+    memtest_start("clean test");
+    register_expect(RegMemtest, MemtestRunning, "MEMTEST after START");
+    register_expect(RegStatus, 32'h0, "STATUS in the self-test");
+    register_expect(RegErrors, 32'h0, "ERRORS in the self-test");
+    memtest_finish("clean test", 8'h00, 1'b1, done_edge);
+    register_expect(RegMemtest, MemtestDone, "MEMTEST after the clean test");
+    register_expect(RegStatus, 32'h0, "STATUS after the clean test");
+    register_expect(RegErrors, 32'h0, "ERRORS after the clean test");
+    read_set(-1, "weights after the clean test");
+
+    // START after DONE runs the test again, and a START or a write of 0 while it runs changes nothing
+    memtest_start("second test");
+    register_expect(RegMemtest, MemtestRunning, "MEMTEST after a START that follows DONE");
+    wait_edge(memtest_edge + 3000);
+    register_write(RegMemtest, 32'h0);
+    register_expect(RegMemtest, MemtestRunning, "MEMTEST after a write of 0 while RUNNING");
+    memtest_start("second test, START while RUNNING", 1'b0);
+    register_expect(RegMemtest, MemtestRunning, "MEMTEST after a START while RUNNING");
+    memtest_finish("second test", 8'h00, 1'b1, done_edge);
+    register_expect(RegMemtest, MemtestDone, "MEMTEST after the second test");
+
+    // rst_reg_n in mid-test
+    memtest_start("third test");
+    wait_edge(memtest_edge + 4000);
+    register_reset_assert();
+    note("rst_reg_n asserted in the self-test");
+    tick_reg(3);
+    register_reset_release();
+    register_expect(RegMemtest, MemtestRunning, "MEMTEST after rst_reg_n in the self-test");
+    memtest_finish("third test", 8'h00, 1'b1, done_edge);
+    register_expect(RegMemtest, MemtestDone, "MEMTEST after the third test");
+    register_expect(RegStatus, 32'h0, "STATUS after the third test");
+    register_expect(RegErrors, 32'h0, "ERRORS after the third test");
+
+    // Edges from S to the first access that reads DONE
+    $display("FIGURE memtest_cycles %0d", done_by);
+    note($sformatf("DONE rises after edge S+%0d and by S+%0d in each of the three tests", done_after, done_by));
+
+    // rst_n clears MEMTEST and frees the sample stream
+    core_reset_assert();
+    tick(3);
+    core_reset_release();
+    register_expect(RegMemtest, 32'h0, "MEMTEST after rst_n");
+    wait_clear();
+    register_expect(RegStatus, 32'h0, "STATUS after rst_n");
+    register_expect(RegErrors, 32'h0, "ERRORS after rst_n");
+    read_set(-1, "weights after rst_n");
+    if (update_count != base)
+      fail("wgt_update without frames");
+  endtask
+
+  // Stuck bits in each memory in turn, two aliased addresses and two bridged bits
+  task automatic test_memtest_faults();
+    logic [31:0] data;
+    string label;
+    int done_edge;
+    int memory;
+    int address;
+    int other;
+    int bit_index;
+    int access;
+    start_run();
+    check_memory_watches(1'b1);
+    done_after = 0;
+    done_by = Never;
+    wait_clear();
+
+    // One bit stuck at 0 and one at 1 in each memory
+    for (int m = 0; m < Memories; m++) begin
+      for (int value = 0; value < 2; value++) begin
+        address = $urandom_range(MemoryWords[m] - 1, 0);
+        bit_index = $urandom_range(MemoryBits[m] - 1, 0);
+        label = $sformatf("%s bit %0d of word %03h stuck at %0d", MemoryNames[m], bit_index, address, value);
+        plant_fault(FaultStuck, m, address, 0, bit_index, 1'(value));
+        memtest_start(label);
+        register_expect(RegMemtest, MemtestRunning, $sformatf("%s: MEMTEST after START", label));
+        memtest_finish(label, 8'(1 << m), 1'b1, done_edge);
+        plant_fault(0, -1, 0, 0, 0, 1'b0);
+      end
+    end
+
+    // Two aliased addresses: a write to either writes both
+    memory = $urandom_range(Memories - 1, 0);
+    address = $urandom_range(MemoryWords[memory] - 1, 0);
+    other = address ^ $urandom_range(MemoryWords[memory] - 1, 1);
+    label = $sformatf("%s words %03h and %03h aliased", MemoryNames[memory], address, other);
+    plant_fault(FaultAlias, memory, address, other, 0, 1'b0);
+    memtest_start(label);
+    memtest_finish(label, 8'(1 << memory), 1'b1, done_edge);
+    plant_fault(0, -1, 0, 0, 0, 1'b0);
+
+    // Two bridged bits, which the solid background cannot find
+    memory = $urandom_range(Memories - 1, 0);
+    bit_index = $urandom_range(MemoryBits[memory] - 2, 0);
+    label = $sformatf("%s bits %0d and %0d wired-AND on write", MemoryNames[memory], bit_index, bit_index + 1);
+    plant_fault(FaultBridge, memory, 0, 0, bit_index, 1'b0);
+    memtest_start(label);
+
+    // Read MEMTEST after the solid background's last read and before the checkerboard's first
+    wait_edge(memtest_edge + MemtestAccesses / 2 + 64);
+    if (solid_last_edge[memory] < 0)
+      fail($sformatf("%s: the solid background has not ended at edge S+%0d", label, clk_edges - memtest_edge));
+    wait_access_edge(solid_last_edge[memory] + 160);
+    memtest_read(data, access);
+    check_memtest(data, 8'(1 << memory), access, label);
+    note($sformatf("%s: MEMTEST %08h at edge S+%0d, after the last solid read at S+%0d", label, data,
+                   access - memtest_edge, solid_last_edge[memory] - memtest_edge));
+    if (data !== MemtestRunning)
+      fail($sformatf("%s: MEMTEST %08h after the solid background, expected RUNNING alone", label, data));
+    memtest_finish(label, 8'(1 << memory), 1'b1, done_edge);
+    note($sformatf("%s: first checkerboard read at edge S+%0d, %0d writes changed by the bridge, the first at S+%0d",
+                   label, checker_read_edge[memory] - memtest_edge, bridge_changes, bridge_first_edge - memtest_edge));
+    if (access >= checker_read_edge[memory])
+      fail($sformatf("%s: the mid-test read at S+%0d came after the first checkerboard read", label,
+                     access - memtest_edge));
+    if (bridge_changes == 0 || bridge_first_edge <= solid_last_edge[memory])
+      fail($sformatf("%s: the bridge changed a word of the solid background or none at all", label));
+    plant_fault(0, -1, 0, 0, 0, 1'b0);
+
+    // rst_n returns the block to use
+    core_reset_assert();
+    tick(3);
+    core_reset_release();
+    register_expect(RegMemtest, 32'h0, "MEMTEST after rst_n");
+    wait_clear();
+    register_expect(RegStatus, 32'h0, "STATUS after the faulty memories");
+    register_expect(RegErrors, 32'h0, "ERRORS after the faulty memories");
+    read_set(-1, "weights after the faulty memories");
+    note($sformatf("18 faults found, DONE after edge S+%0d and by S+%0d in every test", done_after, done_by));
+  endtask
+
+  // Read random words on every cycle, a word of a set before edge S and the default word from S on
+  task automatic read_around_start(input int set);
+    read_t request;
+    while (!reader_stop) begin
+      request.address = 9'($urandom);
+      request.first = set_word(set, int'(request.address));
+      request.second = default_word(int'(request.address));
+      request.ordered = 1'b0;
+      request.kind = ReadAroundStart;
+      request.position = 0;
+      request.old_set = -1;
+      request.new_set = -1;
+      request_read(request);
+    end
+  endtask
+
+  // A test, then the case after a core reset, then START in a frame's solve under reads on every cycle
+  task automatic test_memtest_frames();
+    logic [31:0] status;
+    int done_edge;
+    int base;
+    load_case("short");
+    start_run();
+    check_memory_watches();
+    done_after = 0;
+    done_by = Never;
+    wait_clear();
+    memtest_start("test before the case");
+    memtest_finish("test before the case", 8'h00, 1'b1, done_edge);
+    register_expect(RegStatus, 32'h0, "STATUS after the test before the case");
+    register_expect(RegErrors, 32'h0, "ERRORS after the test before the case");
+
+    // The case after a core reset gives the model's words
+    core_reset_assert();
+    tick(3);
+    core_reset_release();
+    register_expect(RegMemtest, 32'h0, "MEMTEST after rst_n");
+    configure();
+    play_paced();
+    base = update_count;
+    register_expect(RegFrames, {16'(case_sets), 16'(case_frames)}, "FRAMES of the case after the self-test");
+    register_expect(RegErrors, 32'h0, "ERRORS of the case after the self-test");
+
+    // Frame 1's beats again, with reads on every cycle from before its solve and START in the solve
+    start_reads_before = 0;
+    start_reads_after = 0;
+    reader_stop = 1'b0;
+    fork
+      read_around_start(case_sets - 1);
+      begin
+        plan_frame(1, 1'b0, 0);
+        send_plan(1, 0);
+        wait_status(StatusSolving, 200);
+        tick(1500);
+        register_read(RegStatus, status);
+        if ((status & ~StatusPending) != (StatusBusy | StatusSolving))
+          fail($sformatf("STATUS %02h in the solve before START", status));
+        memtest_start("START in a solve");
+        register_expect(RegMemtest, MemtestRunning, "MEMTEST read right after START");
+        register_expect(RegStatus, StatusBusy | StatusSolving, "STATUS in the solve after START");
+        wait_edge(memtest_edge + 200);
+        reader_stop = 1'b1;
+      end
+    join
+    drain_reads();
+    check_reads("reads around START");
+    note($sformatf("reads on every cycle across START: %0d before edge S, %0d from S on", start_reads_before,
+                   start_reads_after));
+    if (start_reads_before == 0 || start_reads_after == 0)
+      fail("reads on one side of edge S only");
+
+    // Transfers during the test work as usual
+    register_write(RegForget, 32'h0000_00a7);
+    register_write(RegLoading, 32'h0012_3456);
+    register_write(RegFloor, 32'h0000_0abc);
+    register_write(RegCtrl, 32'h1);
+    register_expect(RegForget, 32'h0000_00a7, "FORGET written in the self-test");
+    register_expect(RegLoading, 32'h0012_3456, "LOADING written in the self-test");
+    register_expect(RegFloor, 32'h0000_0abc, "FLOOR written in the self-test");
+    register_expect(RegCtrl, 32'h1, "CTRL written in the self-test");
+    register_write(RegErrors, 32'h0);
+    register_expect(RegErrors, 32'h0, "ERRORS cleared in the self-test");
+    memtest_finish("test in a solve", 8'h00, 1'b0, done_edge);
+
+    // The frame runs to its end, and its weights are dropped
+    wait_status_low(StatusBusy | StatusSolving, 1000);
+    register_expect(RegFrames, {16'(case_sets), 16'(case_frames + 1)}, "FRAMES after the frame in the self-test");
+    if (update_count != base)
+      fail("wgt_update for the frame in the self-test");
+    read_set(-1, "weights after the self-test in a solve");
+    register_expect(RegStatus, 32'h0, "STATUS after the frame in the self-test");
+    register_expect(RegErrors, 32'h0, "ERRORS after the frame in the self-test");
+    register_expect(RegMemtest, MemtestDone, "MEMTEST after the frame in the self-test");
+  endtask
+
+  bit beats_stop = 1'b0;
+  int beats_offered = 0;
+
+  // Offer beats, some of them frame starts, each for seven cycles
+  task automatic offer_beats();
+    beats_offered = 0;
+    while (!beats_stop) begin
+      smp_valid = 1'b1;
+      smp_data = noise_data();
+      smp_bin = 6'($urandom);
+      smp_frame_start = beats_offered % 4 == 0;
+      smp_voice = 1'($urandom);
+      beats_offered++;
+      tick(7);
+    end
+    smp_valid = 1'b0;
+  endtask
+
+  // rst_n in mid-test, then START at the edge of a frame-start beat with beats offered through the test
+  task automatic test_memtest_reset();
+    int done_edge;
+    int start_edge;
+    load_case("short");
+    start_run();
+    check_memory_watches();
+    done_after = 0;
+    done_by = Never;
+    configure();
+    wait_clear();
+
+    // rst_n in mid-test, and every port in the first cycle after it
+    memtest_start("test cut by rst_n");
+    wait_edge(memtest_edge + 3000);
+    register_expect(RegMemtest, MemtestRunning, "MEMTEST before rst_n");
+    core_reset_assert();
+    note("rst_n asserted in the self-test");
+    tick(3);
+    core_reset_release();
+    first_cycle_accesses();
+    register_expect(RegMemtest, 32'h0, "MEMTEST after rst_n in the self-test");
+    wait_clear();
+    register_expect(RegStatus, 32'h0, "STATUS after rst_n in the self-test");
+    register_expect(RegFrames, 32'h0, "FRAMES after rst_n in the self-test");
+    register_write(RegErrors, 32'h0);
+    configure();
+
+    // START with a frame-start beat offered for edge S, then beats offered until DONE
+    tick_reg();
+    start_edge = next_access_edge();
+    plan_frame(0, 1'b0, 0);
+    fork
+      memtest_start("START with a frame-start beat");
+      begin
+        wait_edge(start_edge - 1);
+        send_beat(plan[0].data, plan[0].bin, 1'b1, case_voice_of(0));
+        if (sent_edge != start_edge)
+          fail($sformatf("frame-start beat offered for edge S taken at edge S+%0d", sent_edge - start_edge));
+      end
+    join
+    if (memtest_edge != start_edge)
+      fail($sformatf("START performed at edge %0d, the bench placed it at %0d", memtest_edge, start_edge));
+    note("frame-start beat taken at edge S");
+    beats_stop = 1'b0;
+    fork
+      offer_beats();
+      begin
+        register_expect(RegErrors, 32'h0, "ERRORS with beats offered in the self-test");
+        register_expect(RegStatus, 32'h0, "STATUS with beats offered in the self-test");
+        memtest_finish("test with beats offered", 8'h00, 1'b1, done_edge);
+        tick(500);
+        beats_stop = 1'b1;
+      end
+    join
+    note($sformatf("%0d beats offered in the self-test, none taken", beats_offered));
+    register_expect(RegErrors, 32'h0, "ERRORS after beats offered in the self-test");
+    register_expect(RegStatus, 32'h0, "STATUS after beats offered in the self-test");
+    register_expect(RegMemtest, MemtestDone, "MEMTEST after beats offered in the self-test");
+
+    // The core reset discards the partial frame, so the next frame starts in buffer 0 and nothing is aborted
+    core_reset_assert();
+    tick(3);
+    core_reset_release();
+    register_expect(RegMemtest, 32'h0, "MEMTEST after rst_n");
+    configure();
+    wait_clear();
+    plan_frame(0, 1'b0, 0);
+    send_plan(0, 0);
+    wait_updated(1);
+    register_expect(RegStatus, StatusBusy | StatusSolving, "STATUS in the solve of a frame after the self-test");
+    register_expect(RegErrors, 32'h0, "ERRORS after a frame after the self-test");
+    read_set(-1, "weights in the solve of a first frame after the self-test");
+  endtask
+
   // Watchdog
   initial begin : watchdog
     int limit;
@@ -2805,6 +3470,10 @@ module mwf_engine_tb;
         later_running = 1'b1;
         wait (!later_running);
       end
+      "memtest", "memtest_faults", "memtest_frames", "memtest_reset": begin
+        memory_running = 1'b1;
+        wait (!memory_running);
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain_reads();
@@ -2828,6 +3497,20 @@ module mwf_engine_tb;
         default: test_gates();
       endcase
       later_running = 1'b0;
+    end
+  end
+
+  // The self-test runs in a process of its own for the same reason
+  initial begin : memory
+    forever begin
+      wait (memory_running);
+      case (test)
+        "memtest": test_memtest();
+        "memtest_faults": test_memtest_faults();
+        "memtest_frames": test_memtest_frames();
+        default: test_memtest_reset();
+      endcase
+      memory_running = 1'b0;
     end
   end
 
