@@ -10,6 +10,7 @@ include tools/sim.mk
 include flow/flow.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
+include tests/bench.mk
 include flow/route.mk
 include flow/eco.mk
 include flow/trial.mk

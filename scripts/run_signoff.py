@@ -20,15 +20,17 @@ elif os.environ.get("SIGNOFF_RECORD") == "1":
     options.append("--record")
 
 # Steps in order: name, command, whether the rest needs it
+# The own checks run on the routed netlist.
+final_netlist = "build/flow/final.v"
 STEPS = [
     ("layout to GDS", ["make", "final"], True),
     ("sign-off command, every check", ["signoff", "run", "signoff/mwf_engine.toml", *options], False),
-    ("scan shift through all nine chains", ["make", "scan-sim"], False),
-    ("four-state reset simulation", ["make", "xprop"], False),
+    ("scan shift through all nine chains", ["make", "scan-sim", f"SCAN_NETLIST={final_netlist}"], False),
+    ("four-state reset simulation", ["make", "xprop", f"XPROP_NETLIST={final_netlist}"], False),
     ("power runs: sustained, partial load, idle from reset, idle after traffic, self-test",
-     ["make", "power-runs"], False),
-    ("flops behind clock gates", ["make", "gated-share"], False),
-    ("power figures of the power report", ["make", "check-power-figures"], False),
+     ["make", "power-runs", "POWER_STAGE=routed"], False),
+    ("flops behind clock gates", ["make", "gated-share", "POWER_STAGE=routed"], False),
+    ("power figures of the power report", ["make", "check-power-figures", "POWER_STAGE=routed"], False),
     ("utilization over the L and floorplan targets", ["make", "check_floorplan_final"], False),
     ("hand-off views, abstract against release 1.1", ["make", "handoff"], False),
     ("scan chain table of the specification", ["make", "check_scan_chains"], False),

@@ -207,14 +207,49 @@ says = "FORMAL FAIL counters prove"
 
 # Unit clock gates, the long counter runs and faulty memories, with monitors bound to the kit's clock
 # gate cell and SRAM model. The mutant runs flatten the design and lose its internal names, so the
-# monitors follow the cell instances, which keep theirs. These runs are not part of the bench check that
-# a fault entry reruns, so the patches update_gate_open, capture_test_enable, dropped_wraps,
-# aborted_wraps, idle_update_pulse and memtest_fail_not_sticky in tests/faults are applied to a copy
-# and these runs repeated by hand.
+# monitors follow the cell instances, which keep theirs.
 [[extra_bench]]
 top = "mwf_engine_tb"
 files = ["tb/mwf_engine_tb.sv", "tb/mwf_unit_clocks.sv", "tb/mwf_memory_watch.sv"]
 plusargs = ["+test=gates", "+test=idle_after", "+test=dropped", "+test=aborted", "+test=memtest_faults"]
+
+# Faults that only the extra bench shows. The fault check reruns the main bench alone, so each is
+# checked by its extra bench run in the four-state simulator (make extra-bench).
+# The update unit's clock gate held open clocks the lanes while the block is idle.
+[[fault]]
+patch = "tests/faults/update_gate_open.patch"
+command = "make extra-bench EXTRA_TEST=gates"
+says = "BENCH FAIL gates"
+
+# A capture gate whose test enable follows a capture signal is open while scan_en is low.
+[[fault]]
+patch = "tests/faults/capture_test_enable.patch"
+command = "make extra-bench EXTRA_TEST=gates"
+says = "BENCH FAIL gates"
+
+# ERRORS.DROPPED that wraps past 0xFFFF.
+[[fault]]
+patch = "tests/faults/dropped_wraps.patch"
+command = "make extra-bench EXTRA_TEST=dropped"
+says = "BENCH FAIL dropped"
+
+# ERRORS.ABORTED that wraps past 0xFFFF.
+[[fault]]
+patch = "tests/faults/aborted_wraps.patch"
+command = "make extra-bench EXTRA_TEST=aborted"
+says = "BENCH FAIL aborted"
+
+# A free-running count gives a wgt_update pulse while the block is idle.
+[[fault]]
+patch = "tests/faults/idle_update_pulse.patch"
+command = "make extra-bench EXTRA_TEST=idle_after"
+says = "BENCH FAIL idle_after"
+
+# A self-test fail flag that follows each compare loses a failing read before DONE.
+[[fault]]
+patch = "tests/faults/memtest_fail_not_sticky.patch"
+command = "make extra-bench EXTRA_TEST=memtest_faults"
+says = "BENCH FAIL memtest_faults"
 
 # Outline frozen with the RTL: the die's bounding box, less the notch at the northeast
 [[goal]]
