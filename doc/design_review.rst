@@ -12,7 +12,9 @@ Rows R21 to R23 come from a reading of the release 1.0 RTL against
 (record bench-02), whose fixes are part of the RTL from revision 2.0 on.
 Rows R24 to R27 come from a review of the plan of revision 2.0 (memory
 self-test and spare cells), held before its design work with the
-requirements, the plan and the released design at hand.
+requirements, the plan and the released design at hand. Rows R28 and R29
+were found by the sign-off command and the ECO trial on the first 2.0
+layouts.
 Each fix is part of the specification or "Interface". Testbench runs are
 named by their ``+test`` argument.
 
@@ -306,4 +308,25 @@ named by their ``+test`` argument.
        the layout it reads against release 1.x's 54.0% and 56.9%, and keeps
        the 60% ceiling.
      - Floorplan check of the 2.0 layout (``make check_floorplan_final``)
+   * - R28
+     - Synthesis merged a reset synchronizer's test bypass with its output
+       into one gate that also takes the reset pin, so in the functional
+       mode ``rst_n`` reached the reset pins of 1,546 registers beside the
+       synchronizer. The crossing check of the first 2.0 layout failed on
+       it; the release 1.x netlist had the same RTL and a different mapping.
+     - medium
+     - The bypass is a multiplexer cell instantiated in ``mwf_reset_sync``
+       and kept through synthesis.
+     - The crossing check of the sign-off run (every reset crossing listed
+       and structured)
+   * - R29
+     - A spare group's fourteen logic inputs on one tie cell exceed the
+       library's fanout limit of 8, so repair put a buffer on the tie net,
+       and the ECO flow no longer saw the spares behind it as free: the
+       metal-only trial stopped on "no free nor2b spare".
+     - low
+     - Each group ties its fourteen logic inputs through two tie cells, at
+       most eight on each, and the ECO flow follows a tie net through
+       buffers.
+     - The metal-only ECO trial (``make eco-trial``)
 

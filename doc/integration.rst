@@ -10,48 +10,51 @@ These notes tell you what you receive and what the block assumes about its
 surroundings. Its ports and registers are described in "Interface", its
 design in "Specification", and its power in "Power report".
 
-Every figure below comes from the release run of release 1.1, signoff-06,
-unless another run is named. Its record in ``runs/`` gives the commit and the verdict.
+Every figure below comes from the release run of release 2.0, unless
+another run is named. Its record in ``runs/`` gives the commit and the
+verdict.
 
 Views
 =====
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-routed layout of ECO 1 (``build/eco1/flow/final.odb``) and then checks them.
-The GDS is made earlier by ``make eco1-final`` and copied. Set
-``HANDOFF_LAYOUT_DIR`` to take the layout from another folder. ``make
-handoff_check`` repeats the checks alone.
+routed layout (``build/flow/final.odb``) and then checks them. The GDS is
+made earlier by ``make final`` and copied. Set ``HANDOFF_LAYOUT_DIR`` to take
+the layout from another folder. ``make handoff_check`` repeats the checks
+alone.
 
-Release 1.1 is ECO 1 on the release 1.0 layout ("Engineering change order
-1"). Its abstract must equal release 1.0's in its outline, pins and
-obstructions, so that your floorplan stands. ``make handoff`` also writes
-release 1.0's abstract into ``build/handoff/release-1.0`` and fails on any
+Release 2.0 is a new layout of the block in the same outline. Its abstract
+must equal release 1.1's in its outline, pins and obstructions, so that your
+floorplan stands. The check compares the abstract with
+``tests/cases/abstract_release_1.1.txt``, a description of release 1.1's
+abstract written by ``flow/abstract_description.tcl``, and fails on any
 difference in size, origin, pin names, directions, uses, layers and shapes,
 or obstructions. Antenna figures are not compared, because they follow the
-wiring inside the block. Take these views again from release 1.1:
+wiring inside the block. Take these views again from release 2.0:
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - View
-     - Change from release 1.0
+     - Change from release 1.1
    * - GDS
-     - Ten new cells and the wires of 26 nets
+     - A new layout: the memory self-test, the spare cell groups and a new
+       placement and routing in the same outline
    * - Netlist and SPEF
-     - Ten new cells, two of them scan registers, and their nets
+     - A new netlist and its parasitics
    * - Timing models
-     - Rewritten from the ECO layout, with the same arcs. The setup arc of
-       ``smp_valid`` can differ, because it now also reaches the buffer
-       states through the new release logic.
+     - Rewritten from the new layout, with the same arcs
    * - Scan chains
-     - Chains 3 and 5 hold one more register each ("Scan chains"), so scan
-       patterns must be generated again
+     - New chains of new lengths ("Scan chains"), so scan patterns must be
+       generated again
+   * - Register map
+     - ``MEMTEST`` at 0x08 ("Interface"); the other registers are unchanged
    * - Power report
-     - Figures of the ECO layout
+     - Figures of the new layout, and a run of the self-test
 
-The abstract LEF and the constraints are unchanged, and you need not take
-them again.
+The abstract LEF is unchanged, and the constraints are the same commands;
+you need not take them again.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +65,7 @@ them again.
      - Made by
    * - ``mwf_engine.gds``
      - The routed block with the SRAM macros merged in
-     - A copy of ``build/eco1/flow/final.gds``
+     - A copy of ``build/flow/final.gds``
    * - ``mwf_engine.lef``
      - Outline, signal pins, supply pins ``VDD`` and ``VSS`` on TopMetal1,
        an ``OVERLAP`` polygon that gives the L, and obstructions on Metal1 to
@@ -85,8 +88,8 @@ them again.
      - The block's constraints for the functional and the shift mode
      - ``write_sdc``
    * - "Power report"
-     - Power of the sustained, partial-load and both idle runs, split by
-       group, and the ratios against their limits
+     - Power of the sustained, partial-load, both idle and the self-test
+       runs, split by group, and the ratios against their limits
      - The power runs
 
 Each timing model is written in a session of its own with one corner's
@@ -363,9 +366,45 @@ In functional use hold ``scan_en``, ``scan_mode`` and ``scan_in`` low. The
 scan outputs are then held at 0.
 
 The SRAMs are outside the chains, and their built-in self-test pins are tied
-inactive. The block therefore provides no test of its memories: the scan
-patterns cover only the logic around them, and the memory arrays must be
-tested by other means or accepted untested.
+inactive. The memories are tested by the block's own self-test, started from
+the register port in the functional mode (below). The spare flops are on the
+``clk`` chains like any other flop.
+
+Memory self-test
+================
+
+The block tests its eight memories itself, at 115 MHz, through the pins that
+the function uses, with March C- on a solid and a checkerboard background.
+"Interface" gives the register and the port behavior. The test is meant for
+production test and for power-on, while the filterbank and the
+filter-and-sum unit are not using the block, and it destroys every memory's
+contents. Run it in this sequence:
+
+#. Stop the sample stream. Weight reads are answered during the test but
+   return the default words.
+#. Write ``MEMTEST`` with bit 0 set.
+#. Read ``MEMTEST`` until ``DONE`` (bit 1) is set, about 90 us later.
+#. Read the result: ``FAIL`` (bit 2) is 0 when every memory passed, and
+   ``MEM_FAIL`` (bits 15 to 8) names each memory that failed.
+#. Pulse ``rst_n`` for at least 100 ns and write the configuration again,
+   since the core reset returns it to its reset values.
+#. Start the sample stream again.
+
+From the write of ``START`` until the core reset, ``smp_ready`` is low,
+``wgt_update`` is low and no frame starts. ``wgt_ready`` behaves as always.
+``rst_reg_n`` alone does not stop the test.
+
+Spare cells
+===========
+
+The layout holds groups of spare cells for a later change in the metal
+layers alone. The flow that uses them is in "Engineering changes". A group's
+cells are tied off and take no part in the function, and its flop is on a
+scan chain and on the self-test's gated clock, which is closed in the
+function.
+
+.. include:: spare_cells.rst
+   :start-line: 6
 
 Reading the weights
 ===================

@@ -3,15 +3,15 @@ Power report
 ============
 
 This report gives the power of the routed ``mwf_engine`` at the typical
-corner (1.20 V, 25 C) in four testbench runs: sustained load, partial load,
-idle from reset and idle after traffic. The specification's limits are
+corner (1.20 V, 25 C) in five testbench runs: sustained load, partial load,
+idle from reset, idle after traffic and the memory self-test. The specification's limits are
 ratios of standard-cell power to the sustained run's: idle at most 15%,
 partial load at most 45%, and at least 90% of the flops behind clock gates.
 The memories are reported beside the standard cells and are not counted in
 the ratios.
 
-The figures below come from the routed netlist of ECO 1 in the release run
-of release 1.1, signoff-06. ``make signoff`` runs the power runs on that
+The figures below come from the routed netlist of revision 2.0 in the run
+named in the generated tables. ``make signoff`` runs the power runs on that
 netlist and fails when the figures differ from the ones written here.
 
 Runs
@@ -41,6 +41,11 @@ reads is compared with the reference model and the run must end in
      - The first frames of the ``workload`` case, including a solved frame,
        with its weights read. Then both clocks run for 40,000 cycles with no
        beat, no register access and no weight read.
+   * - Memory self-test
+     - The ``memtest`` run: a clean self-test of the eight memories, started
+       with the block idle after reset, with ``MEMTEST`` polled until
+       ``DONE``. It has no limit; it tells the SoC what the test draws at
+       production test or power-on.
 
 Method
 ======
@@ -66,6 +71,9 @@ The windows are these:
   the run. The last event is the bench's last register transfer. The margin
   covers the handshake, the three-cycle read pipeline and the registered gate
   enables. The run fails if the window is shorter than 32,000 cycles.
+* Memory self-test: from 8 cycles after the transfer that starts the test to
+  the last read of ``MEMTEST`` that still sees it running, so the window lies
+  inside the test. The run fails if the window is shorter than 9,000 cycles.
 
 The power script gives each net's duty and toggle density to every pin on
 the net, and fails if a net of the activity file is missing from the design
@@ -109,6 +117,11 @@ fails when it exceeds the run's bound:
    * - Idle after traffic
      - 0.5%
      - As for the sustained run.
+   * - Memory self-test
+     - 65%
+     - The test starts from reset, so the datapath registers stay unknown as
+       in the idle run from reset. The bound was set before the run, at the
+       idle run's.
 
 The bounds were set after the shares were measured. A run that exceeds one
 needs a look at its cause, not a wider bound. The idle after traffic exists

@@ -315,7 +315,9 @@ Resets
 domain. Each is asserted asynchronously and released through a two-flop
 reset synchronizer of its own clock (``mwf_reset_sync``). While
 ``scan_mode`` is high each synchronizer is bypassed and its pin drives the
-reset directly.
+reset directly. The bypass is a multiplexer cell of its own, which synthesis
+keeps, because a bypass merged into the reset logic let the pin reach the
+reset tree beside the synchronizer in the functional mode.
 
 The register port is the only path between the domains, and it is reset by
 both. Each side takes the other domain's reset pin as a level through a
@@ -748,8 +750,6 @@ compares every weight word with the model's output. It has these runs.
      - Six solved frames, voiced and unvoiced back to back, against the
        model, and the two figures. The run also fails when a frame takes
        longer than the 25,557 cycles measured at the second freeze.
-   * - ``partial``
-     - Weights every fourth frame, and the partial-load activity
    * - ``idle``, then ``idle_start``
      - No frames with clocks running, and the idle activity. Then frames of
        ``settled`` with the block idle, each next frame start offered 3 to 7
@@ -772,8 +772,28 @@ compares every weight word with the model's output. It has these runs.
        from the last bin of a solved frame through the solve of the next
        frame, which writes no bin, so that the two solves give exactly one
        ``wgt_update`` and ``SOLVED`` counts one
-   * - ``regs``
-     - Register map, reset values and configuration timing
+   * - ``regs``, then ``memtest``
+     - Register map, reset values and configuration timing, with the sweep
+       of unused addresses from 0x09. Then the memory self-test: ``MEMTEST``
+       reads 0 after reset and ignores a write with ``START`` clear; a clean
+       test reads ``RUNNING`` at every progress read and exactly ``DONE`` at
+       the end, with ``STATUS`` and ``ERRORS`` 0 and default weight words, and
+       prints ``FIGURE memtest_cycles``; a second ``START`` after ``DONE`` and
+       one while ``RUNNING``; ``rst_reg_n`` in mid-test, which the test
+       survives; ``rst_n`` in mid-test, which clears ``MEMTEST``
+   * - ``partial``, then ``memtest_reset``
+     - Weights every fourth frame, and the partial-load activity. Then
+       ``rst_n`` in mid-test with a beat and a register read at edge 3 and a
+       weight read at edge 4 after it; a ``START`` performed at the edge of a
+       frame-start beat, with beats offered through the whole test and none
+       taken, and a frame in buffer 0 after the core reset
+   * - ``loud``, then ``memtest_frames``
+     - The ``loud`` case below. Then a clean test and a core reset, after
+       which the ``short`` case gives its weights word for word; a third
+       frame whose solve meets ``START`` under weight reads on every cycle,
+       where each read taken before edge S returns its word and every later
+       one the default word, the frame runs to its end with no
+       ``wgt_update``, and register transfers work during the test
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic, during an update and at each of 96
        ``clk`` cycles of a register transfer, from its request to after its
@@ -809,7 +829,13 @@ can have answered, that ``wgt_ready`` is low from ``rst_n`` falling to edge
 3 after it rises and high otherwise, that a weight read is taken only where
 ``wgt_ready`` is high, and that no reset pulse is shorter than 100 ns.
 
-A second process of the same testbench runs four more tests, which the
+Monitors in the self-test runs check, from edge S to the next core reset,
+that ``smp_ready`` and ``wgt_update`` are low, that every ``MEMTEST`` read
+has exactly one of ``RUNNING`` and ``DONE``, that ``FAIL`` is the OR of the
+fail bits, and that ``DONE`` is read neither before S+10,240 nor
+``RUNNING`` at S+10,300 or later.
+
+A second process of the same testbench runs five more tests, which the
 sign-off command counts for coverage and mutants as an extra bench:
 
 .. list-table::
@@ -833,6 +859,14 @@ sign-off command counts for coverage and mutants as an extra bench:
        there, and counts 1 after a clear
    * - ``aborted``
      - The same for 65,538 aborted frames and ``ABORTED``
+   * - ``memtest_faults``
+     - A bit stuck at 0 and one stuck at 1 in each memory in turn, two
+       aliased words, and two neighbouring bits bridged on write, planted in
+       the kit's memory model. Each test sets exactly that memory's fail
+       bit, and the bridge is found only by the checkerboard background
+       (``MEMTEST`` read between the backgrounds shows no fail). A watch on
+       the pins of all eight memories checks that each address sees the 20
+       accesses of March C- in order, with the test words of "Interface"
 
 A monitor in the extra bench is bound to the kit's clock gate cell, because
 the sign-off command builds the extra bench on a flattened design, in which
@@ -846,23 +880,26 @@ reaches each wrap and saturation. The proof does not cover the path from the
 sequencer's frame end and ``wgt_update`` to the counters, which the runs
 check.
 
-Twelve planted faults are listed in the sign-off configuration, and each
-must fail the testbench or the proof: a voice flag taken from the other
-buffer, a weight valid flag set at the push, write data cleared by
-``rst_reg_n``, a draining group read from the bank, ``wgt_ready`` tied
-high, weights written from a zero noise trace or from a power step below the
-floor, the ``clk_reg`` side of the register port cleared asynchronously by
-``rst_n`` or not cleared by it at all, a ``wgt_update`` pulse at the second
-of two merged solves, one wrong word in the expected weights of ``settled``,
-and ``UPDATED`` saturating in place of wrapping. The configuration of ECO 1
-lists the same faults and three more, each of which takes back one of its
-fixes and must fail the run that shows that fault. Five more patches in
-``tests/faults`` fail the extra bench (a unit gate held open, a gate's test
-enable tied to capture, ``DROPPED`` and ``ABORTED`` wrapping, and a
-``wgt_update`` pulse while idle). The sign-off command's fault check runs
-only the main bench, so these were run by hand, as recorded in run
-bench-01. The runs cover every line and branch of the RTL but the points
-listed as unreachable there, each with its reason.
+Twenty-five planted faults are listed in the sign-off configuration, and
+each must fail the testbench, the extra bench or the proof: a voice flag
+taken from the other buffer, a weight valid flag set at the push, write data
+cleared by ``rst_reg_n``, a draining group read from the bank, ``wgt_ready``
+tied high, weights written from a zero noise trace or from a power step
+below the floor, the ``clk_reg`` side of the register port cleared
+asynchronously by ``rst_n`` or not cleared by it at all, a ``wgt_update``
+pulse at the second of two merged solves, one wrong word in the expected
+weights of ``settled``, ``UPDATED`` saturating in place of wrapping, each of
+ECO 1's three fixes taken back, a self-test compare taken one cycle early, a
+256-word memory accessed above address 255, the weight valid flags kept at
+``START``, ``smp_ready`` high during the test, and six that only the extra
+bench shows: a unit gate held open, a gate's test enable tied to capture,
+``DROPPED`` and ``ABORTED`` wrapping, a ``wgt_update`` pulse while idle and
+a self-test fail flag that is not sticky. The sign-off command's fault check
+reruns only the main bench, so the last six are checked by their extra bench
+run in the four-state simulator (``make extra-bench``). The runs cover every
+line and branch of the RTL but the points listed as unreachable there, each
+with its reason, and the controller's idle branch, which its gated clock
+never reaches while ``scan_en`` is low.
 
 Engine cases
 ------------
@@ -948,3 +985,10 @@ R20 in "Design review"). Their fixes add the ``wgt_ready`` port, so the RTL
 was changed and the whole flow rebuilt on the frozen outline (runs/rtl-02).
 The revised design has 47,291 cells after synthesis (44,983 without buffers
 and ties, 6,551 flops), and it is frozen again.
+
+Revision 2.0 is a new layout of a changed RTL on the same outline. ECO 1's
+three fixes are part of its RTL, and it adds the memory self-test and makes
+each reset synchronizer's test bypass a cell of its own (runs/rtl-03). It has
+48,701 cells after synthesis (46,346 without buffers and ties, 6,720 flops),
+and the layout adds the spare groups. The outline and the frozen width stay
+as release 1.0 set them.

@@ -65,7 +65,7 @@ data registers. With the eigenvector bank at 80 um the channel under it
 congested again (559 congested gcell edges) and detailed routing rose from
 558 to 2,437 violations in three passes, so the run was stopped. At 110 um
 (``EIGEN_CHANNEL``), and with each group's fourteen inputs on two tie cells
-(repair had buffered the single tie net of fifteen loads, which hid the
+(repair had buffered the single tie net of fourteen loads, which hid the
 spares from the ECO flow), global routing left 37 congested gcell edges and
 detailed routing ended with no violation.
 

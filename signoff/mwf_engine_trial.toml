@@ -17,6 +17,8 @@ gds = "build/trial/eco/final.gds"
 [frozen]
 start = "build/trial/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare_3_flop"]
+reason = "the change takes the spare flop of group 3 as the request arming register, which moves its clock pin from a leaf of the self-test's gated clock to a leaf of clk; its cell and place are unchanged"
 
 [[mode]]
 name = "func"
