@@ -26,7 +26,7 @@ alone.
 Release 2.0 is a new layout of the block in the same outline. Its abstract
 must equal release 1.1's in its outline, pins and obstructions, so that your
 floorplan stands. The check compares the abstract with
-``tests/cases/abstract_release_1.1.txt``, a description of release 1.1's
+``tests/handoff/abstract_release_1.1.txt``, a description of release 1.1's
 abstract written by ``flow/abstract_description.tcl``, and fails on any
 difference in size, origin, pin names, directions, uses, layers and shapes,
 or obstructions. Antenna figures are not compared, because they follow the

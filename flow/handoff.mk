@@ -4,7 +4,7 @@
 # description of its outline, pins and obstructions.
 HANDOFF_DIR := build/handoff
 HANDOFF_LAYOUT_DIR ?= $(FLOW_DIR)
-HANDOFF_REFERENCE := tests/cases/abstract_release_1.1.txt
+HANDOFF_REFERENCE := tests/handoff/abstract_release_1.1.txt
 HANDOFF_THREADS ?= 3
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/setup.tcl flow/handoff.mk $(FLOW_SDC)
