@@ -84,32 +84,37 @@ The test command is
 
 It checks that the committed cases match the model, runs the model's
 self-checks, the solver's unit vectors, the proofs of the status counters,
-the release 1.0 testbench, and the patched copy of ECO 1 with its counter
-proofs and its testbench with coverage and mutants through the sign-off
-command, synthesizes, runs the layout flow
-through detailed placement with scan stitching, checks the placed design
-against the floorplan and scan targets, proves the placed netlist equal to the
-RTL, and runs the early sign-off check on the placed layout. It ends with a
-line `N passed, N failed`.
+the testbench with coverage and mutants through the sign-off command,
+synthesizes, runs the layout flow through detailed placement with spare
+cells and scan stitching, checks the placed design against the floorplan and
+scan targets, proves the placed netlist equal to the RTL, and runs the early
+sign-off check on the placed layout. It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds release 1.0's layout from a clean checkout to GDS and
-runs every check of the sign-off command on it, then builds ECO 1 on that
-layout (doc/eco.rst) and runs the command on the ECO's configuration, and
-then the project's own checks on the ECO's layout: the scan shift through all
-nine chains, the four-state reset simulation, the four power runs with their
-ratios, the share of flops behind clock gates, the power report's figures
-against the runs, the floorplan check (utilization over the L), the hand-off
-views with the abstract compared with release 1.0's, and the scan chain
-table against the routed netlist. With `SIGNOFF_RECORD=1` it writes the
+`make signoff` rebuilds the layout from a clean checkout to GDS, runs every
+check of the sign-off command on it, and then the project's own checks on
+the routed netlist: the scan shift through all nine chains, the four-state
+reset simulation, the five power runs with their ratios, the share of flops
+behind clock gates, the power report's figures against the runs, the
+floorplan check (utilization over the L), the hand-off views with the
+abstract compared with release 1.1's, and the scan chain and spare cell
+tables against the routed layout. With `SIGNOFF_RECORD=1` it writes the
 run's figures to `runs/signoff.csv`, and with `SIGNOFF_RELEASE=1` it judges
-the ECO at the release bars, against its recorded figures.
+the block at the release bars, against its recorded figures.
+
+`make eco ECO_NAME=name ECO_CHANGE=script` makes a change on the routed
+layout with the ECO flow, in spare cells where it can (doc/eco.rst).
+`make eco-trial` shows the metal-only path on a scratch build; it is not part
+of `make signoff` or CI.
+
+Release 1.1 is rebuilt from its own commit: `git checkout 60a45dd`, then
+`make final eco1-final` for its layout and `SIGNOFF_RELEASE=1 make signoff`
+for its release run.
 
 Other targets: `make bench`, `make synth`, `make place`, `make final`,
-`make eco1-sources`, `make eco1-synth`, `make eco1-final`, `make eco1-bench`,
 `make check_floorplan`, `make equivalence`, `make early`, `make cases`,
-`make formal`, `make scan-sim`, `make xprop`, `make power-runs`,
-`make gated-share`, `make power-figures`, `make handoff`,
-`make scan_chains`.
+`make formal`, `make scan-sim`, `make xprop`, `make extra-bench`,
+`make power-runs`, `make gated-share`, `make power-figures`, `make handoff`,
+`make scan_chains`, `make spare_cells`.
 
 ## Tools
 
@@ -128,12 +133,11 @@ command, and Python 3 runs the model. The IHP SG13G2 kit is read from
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | generated cases, the solver's unit testbench, planted faults, counter proofs, scan, four-state and power runs |
+| `tests/` | generated cases, the solver's unit testbench, planted faults, counter proofs, scan, four-state, power and extra bench runs, the description of release 1.1's abstract |
 | `constraints/` | the timing constraints of the func and shift modes |
-| `flow/` | the layout stages, floorplan to GDS, and the stages of ECO 1 |
-| `scripts/` | the floorplan check and the CI and sign-off runners |
-| `eco/` | the RTL and test patches of ECO 1 and the make rules of the patched copy |
-| `signoff/` | the sign-off configurations of release 1.0 and ECO 1 and the specification's limits |
-| `doc/` | the specification, interface, arithmetic, design review, integration notes, scan chains, power report and release notes |
+| `flow/` | the layout stages, floorplan to GDS, spare cells, the ECO flow and the metal-only ECO trial |
+| `scripts/` | the floorplan check, the scan chain and spare cell tables, the base-layer comparison, and the CI and sign-off runners |
+| `signoff/` | the sign-off configuration of the block, that of the ECO trial, and the specification's limits |
+| `doc/` | the specification, interface, arithmetic, design review, integration notes, engineering changes, scan chains, spare cells, power report and release notes |
 | `runs/` | the table of runs, the record of each, and the recorded sign-off figures |
 | `tools/` | everything that names the tools of the flow |
