@@ -106,9 +106,13 @@ fails when it exceeds the run's bound:
        valid flags, such as the eigenvector bank after the noise-only first
        frame.
    * - Partial load
-     - 2.0%
+     - 2.5%
      - As above, and the second sample buffer is never written because all
        frames fit the first, while the weight bank returns unwritten words.
+       Since revision 2.0 each memory wrapper's compare reads every read data
+       bit, and the weight and eigenvector banks keep their upper read data
+       bits, so more nets follow those words: the share rose from 1.67% in
+       release 1.1 to 2.03%, over the earlier bound of 2.0%.
    * - Idle from reset
      - 65%
      - Reset leaves the datapath registers and memory outputs unknown by

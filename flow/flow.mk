@@ -22,6 +22,10 @@ export FLOOR_ARM_MARGIN ?= 30
 export CORE_SPACE_X ?= 4.80
 export CORE_SPACE_Y ?= 3.78
 
+# Pins
+# The pins are frozen with the outline, at the places of release 1.1's abstract.
+export PIN_DESCRIPTION ?= tests/handoff/abstract_release_1.1.txt
+
 # Macros
 export MACRO_HALO ?= 10
 export MACRO_GAP ?= 120
@@ -83,7 +87,7 @@ endef
 
 $(eval $(call flow_stage,1,floorplan,,flow/floorplan.tcl,flow/floorplan.tcl))
 $(eval $(call flow_stage,2,macros,1_floorplan,flow/macros.tcl,flow/macros.tcl))
-$(eval $(call flow_stage,3,pins,2_macros,flow/pins.tcl,flow/pins.tcl))
+$(eval $(call flow_stage,3,pins,2_macros,flow/pins.tcl flow/abstract.tcl $(PIN_DESCRIPTION),flow/pins.tcl))
 $(eval $(call flow_stage,4,scan_replace,3_pins,flow/scan_replace.tcl flow/hook.tcl,flow/hook.tcl,FLOW_HOOK=flow/scan_replace.tcl))
 $(eval $(call flow_stage,5,pdn,4_scan_replace,flow/pdn.tcl,flow/pdn.tcl))
 $(eval $(call flow_stage,6,spares,5_pdn,flow/spares.tcl,flow/spares.tcl))

@@ -47,7 +47,34 @@ if {$grouped != $total} {
 }
 
 # Place the pins
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10
+# The pins are frozen with the outline: each signal pin goes exactly where
+# the released abstract has it, read from the description of that abstract.
+# Without the description the pins are placed in their ranges.
+if {$::env(PIN_DESCRIPTION) eq ""} {
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10
+} else {
+  source [file join [file dirname [info script]] abstract.tcl]
+  set released [read_description $::env(PIN_DESCRIPTION)]
+  set placed 0
+  dict for {name items} [dict get $released pins] {
+    set shapes [lsearch -all -inline -index 1 $items RECT]
+    if {[lsearch -exact $items {USE SIGNAL}] < 0 || [llength $shapes] != 1} {
+      continue
+    }
+    lassign [lindex $shapes 0] layer - x0 y0 x1 y1
+    if {[get_ports -quiet $name] eq ""} {
+      error "the released pin $name is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+    incr placed
+  }
+  if {$placed != $total} {
+    error "the released abstract places $placed of the design's $total ports"
+  }
+  puts "Placed $placed pins where the released abstract has them"
+}
 
 write_db $::env(FLOW_TO).odb
 write_def $::env(FLOW_TO).def

@@ -47,7 +47,7 @@ trial-eco: trial-layout
 # Judge the result against the RTL and the trial's own layout
 trial-signoff: trial-eco synth
 	signoff run signoff/mwf_engine_trial.toml -j $(SIGNOFF_CORES) \
-	  --only frozen,equiv,rtl,placement,routing,antenna,parasitics,slack,electrical,goals --out $(TRIAL_BUILD)/signoff
+	  --only lock,design,bench,frozen,equiv,rtl,placement,routing,antenna,parasitics,slack,electrical,goals --out $(TRIAL_BUILD)/signoff
 
 trial-base-layers: trial-eco
 	$(GDS_PYTHON) scripts/compare_base_layers.py $(TRIAL_FLOW_DIR)/final.gds $(TRIAL_ECO_DIR)/final.gds

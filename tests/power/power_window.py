@@ -28,8 +28,10 @@ BUSY_EVENTS = ("frame_start", "update", "read", "read_end", "register_start", "r
 # logic that reset no longer clears. The other windows follow traffic, where only memory words that no frame has
 # written stay unknown, behind their valid flags: the eigenvector bank after a noise-only first frame, and in the
 # partial-load case, whose solved frames are both noise-only and whose frames all fit the first sample buffer,
-# also the weight bank and the second sample buffer.
-UNKNOWN_LIMITS = {"workload": 0.5, "partial": 2.0, "idle": 65.0, "idle_after": 0.5, "memtest": 65.0}
+# also the weight bank and the second sample buffer. Since revision 2.0 the memory wrappers also compare every
+# read data bit and keep the upper read data bits of the weight and eigenvector banks, so more nets follow those
+# unwritten words in the partial-load window (2.03% against 1.67% in release 1.1).
+UNKNOWN_LIMITS = {"workload": 0.5, "partial": 2.5, "idle": 65.0, "idle_after": 0.5, "memtest": 65.0}
 
 # Fail a self-test window shorter than this
 # The test makes 10,240 accesses, and MEMTEST is polled every few hundred cycles.
