@@ -111,10 +111,14 @@ Main figures
 Open
 ----
 
-The open items of release 1.0 below stay open. In addition, the kit's
-extra DRC rules were not run on the ECO's layout, and a core reset pulse
-shorter than the 100 ns minimum that the register side misses now leaves a
-transfer in flight unanswered until ``rst_reg_n`` or a full ``rst_n`` pulse.
+The open items of release 1.0 below stay open. In addition, a core reset
+pulse shorter than the 100 ns minimum that the register side misses now
+leaves a transfer in flight unanswered until ``rst_reg_n`` or a full
+``rst_n`` pulse.
+
+The kit's extra DRC rules, which the release run leaves out, were run later
+on the ECO's layout rebuilt from the release commit: 862 rules, no marker
+(runs/drc-01). That item is closed.
 
 Release 1.0
 ===========

@@ -271,3 +271,57 @@ is the file of its name in this folder.
      - 0
      - 0.892 mm2 cells, 56.9% over the L
      - release 1.0 SIGNOFF PASS, 31 checks; ECO 1 SIGNOFF PASS at the release bars, 32 checks; 13 of 13 steps; 10 cells added, 26 nets rerouted
+   * - drc-01
+     - release 1.1 rebuilt from its commit; drc check with the kit's extra rules
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 862 rules, no marker, 10,412 s; closes the open item of release 1.1
+   * - rtl-03
+     - revision 2.0 RTL: ECO 1 in the source, memory self-test; synthesis
+     - -1.458 (synthesis estimate)
+     - -
+     - -
+     - -
+     - -
+     - 48,786 cells (1,353 added by the self-test)
+     - existing bench runs pass but regs, whose unused-address sweep started at the new MEMTEST
+   * - place-08
+     - revision 2.0 to GDS, three floorplans
+     - +1.717, +1.184 (layout tool)
+     - 0
+     - +0.071, +0.059 (layout tool)
+     - 653, then 499 (incremental, after repair)
+     - 70 (trial), then 0
+     - 0.931 mm2 cells, 58.1% over the L
+     - spare groups kept 40 um from memories and notch; eigenvector channel 110 um; controller region and compare placement
+   * - bench-03
+     - testbench of the self-test, on the 2.0 RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 of 16; memtest_cycles 10,253; coverage 100% and 99.86%; mutants 30 of 30 and 19 of 20; five planted faults caught
+   * - signoff-07
+     - revision 2.0 to GDS, sign-off and own checks, record attempt
+     - +0.987
+     - 0
+     - +0.074
+     - -
+     - 0
+     - 0.942 mm2 cells, 58.4% over the L
+     - SIGNOFF FAIL (faults 20 of 25, five stale patches); partial-load unknown share 2.03%; 308 of 316 pins moved from release 1.1's
+   * - eco-trial-01
+     - metal-only ECO on a scratch 2.0 layout without fix B
+     - +1.414
+     - 0
+     - +0.057
+     - -
+     - 0
+     - 0 cells added, removed or moved
+     - four spare cells of group 3 take the fix; 11 nets rerouted; frozen (base layers, placement) pass; equal to the 2.0 RTL
