@@ -128,13 +128,13 @@ the release run every check passed:
      - Every port of the netlist in all four models. Each model's late
        clock-to-output at zero clock slew and the constraint's load is within
        10 ps of the routed design's, 85 arcs in each func model and 94 in each shift model. From ``clk`` to
-       ``wgt_rdata[0]`` in func mode it is 2.307 and 1.005 ns slow and fast, and
-       to ``scan_out[0]`` in shift mode 2.595 and 1.129 ns.
+       ``wgt_rdata[0]`` in func mode it is 2.172 and 0.941 ns slow and fast, and
+       to ``scan_out[0]`` in shift mode 2.363 and 1.035 ns.
    * - Netlist
      - 314 port bits with ``scan_en``, ``scan_mode``, ``scan_in`` and
-       ``scan_out``, 6,553 scan flops, 8 memories, no fill cells
+       ``scan_out``, 6,777 scan flops, 8 memories, no fill cells
    * - SPEF
-     - 57,517 nets in each file
+     - 59,945 nets in each file
    * - SDC
      - Clocks ``clk`` and ``clk_reg``, ``scan_mode`` held at 0 in func and
        at 1 in shift, 616 port delays in each
@@ -194,9 +194,8 @@ they run from y = 3.2 um to 852.6 um, and over the western part of the
 northern arm to 1,421.9 um. The abstract gives each strap.
 
 Connect every ``VDD`` and every ``VSS`` strap to the SoC's grid from
-TopMetal2. The block's static IR drop is at most 0.064% of the rail (0.76 mV
-on ``VSS`` and 0.69 mV on ``VDD`` at 1.20 V, with the sign-off command's
-workload power). It was computed with every TopMetal1 strap held at the
+TopMetal2. The block's static IR drop is at most 0.055% of the rail
+(0.66 mV at 1.20 V, with the sign-off command's workload power). It was computed with every TopMetal1 strap held at the
 supply over its whole length, so it assumes a TopMetal2 grid that crosses
 each strap and feeds it. The drop of your grid down to these straps adds to
 the block's own. The specification's limit of 3% for each rail covers both,
@@ -245,20 +244,20 @@ registers by design.
      - Largest insertion (ns)
    * - ``clk``
      - slow
-     - 0.936
-     - 1.936
+     - 0.705
+     - 1.735
    * - ``clk``
      - fast
-     - 0.427
-     - 0.849
+     - 0.319
+     - 0.769
    * - ``clk_reg``
      - slow
-     - 0.410
-     - 0.427
+     - 0.405
+     - 0.425
    * - ``clk_reg``
      - fast
-     - 0.175
-     - 0.186
+     - 0.174
+     - 0.185
 
 Resets
 ======
@@ -342,8 +341,8 @@ edge, and every output comes from a register.
 Scan
 ====
 
-The block has nine scan chains through all 6,553 of its flops, eight on
-``clk`` and one on ``clk_reg``. "Scan chains" gives each chain's clock,
+The block has nine scan chains through all 6,777 of its flops, the 57 spare
+flops among them, eight on ``clk`` and one on ``clk_reg``. "Scan chains" gives each chain's clock,
 length, scan input and scan output, traced from the routed netlist of the
 release run. Connect ``scan_in[8:0]`` and ``scan_out[8:0]`` to the test
 controller, and drive ``scan_en`` and ``scan_mode``.
@@ -356,7 +355,7 @@ The shift procedure is this:
 #. Hold ``rst_n`` and ``rst_reg_n`` high, so that no flop is cleared.
 #. Set ``scan_en`` high. It opens every clock gate, and every flop loads from
    its scan input.
-#. Pulse ``clk`` and ``clk_reg`` at up to 25 MHz, 810 times to fill the
+#. Pulse ``clk`` and ``clk_reg`` at up to 25 MHz, 838 times to fill the
    longest chain. Both clocks shift together, and each chain's flops take
    one clock only.
 #. For a capture, set ``scan_en`` low and give one clock pulse, then shift
@@ -444,11 +443,13 @@ Power
 =====
 
 "Power report" gives every power run. At the typical corner full load takes
-16.55 mW of standard-cell power. Partial load takes 31.8% of that,
-idle from reset 6.7% and idle after traffic 6.7%, against limits of
-45% and 15%. 99.3% (6,509 of 6,553) of the flops are behind clock gates, against at least
-90%. The whole block, memories included, takes 19.42 mW on the sign-off
-command's workload.
+17.00 mW of standard-cell power. Partial load takes 32.6% of that, idle from
+reset 7.8% and idle after traffic 7.8%, against limits of 45% and 15%. 99.4%
+(6,733 of 6,777) of the flops are behind clock gates, against at least 90%.
+The whole block, memories included, takes 19.86 mW on the sign-off command's
+workload. The memory self-test takes 10.64 mW of standard-cell power and
+43.0 mW in the memories, all eight of which it accesses at every cycle, for
+about 89 us.
 
 Known limitations
 =================
@@ -456,21 +457,19 @@ Known limitations
 * The slow and fast SPEF files come from the kit's single extraction model
   and carry the same nominal parasitics. Sign-off scales its own extraction
   for each corner.
-* The block has 47,291 cells after synthesis (44,983 without buffers and
-  ties), 48% more than the planned 32,000, mostly in the solver's register
+* The block has 48,701 cells after synthesis (46,346 without buffers and
+  ties), 52% more than the planned 32,000, mostly in the solver's register
   file and the update lanes. It stays within the specification's ceiling of
   64,000.
-* The memories have no test. They are outside the scan chains, and their
-  self-test pins are tied inactive.
-* Two of the sign-off command's mutants survive, and no port can show
-  either. One holds the sign bit of the Rnn trace at 0, and the covariance
-  update never makes a diagonal negative. The other loads the root unit's
-  operand at every cycle but the start, and the operand register holds the
-  same value from one start to the next. Two mutants that held a clock gate
-  open are caught only by the extra bench, which does not count at a release.
+* The self-test names each failing memory, not the failing address or bit,
+  and nothing repairs a memory.
+* One of the sign-off command's mutants survives that no port can show: it
+  loads the root unit's operand at every cycle but the start, and the
+  operand register holds the same value from one start to the next.
 * The kit's extra DRC rules are left out of the release run, as a release of
-  a block of this size leaves them out. They are checked in a separate run
-  of the drc check on the same layout, recorded with the release run.
+  a block of this size leaves them out. They passed on release 1.1's layout
+  (runs/drc-01); on the 2.0 layout they run separately and are recorded when
+  they end.
 * The power figures are at the typical corner, and the memories' share rests
   on the kit's models of them. They are estimates.
 * The timing models carry nominal delays, and their check compares
@@ -480,5 +479,3 @@ Known limitations
 * An ``rst_n`` pulse shorter than the 100 ns minimum that the ``clk_reg``
   side misses leaves a register transfer in flight unanswered, until
   ``rst_reg_n`` or a full ``rst_n`` pulse frees the port.
-* The two registers that ECO 1 adds are clocked without a clock gate, so 44
-  of the 6,553 flops are ungated against 42 of 6,551 in release 1.0.

@@ -42,10 +42,10 @@ reads is compared with the reference model and the run must end in
        with its weights read. Then both clocks run for 40,000 cycles with no
        beat, no register access and no weight read.
    * - Memory self-test
-     - The ``memtest`` run: a clean self-test of the eight memories, started
-       with the block idle after reset, with ``MEMTEST`` polled until
-       ``DONE``. It has no limit; it tells the SoC what the test draws at
-       production test or power-on.
+     - The ``memtest`` run, whose first test is a clean self-test of the
+       eight memories, started with the block idle after reset, with
+       ``MEMTEST`` polled until ``DONE``. It has no limit; it tells the SoC
+       what the test draws at production test or power-on.
 
 Method
 ======
@@ -71,9 +71,9 @@ The windows are these:
   the run. The last event is the bench's last register transfer. The margin
   covers the handshake, the three-cycle read pipeline and the registered gate
   enables. The run fails if the window is shorter than 32,000 cycles.
-* Memory self-test: from 8 cycles after the transfer that starts the test to
-  the last read of ``MEMTEST`` that still sees it running, so the window lies
-  inside the test. The run fails if the window is shorter than 9,000 cycles.
+* Memory self-test: from 8 cycles after the transfer that starts the run's
+  first test to the last read of ``MEMTEST`` that still sees it running, so
+  the window lies inside that test. The run fails if the window is shorter than 9,000 cycles.
 
 The power script gives each net's duty and toggle density to every pin on
 the net, and fails if a net of the activity file is missing from the design
@@ -106,21 +106,22 @@ fails when it exceeds the run's bound:
        valid flags, such as the eigenvector bank after the noise-only first
        frame.
    * - Partial load
-     - 2.5%
+     - 2.0%
      - As above, and the second sample buffer is never written because all
        frames fit the first, while the weight bank returns unwritten words.
-       Since revision 2.0 each memory wrapper's compare reads every read data
-       bit, and the weight and eigenvector banks keep their upper read data
-       bits, so more nets follow those words: the share rose from 1.67% in
-       release 1.1 to 2.03%, over the earlier bound of 2.0%.
    * - Idle from reset
      - 65%
      - Reset leaves the datapath registers and memory outputs unknown by
        design. The bound sits just above the measured share and catches
        control logic that reset no longer clears.
    * - Idle after traffic
-     - 0.5%
-     - As for the sustained run.
+     - 0.75%
+     - As for the sustained run. Since revision 2.0 each memory wrapper's
+       compare reads every read data bit, and the eigenvector and weight
+       banks keep their upper read data bits, so more nets follow the
+       eigenvector words that the noise-only first frame leaves unwritten:
+       the share rose from 0.33% in release 1.1 to 0.55%, over the earlier
+       bound of 0.5%.
    * - Memory self-test
      - 65%
      - The test starts from reset, so the datapath registers stay unknown as
@@ -155,6 +156,6 @@ What the figures rest on
 
 The sign-off command's own power check annotates the routed netlist from
 its own simulation of the whole workload run, 1,333 us from reset, at the
-same corner. It gives 19.42 mW for the whole block, of which 0.14 mW in
-the memories. Its window and its handling of activity differ from the runs
+same corner. It gives 19.86 mW for the whole block, of which 0.14 mW in
+the memories (signoff-08). Its window and its handling of activity differ from the runs
 above, so that figure is not comparable with the ratios.

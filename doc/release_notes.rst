@@ -2,6 +2,123 @@
 Release notes
 =============
 
+Release 2.0
+===========
+
+Release 2.0 is a new layout of the block in the same outline, with the
+memory self-test and spare cells. Its release commit and release run are
+named in the README and in the run's record in ``runs/``.
+``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of the release
+commit rebuilds the layout to GDS, signs it off at the release bars and runs
+the project's own checks on it.
+
+What changed for the SoC
+------------------------
+
+* A memory self-test. Write ``MEMTEST`` (0x08) with bit 0 set, read it until
+  ``DONE``, read ``FAIL`` and the eight fail bits, then pulse ``rst_n`` and
+  write the configuration again. ``DONE`` comes 10,243 to 10,247 cycles
+  after ``START`` (about 89 us; bench-03). The test runs March C- with a solid and a checkerboard background on all
+  eight memories at once through their functional pins, and destroys their
+  contents. From ``START`` to the next core reset ``smp_ready`` is low,
+  ``wgt_update`` is low and reads return the default words; ``wgt_ready``
+  keeps its released behavior. "Interface" gives the register, the timing
+  and every collision, and "Integration notes" the sequence.
+* The register map gains ``MEMTEST``; addresses 0x09 to 0xFF still read 0.
+  The other registers and all ports are unchanged.
+* ECO 1's three fixes are in the RTL, so the faults of release 1.0 stay
+  fixed.
+* 57 groups of spare cells (scan flop, and2, or2, nand2, nor2, nor2b,
+  two inverters, a buffer and two tie cells each, 1% of the cells), so that
+  a later fix can be made in the metal layers alone. "Integration notes"
+  lists them with their positions. The ECO flow uses them; a trial restored
+  one of ECO 1's fixes in four spare cells with no cell added, removed or
+  moved and the base layers unchanged (runs/eco-trial-01).
+* A new netlist: 48,701 cells after synthesis, 6,777 scan flops in
+  nine chains of up to 838 flops.
+
+What the SoC must take again
+----------------------------
+
+Take the GDS, the netlist, the SPEF, the four timing models, the scan
+patterns and the power report again, and the register map for the host's
+software. The abstract LEF is unchanged: every signal pin is placed where
+release 1.1's abstract has it, and ``make handoff`` compares the 2.0 abstract
+with a committed description of release 1.1's and found the outline, 316
+pins and 13 obstruction shapes equal. The constraints are the same commands.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Limit
+     - Release 1.1 (signoff-06)
+     - Revision 2.0 (signoff-08)
+   * - Setup slack, slow corner, 115 MHz
+     - 0 ns or more
+     - +0.628 ns
+     - +1.074 ns
+   * - Hold slack, fast corner
+     - 0 ns or more
+     - +0.066 ns
+     - +0.053 ns
+   * - Frame time and weight latency
+     - 36,000 and 46,000 cycles
+     - 25,556 and 25,556
+     - 25,556 and 25,556
+   * - Self-test length
+     - 10,300 cycles (the plan's count)
+     -
+     - 10,253
+   * - Static IR drop
+     - 3% of each rail
+     - 0.064%
+     - 0.055%
+   * - Idle from reset, idle after traffic
+     - 15% of full load
+     - 6.7% and 6.7%
+     - 7.8% and 7.8%
+   * - Partial load
+     - 45% of full load
+     - 31.8%
+     - 32.6%
+   * - Flops behind clock gates
+     - 90%
+     - 99.3%
+     - 99.4% (6,733 of 6,777)
+   * - Utilization over the L, at the floorplan and routed
+     - 60% ceiling
+     - 54.0% and 56.9%
+     - 54.7% and 58.4%
+   * - Cells after synthesis
+     - 64,000 ceiling
+     - 47,291 and 10 added by ECO 1
+     - 48,701 and 627 spare cells
+
+Open
+----
+
+* The kit's extra DRC rules, which a release run leaves out, were started
+  on the 2.0 layout after the release run and are recorded separately when
+  they end; until then they stay open for this release.
+* The self-test reports a failing memory but not the failing address or
+  bit, and the memories are not repaired.
+* The sign-off command's fault check runs only the main bench, so six
+  planted faults are checked by their extra bench run in the four-state
+  simulator, which the configuration runs by command.
+* The other items of release 1.1 stay open: one extraction model for both
+  SPEF files, the memories' power from the kit's models, typical-corner power
+  figures, IR drop with every strap fed, density unchecked, and the mutant in
+  the root unit that no port shows.
+
+Release 1.1 stays buildable from its own commit: ``git checkout 60a45dd``,
+then ``make final eco1-final`` for its layout and ``SIGNOFF_RELEASE=1 make
+signoff`` for its release run.
+
 Release 1.1
 ===========
 

@@ -325,3 +325,12 @@ is the file of its name in this folder.
      - 0
      - 0 cells added, removed or moved
      - four spare cells of group 3 take the fix; 11 nets rerouted; frozen (base layers, placement) pass; equal to the 2.0 RTL
+   * - signoff-08
+     - revision 2.0 with the released pins, to GDS; every sign-off check, recorded
+     - +1.074
+     - 0
+     - +0.053
+     - -
+     - 0
+     - 0.941 mm2 cells, 58.4% over the L
+     - SIGNOFF PASS, 30 checks; figures recorded in signoff.csv; own checks on the same layout pass

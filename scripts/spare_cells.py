@@ -67,7 +67,7 @@ def main(argv):
              "", "===========", "Spare cells", "===========", "",
              f"The routed layout holds {len(spares)} groups of spare cells, {count} cells in all. Every group",
              "has the same cells, each named ``spare_<group>_<cell>``. Their logic inputs are tied low",
-             "by the group's tie cell and their outputs are open. The flop is a scan flop on the",
+             "by the group's tie cells and their outputs are open. The flop is a scan flop on the",
              "self-test's gated clock, on a ``clk`` scan chain, reset by the core reset.", "",
              ".. list-table::", "   :header-rows: 1", "   :widths: 30 70", "",
              "   * - Cell", "     - Kit cell"]

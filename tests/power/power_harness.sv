@@ -44,12 +44,10 @@ module power_harness;
       $display("POWER read edge %0d time %0d", edges, edge_ps);
     if (!bench.wgt_ren && read_before)
       $display("POWER read_end edge %0d time %0d", edges, edge_ps);
-    if (bench.reg_req && !request_before) begin
-      $display("POWER register_start edge %0d time %0d", edges, edge_ps);
-      request_write = bench.reg_we;
-      request_addr = bench.reg_addr;
-      request_wdata = bench.reg_wdata;
-    end
+    // Close a transfer before taking the next one, whose request can rise at the same edge
+    // The host sets a transfer's fields before it raises the request and may set the next one's as soon as it
+    // sees the acknowledge, so the fields are taken as the request rises. The read data stand while the
+    // acknowledge is high.
     if (bench.reg_ack)
       answer_rdata = bench.reg_rdata;
     if (!bench.reg_ack && ack_before) begin
@@ -61,6 +59,12 @@ module power_harness;
         $display("POWER memtest_running edge %0d time %0d", edges, edge_ps);
       if (request_addr == 8'h08 && !request_write && answer_rdata[1])
         $display("POWER memtest_done edge %0d time %0d", edges, edge_ps);
+    end
+    if (bench.reg_req && !request_before) begin
+      $display("POWER register_start edge %0d time %0d", edges, edge_ps);
+      request_write = bench.reg_we;
+      request_addr = bench.reg_addr;
+      request_wdata = bench.reg_wdata;
     end
     ready_before = bench.smp_ready;
     read_before = bench.wgt_ren;

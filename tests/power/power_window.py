@@ -30,8 +30,9 @@ BUSY_EVENTS = ("frame_start", "update", "read", "read_end", "register_start", "r
 # partial-load case, whose solved frames are both noise-only and whose frames all fit the first sample buffer,
 # also the weight bank and the second sample buffer. Since revision 2.0 the memory wrappers also compare every
 # read data bit and keep the upper read data bits of the weight and eigenvector banks, so more nets follow those
-# unwritten words in the partial-load window (2.03% against 1.67% in release 1.1).
-UNKNOWN_LIMITS = {"workload": 0.5, "partial": 2.5, "idle": 65.0, "idle_after": 0.5, "memtest": 65.0}
+# unwritten words: after traffic the eigenvector bank's wrapper and the buffers behind it hold 0.47 points of the
+# 0.55% unknown (0.33% in release 1.1).
+UNKNOWN_LIMITS = {"workload": 0.5, "partial": 2.0, "idle": 65.0, "idle_after": 0.75, "memtest": 65.0}
 
 # Fail a self-test window shorter than this
 # The test makes 10,240 accesses, and MEMTEST is polled every few hundred cycles.
@@ -183,12 +184,12 @@ def pick_idle_after(events, period, end):
 
 
 # Pick the self-test window
-# It runs from just after the transfer that starts the test to the last read of MEMTEST that still sees it
-# running, so that it lies inside the test.
+# It runs from just after the transfer that starts the run's first test to the last read of MEMTEST that still
+# sees that test running, so that it lies inside the test. The run starts later tests too.
 def pick_memtest(events, period):
     starts = of_kind(events, "memtest_start")
-    if len(starts) != 1:
-        fail(f"memtest run has {len(starts)} self-test starts, expected 1")
+    if not starts:
+        fail("memtest run has no self-test start")
     done = [d for d in of_kind(events, "memtest_done") if d[0] > starts[0][0]]
     if not done:
         fail("memtest run has no read of MEMTEST that sees the test done")

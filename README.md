@@ -12,40 +12,40 @@ corner to the audio codec.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of ECO 1 in run signoff-06 (`make eco1-picture`).
+The picture is the routed layout of revision 2.0 (`make layout_routed_picture`).
 
 ## Status
 
-Release 1.1 is commit `60a45dd`. It is release 1.0's routed layout with
-ECO 1 (doc/eco.rst), which fixes three faults of release 1.0 that the
-testbench had not caught: a frame launched from the wrong buffer, a
-register write that survived a short core reset, and a frame start taken at
-a buffer's release that went to the released buffer. Its release run,
-signoff-06, is `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of that
-commit: SIGNOFF PASS for release 1.0 (31 checks) and SIGNOFF PASS for
-ECO 1 at the release bars (32 checks), and the project's own checks and
-`make handoff` passed on the ECO's layout, 13 steps of 13 (runs/signoff-06). The release notes in
-doc/release_notes.rst give the faults, who can meet them, what the SoC must
-take again, and what is open.
+Revision 2.0 is the block's second full layout, in the outline, pins and
+abstract of release 1.x. It adds a self-test of the eight memories
+(`MEMTEST` at 0x08, doc/interface.rst) and groups of spare cells for metal-only
+changes, and its RTL holds ECO 1's three fixes. Its recorded sign-off run, signoff-08 of commit `65fe2a9`, gave SIGNOFF PASS
+with 30 checks passed and none open, and the project's own checks passed on
+the same layout. The release run of 2.0 follows from the release commit
+(`SIGNOFF_RELEASE=1 make signoff` from a clean checkout).
 
-ECO 1 adds ten cells (two of them scan registers), removes none and reroutes
-26 nets. The ports, pins, outline and placement of release 1.0 are
-unchanged, its clock tree gains only the two new registers as sinks, and the
-abstract is the same. The kit's extra DRC rules, which
-passed on release 1.0's layout in a separate run, were not run on the ECO's
-layout.
+The extra DRC rules of the kit, which a release run leaves out, passed on
+release 1.1's layout (runs/drc-01). On the 2.0 layout they were started
+after the release run and are open until their record is in runs/.
 
-The RTL of release 1.0 is frozen (see the specification's section on RTL
-freeze): two solver multipliers, 47,291 cells after synthesis (44,983
-without buffers and ties), and an outline of 2,724.00 by 1,425.06 um, which
-the locked limits hold as a die area goal. The planned size was about
-32,000 cells; the design is 48% larger, mostly in the solver's register file
-and the update lanes (runs/synth-01).
+A metal-only ECO on a scratch 2.0 layout, with ECO 1's request arming taken
+out of the RTL, restored the fix in four spare cells of the nearest group:
+no cell added, removed or moved, base layers unchanged, equal to the 2.0
+RTL, timing and routing met (runs/eco-trial-01).
 
-Open in this release: the kit's extra DRC rules on the ECO's layout; the
-slow and fast SPEF carry one extraction model; the memories have no test;
-two mutants survive that no port shows, and two clock-gate mutants are
-caught only by an extra bench that does not count at a release; the power
+Release 1.1 (commit `60a45dd`, run signoff-06) is release 1.0's layout with
+ECO 1. It stays buildable from its own commit (below), and the SoC holds it
+until it takes the views of 2.0. Its only open layout item, the kit's extra
+DRC rules, is closed (runs/drc-01).
+
+The RTL was frozen with two solver multipliers, and revision 2.0 is a
+change of it for a new layout: 48,701 cells after synthesis (46,346 without
+buffers and ties) against a planned 32,000, mostly in the solver's register
+file and the update lanes (runs/synth-01, runs/rtl-03).
+
+Open: the kit's extra DRC rules on the 2.0 layout; the slow and fast SPEF
+carry one extraction model; the self-test names a failing memory, not its
+address; one mutant in the root unit survives that no port shows; the power
 figures are typical-corner estimates; the IR figure assumes every TopMetal1
 strap fed by the SoC's grid; density was not checked.
 
@@ -53,25 +53,27 @@ strap fed by the SoC's grid; density was not checked.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +0.628 ns | signoff-06 |
-| hold at both corners | no negative slack | +0.066 ns (fast corner) | signoff-06 |
-| setup at placement | WNS no worse than -0.43 ns | +0.292 ns | detailed placement of release 1.0, signoff-04 |
-| scan shift mode, 25 MHz | no negative slack | +25.97 ns setup, +0.066 ns hold | signoff-06 |
-| frame cycles (two solver multipliers) | at most 36,000 | 25,556 | testbench workload run, signoff-06 |
-| weight latency after a frame's last beat | at most 46,000 cycles | 25,556 | testbench workload run, signoff-06 |
-| static IR drop | at most 3% per rail | 0.064% | signoff-06 |
-| idle power against full load | at most 15% | 6.7% from reset, 6.7% after traffic | signoff-06 own power runs |
-| partial-load power against full load | at most 45% | 31.8% | signoff-06 own power runs |
-| flops behind clock gates | at least 90% | 99.3% (6,509 of 6,553) | signoff-06 |
-| starting utilization over the L | 54% | 54.0% at the floorplan, 56.9% routed | signoff-06 |
-| outline (die area, notch included) | at most 3,881,864 um2 | 3,881,863 um2 | signoff-06 |
-| cells | about 32,000 (ceiling 64,000) | 47,291 (44,983 without buffers and ties) in release 1.0, and 10 added by ECO 1 | signoff-04, signoff-06 |
-| ECO 1 cells added, removed and nets rerouted | at most 10, 0 and 30 (the ECO's own goals) | 10, 0 and 26 | signoff-06 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-06 routing, floorplan and hand-off checks |
-| coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 96.7% and 95% (90% and 95% by the main bench) | signoff-06 |
+| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +1.074 ns | signoff-08 |
+| hold at both corners | no negative slack | +0.053 ns (fast corner) | signoff-08 |
+| scan shift mode, 25 MHz | no negative slack | +26.37 ns setup, +0.053 ns hold | signoff-08 |
+| frame cycles (two solver multipliers) | at most 36,000 | 25,556 | testbench workload run, signoff-08 |
+| weight latency after a frame's last beat | at most 46,000 cycles | 25,556 | testbench workload run, signoff-08 |
+| memory self-test length | about 10,300 cycles (the plan's count) | 10,253 at most (DONE by S+10,247) | testbench, signoff-08, bench-03 |
+| static IR drop | at most 3% per rail | 0.055% | signoff-08 |
+| idle power against full load | at most 15% | 7.8% from reset, 7.8% after traffic | signoff-08 layout, own power runs |
+| partial-load power against full load | at most 45% | 32.6% | signoff-08 layout, own power runs |
+| flops behind clock gates | at least 90% | 99.4% (6,733 of 6,777) | signoff-08 layout, own gated-share count |
+| starting utilization over the L | 54% | 54.7% at the floorplan, 58.4% routed (ceiling 60%) | signoff-08 layout, own floorplan check |
+| outline (die area, notch included) | at most 3,881,864 um2 | 3,881,863 um2 | signoff-08 |
+| pins and abstract | those of release 1.1 | 316 pins and 13 obstruction shapes equal | signoff-08 layout, own hand-off check |
+| cells | about 32,000 (ceiling 64,000) | 48,701 after synthesis (46,346 without buffers and ties), 627 spare cells | signoff-08 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-08 routing, floorplan and hand-off checks |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.86% branches; 100% and 95% | signoff-08 |
+| metal-only ECO trial | no cell added, removed or moved; base layers unchanged | 0, 0 and 0; base layers equal | eco-trial-01 |
 
-All figures come from the release run signoff-06 of commit `60a45dd`, on
-ECO 1's layout, unless the row names release 1.0.
+Figures come from the recorded sign-off run signoff-08 of commit `65fe2a9`
+and from the project's own checks on the same layout (built again from the
+same scripts, with an identical DEF).
 The power ratios count standard cells only, at the typical corner, against
 the full load of the same netlist. The memories are timed by the kit's
 Liberty views.
