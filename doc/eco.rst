@@ -89,6 +89,13 @@ or moved. ``scripts/compare_base_layers.py`` then compares every layer of
 the two GDS files below Metal1 (wells, diffusion, implants, poly and
 contacts) shape by shape. Nothing of the trial is part of a release.
 
+On the 2.0 layout the flow made the change in the four spare cells of the
+nearest group, 60 um from the register whose logic it joins: no cell added,
+removed or moved, 11 nets rerouted, no router violation, the trial layout's
+base layers unchanged, and the result proved equal to the 2.0 RTL, with
++0.766 ns of setup and +0.051 ns of hold slack (runs/eco-trial-01). The
+comparison of base layers failed on a copy with one inverter moved.
+
 ECO 1 and release 1.1
 =====================
 

@@ -27,8 +27,9 @@ and the flow follows a tie net through buffers (review row R29).
 Result
 ------
 
-With the layout settings of the release, the patch took the four cells of
-group 3, 60 um from ``capture_q``::
+The run at commit ``65fe2a9`` (the scripts of release 2.0, pins at their
+released places) laid the trial copy out and took the four cells of group 3,
+60 um from ``capture_q``::
 
    Spare spare_3_flop at 865440 128520 takes the place of u_reg_file.armed_q
    Spare spare_3_and2 at 882240 128520 takes the place of trial_capture_next
@@ -36,14 +37,14 @@ group 3, 60 um from ``capture_q``::
    Spare spare_3_nor2b at 890880 128520 takes the place of trial_request_low
    Spare cells taken: 4, new cells: 0
 
-It rerouted 11 nets: the eight nets of the fix, the spare flop's old and new
-clock leaf and the group's two tie nets, which each lost loads. The router
-left no violation and found no antenna violation. The repair stage timed the
-result at +1.49 ns setup and +0.04 ns hold (flow's timer) and, as a metal-only
-change, repaired nothing.
+It rerouted 11 nets: the nets of the fix, the spare flop's old and new clock
+leaf and the group's two tie nets, which each lost loads. The router left no
+violation and found no antenna violation, and the repair stage, as for any
+metal-only change, timed the result and repaired nothing.
 
 ``signoff/mwf_engine_trial.toml`` judged the result against the 2.0 RTL,
-with a ``[frozen]`` table on the trial's own layout:
+with a ``[frozen]`` table on the trial's own layout: SIGNOFF PARTIAL with 13
+checks passed and none failed (the checks not selected were not run).
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +63,35 @@ with a ``[frozen]`` table on the trial's own layout:
    * - rtl (against the 2.0 RTL)
      - PASS, 7 of 7 items; 622 of 22,416 compare points in the root unit's
        multiplier rest on 20,000 random cycles, as in the release runs
+   * - bench (the 2.0 testbench on the 2.0 RTL)
+     - PASS, 16 of 16
    * - slack
-     - PASS, +1.414 ns setup (slow corner), +0.057 ns hold (fast corner)
+     - PASS, +0.766 ns setup (slow corner), +0.051 ns hold (fast corner)
    * - placement, routing, antenna, parasitics, electrical
      - PASS
+
+``scripts/compare_base_layers.py`` then compared the trial layout's GDS
+with the ECO's, layer by layer below Metal1::
+
+   compare_base_layers: layer 1/0: 9806165 and 9806165 shapes, 0 differing areas, same
+   compare_base_layers: layer 5/0: 8138565 and 8138565 shapes, 0 differing areas, same
+   compare_base_layers: layer 6/0: 15991831 and 15991831 shapes, 0 differing areas, same
+   compare_base_layers: 0 of 10 base layers differ (77 s)
+   BASE LAYERS SAME
+
+On a copy of the ECO's GDS with one inverter moved by 0.48 um (a one-off
+KLayout script, not committed) the same comparison failed::
+
+   compare_base_layers: layer 1/0: 9806165 and 9806165 shapes, 4 differing areas, DIFFERS
+   compare_base_layers: layer 5/0: 8138565 and 8138565 shapes, 2 differing areas, DIFFERS
+   compare_base_layers: layer 6/0: 15991831 and 15991831 shapes, 22 differing areas, DIFFERS
+   compare_base_layers: layer 14/0: 1829170 and 1829170 shapes, 1 differing areas, DIFFERS
+   compare_base_layers: 4 of 10 base layers differ (109 s)
+   BASE LAYERS DIFFER
+
+It exits 1 then, as it does for release 1.0's GDS against ECO 1's, whose ten
+added cells it found on the same layers.
+
+An earlier trial on the layout before the pins were fixed to release 1.1's
+took the same four spares and gave the same verdicts (+1.414 ns setup,
++0.057 ns hold).
