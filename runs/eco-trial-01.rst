@@ -89,8 +89,9 @@ KLayout script, not committed) the same comparison failed::
    compare_base_layers: 4 of 10 base layers differ (109 s)
    BASE LAYERS DIFFER
 
-It exits 1 then, as it does for release 1.0's GDS against ECO 1's, whose ten
-added cells it found on the same layers.
+It exits 1 then. Release 1.0's GDS against ECO 1's, whose ten cells were
+added, gave 5 of 9 base layers differing (Activ, GatPoly, Cont, pSD and
+NWell) and exit 1 too.
 
 An earlier trial on the layout before the pins were fixed to release 1.1's
 took the same four spares and gave the same verdicts (+1.414 ns setup,
