@@ -294,9 +294,11 @@ named by their ``+test`` argument.
        access until weights are written after the next core reset.
        ``smp_ready`` is low from ``START`` to the end of the next core
        reset. "Interface" gives the SoC's sequence.
-     - ``memtest_frames`` (weight reads on every cycle across ``START``,
-       through the test and across the reset after it; beats offered during
-       the test are not taken) and ``memtest_reset``
+     - ``memtest_frames`` (weight reads on every cycle across ``START`` in
+       a solve: each read before edge S returns its word, each later one the
+       default word, and no ``wgt_update`` follows) and ``memtest_reset``
+       (beats offered through the whole test are not taken; after ``rst_n``
+       in mid-test a weight read is refused at edge 3 and taken at edge 4)
    * - R27
      - The plan quoted 54.0% as the utilization baseline, which is the
        floorplan figure. The same check measures 56.9% on the routed layout,
