@@ -10,8 +10,8 @@ These notes tell you what you receive and what the block assumes about its
 surroundings. Its ports and registers are described in "Interface", its
 design in "Specification", and its power in "Power report".
 
-Every figure below comes from the release run of release 2.0, unless
-another run is named. Its record in ``runs/`` gives the commit and the
+Every figure below comes from the release run of release 2.0, signoff-09,
+unless another run is named. Its record in ``runs/`` gives the commit and the
 verdict.
 
 Views

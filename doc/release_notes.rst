@@ -5,12 +5,12 @@ Release notes
 Release 2.0
 ===========
 
-Release 2.0 is a new layout of the block in the same outline, with the
-memory self-test and spare cells. Its release commit and release run are
-named in the README and in the run's record in ``runs/``.
-``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of the release
-commit rebuilds the layout to GDS, signs it off at the release bars and runs
-the project's own checks on it.
+Release 2.0 is commit ``aea65fa``, a new layout of the block in the same
+outline, with the memory self-test and spare cells. Its release run,
+signoff-09, was ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of
+the release commit. It rebuilt the layout to GDS, gave SIGNOFF PASS at the
+release bars (31 checks), and the project's own checks passed,
+11 steps of 11, ``make handoff`` among them.
 
 What changed for the SoC
 ------------------------
@@ -57,7 +57,7 @@ Main figures
    * - Target
      - Limit
      - Release 1.1 (signoff-06)
-     - Revision 2.0 (signoff-08)
+     - Release 2.0 (signoff-09)
    * - Setup slack, slow corner, 115 MHz
      - 0 ns or more
      - +0.628 ns
@@ -102,9 +102,9 @@ Main figures
 Open
 ----
 
-* The kit's extra DRC rules, which a release run leaves out, were started
-  on the 2.0 layout after the release run and are recorded separately when
-  they end; until then they stay open for this release.
+* The kit's extra DRC rules, which a release run leaves out, run on the
+  2.0 layout in a check of their own, which had not ended when these notes
+  were written; they stay open until their record is in ``runs/``.
 * The self-test reports a failing memory but not the failing address or
   bit, and the memories are not repaired.
 * The sign-off command's fault check runs only the main bench, so six

@@ -334,3 +334,12 @@ is the file of its name in this folder.
      - 0
      - 0.941 mm2 cells, 58.4% over the L
      - SIGNOFF PASS, 30 checks; figures recorded in signoff.csv; own checks on the same layout pass
+   * - signoff-09
+     - release 2.0: clean checkout of aea65fa to GDS, every check at the release bars, own checks
+     - +1.074
+     - 0
+     - +0.053
+     - -
+     - 0
+     - 0.941 mm2 cells, 58.4% over the L
+     - SIGNOFF PASS at the release bars, 31 checks (record 19 of 19); 11 of 11 steps

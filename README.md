@@ -16,17 +16,20 @@ The picture is the routed layout of revision 2.0 (`make layout_routed_picture`).
 
 ## Status
 
-Revision 2.0 is the block's second full layout, in the outline, pins and
-abstract of release 1.x. It adds a self-test of the eight memories
-(`MEMTEST` at 0x08, doc/interface.rst) and groups of spare cells for metal-only
-changes, and its RTL holds ECO 1's three fixes. Its recorded sign-off run, signoff-08 of commit `65fe2a9`, gave SIGNOFF PASS
-with 30 checks passed and none open, and the project's own checks passed on
-the same layout. The release run of 2.0 follows from the release commit
-(`SIGNOFF_RELEASE=1 make signoff` from a clean checkout).
+Release 2.0 is commit `aea65fa`. It is the block's second full layout, in
+the outline, pins and abstract of release 1.x. It adds a self-test of the
+eight memories (`MEMTEST` at 0x08, doc/interface.rst) and groups of spare
+cells for metal-only changes, and its RTL holds ECO 1's three fixes. Its
+release run, signoff-09, is `SIGNOFF_RELEASE=1 make signoff` from a clean
+checkout of that commit: SIGNOFF PASS at the release bars (31
+checks), and the project's own checks passed, 11 steps of
+11 (runs/signoff-09). The release notes in doc/release_notes.rst
+give what changed for the SoC, which views to take again, and what is open.
 
 The extra DRC rules of the kit, which a release run leaves out, passed on
-release 1.1's layout (runs/drc-01). On the 2.0 layout they were started
-after the release run and are open until their record is in runs/.
+release 1.1's layout (runs/drc-01). On the 2.0 layout they run in a check of
+their own, which had not ended at this commit, so they stay open until their
+record is in runs/.
 
 A metal-only ECO on a scratch 2.0 layout, with ECO 1's request arming taken
 out of the RTL, restored the fix in four spare cells of the nearest group:
@@ -53,27 +56,26 @@ strap fed by the SoC's grid; density was not checked.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +1.074 ns | signoff-08 |
-| hold at both corners | no negative slack | +0.053 ns (fast corner) | signoff-08 |
-| scan shift mode, 25 MHz | no negative slack | +26.37 ns setup, +0.053 ns hold | signoff-08 |
-| frame cycles (two solver multipliers) | at most 36,000 | 25,556 | testbench workload run, signoff-08 |
-| weight latency after a frame's last beat | at most 46,000 cycles | 25,556 | testbench workload run, signoff-08 |
-| memory self-test length | about 10,300 cycles (the plan's count) | 10,253 at most (DONE by S+10,247) | testbench, signoff-08, bench-03 |
-| static IR drop | at most 3% per rail | 0.055% | signoff-08 |
-| idle power against full load | at most 15% | 7.8% from reset, 7.8% after traffic | signoff-08 layout, own power runs |
-| partial-load power against full load | at most 45% | 32.6% | signoff-08 layout, own power runs |
-| flops behind clock gates | at least 90% | 99.4% (6,733 of 6,777) | signoff-08 layout, own gated-share count |
-| starting utilization over the L | 54% | 54.7% at the floorplan, 58.4% routed (ceiling 60%) | signoff-08 layout, own floorplan check |
-| outline (die area, notch included) | at most 3,881,864 um2 | 3,881,863 um2 | signoff-08 |
-| pins and abstract | those of release 1.1 | 316 pins and 13 obstruction shapes equal | signoff-08 layout, own hand-off check |
-| cells | about 32,000 (ceiling 64,000) | 48,701 after synthesis (46,346 without buffers and ties), 627 spare cells | signoff-08 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-08 routing, floorplan and hand-off checks |
-| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.86% branches; 100% and 95% | signoff-08 |
+| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +1.074 ns | signoff-09 |
+| hold at both corners | no negative slack | +0.053 ns (fast corner) | signoff-09 |
+| scan shift mode, 25 MHz | no negative slack | +26.37 ns setup, +0.053 ns hold | signoff-09 |
+| frame cycles (two solver multipliers) | at most 36,000 | 25,556 | testbench workload run, signoff-09 |
+| weight latency after a frame's last beat | at most 46,000 cycles | 25,556 | testbench workload run, signoff-09 |
+| memory self-test length | about 10,300 cycles (the plan's count) | 10,253 at most (DONE by S+10,247) | testbench, signoff-09, bench-03 |
+| static IR drop | at most 3% per rail | 0.055% | signoff-09 |
+| idle power against full load | at most 15% | 7.8% from reset, 7.8% after traffic | signoff-09 own power runs |
+| partial-load power against full load | at most 45% | 32.6% | signoff-09 own power runs |
+| flops behind clock gates | at least 90% | 99.4% (6,733 of 6,777) | signoff-09 own gated-share count |
+| starting utilization over the L | 54% | 54.7% at the floorplan, 58.4% routed (ceiling 60%) | signoff-09 own floorplan check |
+| outline (die area, notch included) | at most 3,881,864 um2 | 3,881,863 um2 | signoff-09 |
+| pins and abstract | those of release 1.1 | 316 pins and 13 obstruction shapes equal | signoff-09 own hand-off check |
+| cells | about 32,000 (ceiling 64,000) | 48,701 after synthesis (46,346 without buffers and ties), 627 spare cells | signoff-09 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-09 routing, floorplan and hand-off checks |
+| coverage, mutants | 90%, 85% and 70% | 99.66% lines, 99.43% branches; 90% and 95% by the main bench, which alone counts at the release bars (100%, 99.86%, 100% and 95% with the extra bench in signoff-08) | signoff-09 |
 | metal-only ECO trial | no cell added, removed or moved; base layers unchanged | 0, 0 and 0; base layers equal | eco-trial-01 |
 
-Figures come from the recorded sign-off run signoff-08 of commit `65fe2a9`
-and from the project's own checks on the same layout (built again from the
-same scripts, with an identical DEF).
+All figures come from the release run signoff-09 of commit `aea65fa`, whose
+sign-off figures equal those recorded by signoff-08.
 The power ratios count standard cells only, at the typical corner, against
 the full load of the same netlist. The memories are timed by the kit's
 Liberty views.
