@@ -467,9 +467,8 @@ Known limitations
   loads the root unit's operand at every cycle but the start, and the
   operand register holds the same value from one start to the next.
 * The kit's extra DRC rules are left out of the release run, as a release of
-  a block of this size leaves them out. They passed on release 1.1's layout
-  (runs/drc-01); on the 2.0 layout they run separately and are recorded when
-  they end.
+  a block of this size leaves them out. They passed in runs of their own on
+  release 1.1's layout (runs/drc-01) and on the 2.0 layout (runs/drc-02).
 * The power figures are at the typical corner, and the memories' share rests
   on the kit's models of them. They are estimates.
 * The timing models carry nominal delays, and their check compares

@@ -102,9 +102,9 @@ Main figures
 Open
 ----
 
-* The kit's extra DRC rules, which a release run leaves out, run on the
-  2.0 layout in a check of their own, which had not ended when these notes
-  were written; they stay open until their record is in ``runs/``.
+* The kit's extra DRC rules, which a release run leaves out, ran on the
+  2.0 layout in a check of their own: 862 rules, no marker (runs/drc-02).
+  That item is closed.
 * The self-test reports a failing memory but not the failing address or
   bit, and the memories are not repaired.
 * The sign-off command's fault check runs only the main bench, so six

@@ -343,3 +343,12 @@ is the file of its name in this folder.
      - 0
      - 0.941 mm2 cells, 58.4% over the L
      - SIGNOFF PASS at the release bars, 31 checks (record 19 of 19); 11 of 11 steps
+   * - drc-02
+     - release 2.0 layout (DEF of signoff-09); drc check with the kit's extra rules
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 862 rules, no marker, 11,060 s

@@ -27,9 +27,8 @@ checks), and the project's own checks passed, 11 steps of
 give what changed for the SoC, which views to take again, and what is open.
 
 The extra DRC rules of the kit, which a release run leaves out, passed on
-release 1.1's layout (runs/drc-01). On the 2.0 layout they run in a check of
-their own, which had not ended at this commit, so they stay open until their
-record is in runs/.
+release 1.1's layout (runs/drc-01) and on the 2.0 layout, whose DEF is that
+of the release run (862 rules, no marker, runs/drc-02).
 
 A metal-only ECO on a scratch 2.0 layout, with ECO 1's request arming taken
 out of the RTL, restored the fix in four spare cells of the nearest group:
@@ -46,7 +45,7 @@ change of it for a new layout: 48,701 cells after synthesis (46,346 without
 buffers and ties) against a planned 32,000, mostly in the solver's register
 file and the update lanes (runs/synth-01, runs/rtl-03).
 
-Open: the kit's extra DRC rules on the 2.0 layout; the slow and fast SPEF
+Open: the slow and fast SPEF
 carry one extraction model; the self-test names a failing memory, not its
 address; one mutant in the root unit survives that no port shows; the power
 figures are typical-corner estimates; the IR figure assumes every TopMetal1
