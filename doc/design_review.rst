@@ -15,6 +15,11 @@ self-test and spare cells), held before its design work with the
 requirements, the plan and the released design at hand. Rows R28 and R29
 were found by the sign-off command and the ECO trial on the first 2.0
 layouts.
+Rows R30 to R33 come from a review of the plan of release 2.1, a new layout
+of the 2.0 RTL that cuts the idle power of the clock trunk, with the plan
+and the released design at hand. Rows R34 and R35 come from a directed probe
+of the 2.0 RTL, a short simulation outside the testbench, which found no
+functional fault but two cycles that "Interface" left ambiguous.
 Each fix is part of the specification or "Interface". Testbench runs are
 named by their ``+test`` argument.
 
@@ -331,4 +336,81 @@ named by their ``+test`` argument.
        most eight on each, and the ECO flow follows a tie net through
        buffers.
      - The metal-only ECO trial (``make eco-trial``)
-
+   * - R30
+     - The plan bounded full-load power at 17.00 mW, which fails a layout
+       that holds release 2.0's 17.004 mW. Wire moved from the trunk behind
+       a unit gate still toggles at full load, because in the sustained run
+       the bank gate is open over 99% of the time and the solver and
+       reciprocal square root gates about 97%. A gate moved onto the trunk
+       with its own run into the arm adds about 0.012 mW per 0.5 mm.
+     - medium
+     - Full load at most 17.17 mW, release 2.0's figure plus 1%. Only
+       padding and trunk wire that the layout removes lower full load.
+     - The sustained power run of the 2.1 layout
+   * - R31
+     - A new trunk moves the insertion delays, the Liberty arcs (``clk`` to
+       ``wgt_rdata[0]``, 2.172 ns slow) and the reference registers of the
+       hand-off constraints, against which the SoC balanced and timed its
+       tree (release 2.0: 0.705 to 1.735 ns slow, 0.319 to 0.769 ns fast).
+       The block's own port checks follow its own mean insertion delay, so
+       nothing in its sign-off sees the shift.
+     - medium
+     - Each port group's register insertion delay within 50 ps of release
+       2.0's at both corners, and the hand-off constraints keep their
+       reference registers. A group that misses is listed, and the release
+       notes give its new figure.
+     - The clock report's comparison of each port group's insertion delay
+       with release 2.0's, a step of ``make signoff``, and the hand-off
+       check's comparison of the reference registers
+   * - R32
+     - A synchronizer's two stages on different clock latencies break hold
+       on a net that repair may not touch. The net between the stages is
+       kept from repair, and its hold slack at the fast corner is about
+       0.17 ns less the second stage's extra latency. A core reset
+       synchronizer whose second stage stays late to reach about 6,700
+       resets, while its first stage sits unpadded near the pin, differs by
+       about 0.45 ns, and hold fails by about 0.28 ns.
+     - medium
+     - Both stages of each of the six synchronizers on one leaf net, with a
+       skew under 0.1 ns at the fast corner.
+     - The clock report's synchronizer skew, which fails above 0.1 ns, run
+       by the clock tree stage and by ``make signoff``, and hold at the fast
+       corner in the sign-off run
+   * - R33
+     - A coarse clock gate in the RTL ahead of the unit gates closes the
+       update clock between frames, exactly where the extra bench's gate
+       monitor looks for the planted fault that holds the update gate open.
+       With the testbench held, that fault passes and the fault check fails.
+     - low
+     - Release 2.1 changes no RTL. A target that the layout alone cannot
+       reach stays pending with its best figure and cause.
+     - The equivalence check of the 2.1 netlist against the 2.0 RTL
+   * - R34
+     - The block is idle, a frame's last beat is taken at edge S-6, and a
+       write of ``START`` is performed at edge S. The sequencer launched the
+       frame at S-1, so it starts at S with its configuration copied there,
+       runs, and is counted in ``UPDATED``. "Interface" said that no frame
+       starts from edge S, which reads as forbidding this frame. A last beat
+       at S-5 leaves the frame waiting until the core reset.
+     - low
+     - "Interface" states that a frame launched at S-1 starts at S and runs
+       like one started earlier, gives the beat and frame-end edges for
+       which that happens, and lists the case among the collisions.
+     - No directed test yet. It waits for the next functional change,
+       because the testbench is held unchanged for release 2.1. The probe
+       showed a last beat at S-6 started and one at S-5 not.
+   * - R35
+     - A solve's ``wgt_update`` pulse rises at edge S-1 and is seen high at
+       edge S, where ``START`` is performed. "Interface" said both that a
+       read taken at or after the edge at which you see ``wgt_update``
+       returns the new set and that every read from edge S returns the
+       default word. The valid flags are cleared at S, so a read taken at
+       S returns the default word, one taken at S-1 the new word, and
+       ``SOLVED`` counts the pulse.
+     - low
+     - The self-test's rule takes precedence, and "Interface" says so where
+       it describes ``wgt_update``. It also states that the write buffer's
+       head word can still reach the bank at S, where no read returns it.
+     - No directed test yet. It waits for the next functional change,
+       because the testbench is held unchanged for release 2.1. The probe
+       showed both reads and the count.

@@ -429,7 +429,10 @@ the buffer holds a group.
 wrote is in the bank: one cycle after the later of the edge at which the
 solve ends (``STATUS.SOLVING`` falls) and the edge at which the buffer's
 last word is written. A solve that writes no bin still gives its pulse. A read taken at
-or after the edge at which you see ``wgt_update`` high returns the new set.
+or after the edge at which you see ``wgt_update`` high returns the new set,
+unless it is taken at or after the edge S of a memory self-test. Such a
+read returns a default word, even when S is the edge at which you see the
+pulse (see `Ports and function during and after the test`_).
 The first word of the next set cannot reach the bank before the next
 frame's update phase, at least 768 cycles long, has ended, and no write
 reaches the bank while reads take every cycle. If you read all 512 words on
@@ -721,16 +724,30 @@ From edge S until the next core reset:
   with ``smp_ready`` high from edge 2 (see `Resets`_).
 * ``wgt_ready`` keeps its behavior: it is low only during a core reset and
   until edge 3 after it. Every weight read taken at edge S or later returns
-  its group's default word (see `Address and data`_). A read taken before
-  edge S returns its word as usual.
-* ``wgt_update`` is low. Words in the weight write buffer are dropped, and
-  so is every word that the solver writes from edge S on.
-  ``STATUS.WBUF_PENDING`` reads 0.
-* No frame starts. A frame that started before edge S runs to its end, with
-  ``STATUS.BUSY`` and ``STATUS.SOLVING`` as usual and ``FRAMES.UPDATED``
-  counting it, but its results are lost. A complete frame waiting in a
-  buffer stays there, with its ``BUFn_FULL`` bit set, and is discarded by
-  the core reset.
+  its group's default word (see `Address and data`_), also at the edge at
+  which you see a ``wgt_update`` pulse. A read taken before edge S returns
+  its word as usual.
+* ``wgt_update`` does not rise at edge S or later. A pulse that rose at edge S-1
+  is still seen high at edge S, and ``SOLVED`` counts it, but the set it
+  announces can be read only by reads taken before S.
+* The weight write buffer is emptied at edge S, and every word that the
+  solver writes from edge S on is dropped. ``STATUS.WBUF_PENDING`` reads 0.
+  If the buffer holds a whole group and no read was taken at edge S-1, its
+  head word is still written into the bank at edge S, as in any cycle
+  without a read, while every valid flag is cleared at that edge. A group whose microphone 3 word is
+  written at S is therefore not marked valid. No read returns that word,
+  and the test overwrites it with its first element before it reads the
+  bank.
+* A frame starts at edge S only if the sequencer launched it at edge S-1,
+  and no frame starts later. With the sequencer idle, that is a frame whose
+  last beat was taken at edge S-6. A frame whose last beat was taken at S-5
+  or later is not started. A frame that was waiting starts at S when the
+  frame before it, or the clear phase, ended at edge S-2.
+* A frame that starts at edge S or before runs to its end, with its
+  configuration copied at its start, ``STATUS.BUSY`` and ``STATUS.SOLVING``
+  as usual and ``FRAMES.UPDATED`` counting it, but its results are lost. A
+  complete frame that has not started stays in its buffer, with its
+  ``BUFn_FULL`` bit set, and is discarded by the core reset.
 * ``ERRORS`` counts no event, since no beat is taken.
 * Register transfers work as usual. A write to ``CTRL``, ``FORGET``,
   ``LOADING``, ``FLOOR`` or ``ERRORS`` takes effect, and the core reset that
@@ -863,6 +880,17 @@ buffer or register. Where the order is free it says so.
      - Frames, weight reads and the sample stream continue unaffected.
    * - A transfer at the first edge after a reset ends
      - Taken normally, as listed under `Resets`_.
+   * - ``START`` six edges after the last beat of a frame, with the
+       sequencer idle
+     - The sequencer launched the frame at edge S-1, so it starts at S and
+       copies its configuration there. It runs to its end, ``UPDATED``
+       counts it, and its weights are dropped. With the last beat at S-5 or
+       later the frame is never started. A waiting frame whose predecessor
+       ended at S-2 starts at S in the same way.
+   * - ``START`` at the edge at which ``wgt_update`` is seen
+     - The pulse rose at edge S-1 and ``SOLVED`` counts it. A read taken at
+       S or later returns the default word, and only reads taken before S
+       return the set that the pulse announces.
    * - ``START`` and a frame-start beat at the same edge
      - The beat is taken, as any beat at edge S, and its frame is never
        started. A frame-start beat offered later is not taken.
@@ -876,7 +904,11 @@ buffer or register. Where the order is free it says so.
      - The read returns the default word. A read taken one edge earlier
        returns its word as usual.
    * - ``START`` with weight words in the write buffer
-     - The words are dropped and never reach the bank.
+     - The buffer is emptied at edge S. If it holds a whole group and no
+       read was taken at S-1, its head word is still written into the bank
+       at S, while the valid flags are cleared at that edge, so no read
+       returns it and the test overwrites it before reading. Every other
+       buffered word is dropped.
    * - ``START`` and another register transfer
      - Transfers are taken one at a time. A transfer after ``START`` is
        performed as usual during the test, and a read of ``MEMTEST`` returns

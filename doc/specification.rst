@@ -733,6 +733,95 @@ gives their windows and figures.
      - Both clocks running and no port activity, after the first frames of
        the workload have been solved and their weights read.
 
+Hop average
+-----------
+
+The filterbank delivers a frame every 2 ms hop, which is 230,000 cycles of
+``clk``. A solved frame takes 25,556 of them (workload run, signoff-09), and
+for the other 204,444 cycles, about 89% of the hop, the block is idle with
+its clocks running. The standard-cell power averaged over a hop with one
+solved frame is therefore
+
+::
+
+   P_hop = (25,556 x P_full + 204,444 x P_idle) / 230,000
+
+Release 2.0's power runs at the typical corner (signoff-09) give
+``P_full`` = 17.004 mW and ``P_idle`` = 1.326 mW, so ``P_hop`` is
+3.068 mW. The idle cycles contribute 1.179 mW of it, 38%, and the solved
+frame the other 62%.
+
+Of the 1.326 mW in idle, 1.224 mW is the clock network. Every clock gate is
+closed in idle, so that power is spent in the part of the ``clk`` tree
+ahead of the first-level gates, the trunk. In the release 2.0 layout
+(signoff-09) the trunk has 108 nets with 19.7 mm of routed wire and 107 buffers (12 buf_16,
+32 buf_8, 12 buf_4 and 51 buf_2), and it drives 36 first-level gates,
+35 ungated flops and the clock pins of three memories.
+
+Release 2.1 targets
+-------------------
+
+Release 2.1 is a new layout of the revision 2.0 RTL that cuts the idle
+power of the trunk. The RTL, the testbench and the cases stay unchanged,
+because a coarse gate ahead of the unit gates would need changes to the
+testbench and the planted faults (R33 in "Design review"). The power
+targets are measured by the power runs at the typical corner, with their
+windows, bounds and method unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit
+     - Release 2.0 (signoff-09)
+   * - Standard-cell power in each idle run
+     - at most 0.90 mW
+     - 1.326 mW in both
+   * - Standard-cell power at full load
+     - at most 17.17 mW
+     - 17.004 mW
+   * - Register insertion delay of each port group, both corners
+     - within 50 ps of release 2.0's
+     -
+   * - Skew between the two stages of each of the six synchronizers, fast
+       corner
+     - under 0.1 ns, both stages on one leaf net
+     -
+   * - Wire and buffers of the clock trunk
+     - reported
+     - 19.7 mm, 107 buffers
+   * - Hop average
+     - reported
+     - 3.068 mW
+
+Halving the trunk's wire and buffers is estimated to remove about 0.57 mW
+of the 1.166 mW that the clock network takes in idle apart from the gates'
+own clock power (0.058 mW). The idle limit of 0.90 mW needs 0.43 mW of that
+saving. With full load unchanged, 0.90 mW in idle brings
+the hop average from 3.068 to 2.689 mW, 12% lower, because the solved frame
+holds most of the hop's energy.
+
+The full-load limit is release 2.0's 17.004 mW plus 1%. Moving trunk wire
+behind a unit gate saves little at full load, because in the sustained run
+the bank gate is open over 99% of the time and the solver and reciprocal
+square root gates about 97%. Only padding and trunk wire that the layout
+removes lower full load (R30).
+
+The SoC balanced its clock tree against release 2.0's insertion delays and
+timed the block with its Liberty arcs and the reference registers of its
+hand-off constraints (R31). The hand-off constraints of release 2.1 keep
+those reference registers. A port group whose insertion delay misses the
+50 ps window at either corner is listed, and the release notes give its new
+figure. The synchronizer skew limit keeps hold on the nets between the
+stages, which repair may not touch (R32).
+
+Every other target stays as for release 2.0: the idle and partial-load
+ratios and the gated share above, setup and hold in both modes at both
+corners, the static IR drop, the routed utilization and an abstract equal
+to release 1.1's. A target that the layout alone cannot reach stays pending
+with its best figure and cause.
+
 Verification
 ============
 
@@ -834,6 +923,10 @@ that ``smp_ready`` and ``wgt_update`` are low, that every ``MEMTEST`` read
 has exactly one of ``RUNNING`` and ``DONE``, that ``FAIL`` is the OR of the
 fail bits, and that ``DONE`` is read neither before S+10,240 nor
 ``RUNNING`` at S+10,300 or later.
+
+Rows R34 and R35 of "Design review" have no directed test yet. The
+testbench is held unchanged for release 2.1, so their tests wait for the
+next functional change.
 
 A second process of the same testbench runs five more tests, which the
 sign-off command counts for coverage and mutants as an extra bench:
