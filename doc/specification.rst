@@ -540,10 +540,12 @@ the west end of the top row and one between the two top-row banks. The sample
 read bus and the eigenvector bus cross there, registered on each side.
 
 Each SRAM wrapper's test mux and compare sit in the strip along its memory's
-pin edge. The eigenvector bank stands 110 um above the top row (60 um in
-release 1.x), because its channel also holds its wrapper's test logic. The
-spare groups keep 40 um from every memory and from the notch, so that none
-stands in a channel beside a pin edge or in an opening at the notch's corner.
+pin edge. The floorplan check holds the compare registers and the read data
+registers, one for each data output of the macro, within 120 um of that edge.
+The eigenvector bank stands 110 um above the top row (60 um in release 1.x),
+because its channel also holds its wrapper's test logic. The spare groups keep
+40 um from every memory and from the notch, so that none stands in a channel
+beside a pin edge or in an opening at the notch's corner.
 
 Pin edges
 ---------

@@ -72,7 +72,7 @@ export DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrb
 
 FLOW_STAGES := floorplan macros pins scan_replace pdn spares global_place scan_stitch detail_place
 
-.PHONY: $(FLOW_STAGES) place check_floorplan layout_picture
+.PHONY: $(FLOW_STAGES) place check_floorplan check_floorplan_moved layout_picture
 
 # Run a stage of the layout tool
 # Each stage reads the database of the one before it and writes its own
@@ -101,6 +101,19 @@ place: detail_place
 check_floorplan: $(FLOW_DIR)/9_detail_place.odb
 	CHECK_DEF=$(FLOW_DIR)/9_detail_place.def CHECK_SDC=$(FLOW_SDC) CHECK_FLOORPLAN_FIGURE=$(FLOW_DIR)/1_floorplan.utilization \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Move one read data register of u_cov_nn1 about 1,100 um from its pin row in
+# a copy of the placed DEF and expect the floorplan check to name that memory
+check_floorplan_moved: $(FLOW_DIR)/9_detail_place.odb
+	@mkdir -p $(BUILD)
+	sed '/^ *- u_cov_nn1\.rdata_q\\\[0\\\]/ s/PLACED ( [0-9]* [0-9]* )/PLACED ( 1300000 1300000 )/' \
+	  $(FLOW_DIR)/9_detail_place.def > $(BUILD)/moved_read.def
+	grep -c 'PLACED ( 1300000 1300000 )' $(BUILD)/moved_read.def
+	CHECK_DEF=$(BUILD)/moved_read.def CHECK_SDC=$(FLOW_SDC) CHECK_FLOORPLAN_FIGURE=$(FLOW_DIR)/1_floorplan.utilization \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/moved_read.log; \
+	  status=$$?; cat $(BUILD)/moved_read.log; test $$status -ne 0 \
+	  && grep -q '^FAIL  read data at pin rows .*u_cov_nn1 1[0-9][0-9][0-9] ' $(BUILD)/moved_read.log \
+	  && echo "Moved register caught"
 
 # Draw the placed layout
 layout_picture: doc/layout_placed.png

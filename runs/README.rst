@@ -352,3 +352,12 @@ is the file of its name in this folder.
      - 0
      - -
      - 862 rules, no marker, 11,060 s
+   * - place-09
+     - floorplan check of the release 2.0 placed and routed DEFs, read data registers added
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - read data registers up to 344 um from the pin edge (``u_eig_bank``), four memories over 120 um; fails on a copy with one register moved

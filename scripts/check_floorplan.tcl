@@ -317,6 +317,33 @@ foreach {wrapper cell orient edge} $memories {
     [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $found_edge \
     [expr {$on_grid ? "on the site grid" : "off the site grid"}] [$inst getPlacementStatus]]
   dict set placed $wrapper $box
+
+  # Count the data outputs
+  set width 0
+  foreach iterm [$inst getITerms] {
+    if {[string match {A_DOUT*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      incr width
+    }
+  }
+  dict set read_widths $wrapper $width
+}
+
+# Measure a cell's distance from its memory's pin edge
+# A cell beside or behind the memory is measured back to the edge, and a cell
+# beyond either end of the edge counts its overhang when that is larger.
+proc pin_distance {wrapper cell} {
+  global placed memories
+  set box [dict get $placed $wrapper]
+  set edge [lindex $memories [expr {[lsearch -exact $memories $wrapper] + 3}]]
+  switch -- $edge {
+    north { set distance [expr {max([$cell yMin] - [$box yMax], [$box yMax] - [$cell yMax])}] }
+    south { set distance [expr {max([$box yMin] - [$cell yMax], [$cell yMin] - [$box yMin])}] }
+    east { set distance [expr {max([$cell xMin] - [$box xMax], [$box xMax] - [$cell xMax])}] }
+    west { set distance [expr {max([$box xMin] - [$cell xMax], [$cell xMin] - [$box xMin])}] }
+  }
+  set along [expr {$edge in {north south} ? max([$box xMin] - [$cell xMax], [$cell xMin] - [$box xMax], 0) \
+    : max([$box yMin] - [$cell yMax], [$cell yMin] - [$box yMax], 0)}]
+  return [expr {max($distance, $along)}]
 }
 
 # Positions in the southern arm and the north-west region
@@ -385,12 +412,15 @@ if {[dict size $placed] == [llength $memories] / 4} {
   item "clearances" [expr {[llength $problems] == 0}] \
     "nearest memory (um): [join $report {, }]; edges flush or at least $edge_clearance_min um[expr {$problems eq {} ? "" : "; [join $problems {; }]"}]"
 
-  # Self-test placement
+  # Self-test and read data placement
   # The controller stands in the bottom-row gap beside the register file, and
-  # each wrapper's compare registers in the strip along its memory's pin edge.
+  # each wrapper's compare and read data registers in the strip along its
+  # memory's pin edge.
   set controller 0
   set outside 0
   set strips {}
+  set reads {}
+  set read_counts {}
   set far {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -402,21 +432,19 @@ if {[dict size $placed] == [llength $memories] / 4} {
       }
       continue
     }
+    if {[regexp {^(u_\w+)\.rdata_q\[[0-9]+\]} $name -> wrapper] && [dict exists $placed $wrapper]} {
+      set distance [pin_distance $wrapper $cell]
+      dict incr read_counts $wrapper
+      if {![dict exists $reads $wrapper] || $distance > [dict get $reads $wrapper]} {
+        dict set reads $wrapper $distance
+      }
+      continue
+    }
     if {![regexp {^(u_\w+)\.(check[12]_q|even[12]_q|odd[12]_q|fail_q)} $name -> wrapper]
         || ![dict exists $placed $wrapper]} {
       continue
     }
-    set box [dict get $placed $wrapper]
-    set edge [lindex $memories [expr {[lsearch -exact $memories $wrapper] + 3}]]
-    switch -- $edge {
-      north { set distance [expr {[$cell yMin] - [$box yMax]}] }
-      south { set distance [expr {[$box yMin] - [$cell yMax]}] }
-      east { set distance [expr {[$cell xMin] - [$box xMax]}] }
-      west { set distance [expr {[$box xMin] - [$cell xMax]}] }
-    }
-    set along [expr {$edge in {north south} ? max([$box xMin] - [$cell xMax], [$cell xMin] - [$box xMax], 0) \
-      : max([$box yMin] - [$cell yMax], [$cell yMin] - [$box yMax], 0)}]
-    set distance [expr {max($distance, $along)}]
+    set distance [pin_distance $wrapper $cell]
     if {![dict exists $strips $wrapper] || $distance > [dict get $strips $wrapper]} {
       dict set strips $wrapper $distance
     }
@@ -453,6 +481,28 @@ if {[dict size $placed] == [llength $memories] / 4} {
   }
   item "self-test at pin rows" [expr {[llength $far] == 0}] \
     "farthest compare register from its memory's pin edge (um): [join $report {, }]; at most $test_strip_max um[expr {$far eq {} ? "" : "; [join $far {, }]"}]"
+
+  # Hold every read data register to the same strip
+  set report {}
+  set far {}
+  foreach {wrapper cell orient edge} $memories {
+    set count [expr {[dict exists $read_counts $wrapper] ? [dict get $read_counts $wrapper] : 0}]
+    set width [dict get $read_widths $wrapper]
+    if {$count == 0} {
+      lappend far "$wrapper has no read data registers"
+      continue
+    }
+    set distance [um [dict get $reads $wrapper]]
+    lappend report [format "%s %.0f (%d of %d)" $wrapper $distance $count $width]
+    if {$count != $width} {
+      lappend far "$wrapper has $count read data registers for $width data outputs"
+    }
+    if {$distance > $test_strip_max} {
+      lappend far $wrapper
+    }
+  }
+  item "read data at pin rows" [expr {[llength $far] == 0}] \
+    "farthest read data register from its memory's pin edge (um), registers of data outputs: [join $report {, }]; at most $test_strip_max um[expr {$far eq {} ? "" : "; [join $far {, }]"}]"
 }
 
 # Pins by interface

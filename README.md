@@ -114,10 +114,10 @@ Release 1.1 is rebuilt from its own commit: `git checkout 60a45dd`, then
 for its release run.
 
 Other targets: `make bench`, `make synth`, `make place`, `make final`,
-`make check_floorplan`, `make equivalence`, `make early`, `make cases`,
-`make formal`, `make scan-sim`, `make xprop`, `make extra-bench`,
-`make power-runs`, `make gated-share`, `make power-figures`, `make handoff`,
-`make scan_chains`, `make spare_cells`.
+`make check_floorplan`, `make check_floorplan_moved`, `make equivalence`,
+`make early`, `make cases`, `make formal`, `make scan-sim`, `make xprop`,
+`make extra-bench`, `make power-runs`, `make gated-share`,
+`make power-figures`, `make handoff`, `make scan_chains`, `make spare_cells`.
 
 ## Tools
 
