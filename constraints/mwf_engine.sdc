@@ -67,9 +67,16 @@ set_load 0.030 [get_ports {wgt_ready wgt_rvalid wgt_rdata* wgt_update}]
 set_load 0.020 [get_ports {reg_ack reg_rdata* scan_out*}]
 
 # Budgets from the mean clock arrival
+# The hand-off names in ::handoff_reference_pins the registers of the release that the SoC times its ports against,
+# by mode and clock, so that its budgets keep them when a new clock tree moves the mean. No other run sets it.
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set reg_outside [at_mean_arrival clk_reg]
+if {[info exists ::handoff_reference_pins]} {
+    set clk_outside [list -clock clk -reference_pin [get_pins [dict get $::handoff_reference_pins $sdc_mode clk]]]
+    set reg_outside [list -clock clk_reg -reference_pin [get_pins [dict get $::handoff_reference_pins $sdc_mode clk_reg]]]
+} else {
+    set clk_outside [at_mean_arrival clk]
+    set reg_outside [at_mean_arrival clk_reg]
+}
 
 # Sample stream
 if {$sdc_mode eq "func"} {

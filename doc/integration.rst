@@ -338,6 +338,11 @@ edge, and every output comes from a register.
      - 20 fF
      - Resets, ``scan_en`` and ``scan_mode`` are static or asynchronous.
 
+The hand-off constraints count each outside delay from the clock pin of one
+register inside the block, one for each clock and mode, so that your port
+timing includes the block's clock insertion delay to that register. They are
+the registers that release 2.0's hand-off named, and later layouts keep them.
+
 Scan
 ====
 

@@ -5,9 +5,11 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_LAYOUT_DIR ?= $(FLOW_DIR)
 HANDOFF_REFERENCE := tests/handoff/abstract_release_1.1.txt
+# The port budgets count from release 2.0's reference registers.
+HANDOFF_REFERENCE_PINS := tests/handoff/reference_pins_release_2.0.txt
 HANDOFF_THREADS ?= 3
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/setup.tcl flow/handoff.mk $(FLOW_SDC)
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/setup.tcl flow/handoff.mk $(FLOW_SDC) $(HANDOFF_REFERENCE_PINS)
 HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/mwf_engine,.lef .v _slow.spef _fast.spef _func.sdc _shift.sdc)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
@@ -15,11 +17,12 @@ HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 	$(HANDOFF_DIR)/mwf_engine_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/mwf_engine.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS)
 
-.PHONY: handoff handoff_check abstract_description scan_chains check_scan_chains spare_cells check_spare_cells
+.PHONY: handoff handoff_check abstract_description reference_pins scan_chains check_scan_chains spare_cells check_spare_cells
 
 # Write and check every view
 HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_LAYOUT_DIR)/final.def \
 	HANDOFF_GDS=$(HANDOFF_LAYOUT_DIR)/final.gds HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) \
+	HANDOFF_REFERENCE_PINS=$(HANDOFF_REFERENCE_PINS) \
 	sta -no_init -exit flow/handoff_check.tcl
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCE) flow/abstract.tcl
@@ -36,7 +39,7 @@ $(HANDOFF_DIR)/mwf_engine.gds: $(HANDOFF_LAYOUT_DIR)/final.gds
 # Write the abstract, netlist, parasitics and constraints
 $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_LAYOUT_DIR)/final.odb $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_WORK)
-	FLOW_FROM=$< HANDOFF_DIR=$(HANDOFF_DIR) FLOW_THREADS=$(HANDOFF_THREADS) \
+	FLOW_FROM=$< HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REFERENCE_PINS=$(HANDOFF_REFERENCE_PINS) FLOW_THREADS=$(HANDOFF_THREADS) \
 	  $(PNR) -no_init -exit -log $(HANDOFF_WORK)/views.log flow/handoff.tcl
 
 # Describe an abstract for the comparison
@@ -44,6 +47,11 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_LAYOUT_DIR)/final.odb $(HANDOFF_SCRIPTS)
 # description from a release's abstract.
 abstract_description:
 	tclsh flow/abstract_description.tcl $(LEF) $(HANDOFF_REFERENCE) $(RELEASE)
+
+# List the reference pins of a release's hand-off constraints
+# make reference_pins SDC_DIR=... RELEASE=... reads them from its views.
+reference_pins:
+	tclsh flow/reference_pins.tcl $(SDC_DIR) tests/handoff/reference_pins_release_$(RELEASE).txt $(RELEASE)
 
 # Drop the driving cell from the models' constraints
 $(HANDOFF_WORK)/model.sdc: $(FLOW_SDC)

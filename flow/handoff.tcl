@@ -144,8 +144,17 @@ file copy -force $out_dir/mwf_engine_slow.spef $out_dir/mwf_engine_fast.spef
 read_spef $out_dir/mwf_engine_slow.spef
 
 # Write the constraints of each mode
-# The port delays keep the reference pins that the budgets were set against,
-# the clock pins of registers inside the block.
+# The port delays count from the clock pins of the registers that the listed
+# release's budgets were set against, which the constraints take from
+# handoff_reference_pins in place of the registers nearest the mean arrival.
+set handoff_reference_pins [dict create]
+set file [open $::env(HANDOFF_REFERENCE_PINS)]
+foreach item [split [read $file] \n] {
+  if {![string match #* $item] && [string trim $item] ne ""} {
+    dict set handoff_reference_pins {*}$item
+  }
+}
+close $file
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach cell $sram_cells {
   lappend slow_libs $sram_dir/lib/${cell}_slow_1p08V_125C.lib
@@ -154,9 +163,13 @@ set_mode func
 set_mode shift
 define_scene slow -mode func -liberty $slow_libs
 define_scene slow_shift -mode shift -liberty $slow_libs
+# The clocks are propagated here, since the constraints propagate them only
+# where they look up the registers nearest the mean arrival.
 foreach mode {func shift} {
   set ::env(TIMING_MODE) $mode
+  set_mode $mode
   read_sdc -mode $mode $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
   write_sdc -mode $mode -digits 4 $out_dir/mwf_engine_$mode.sdc
   puts "Wrote the $mode constraints"
 }

@@ -651,6 +651,50 @@ foreach {mode case} {func 0 shift 1} {
     "$mode: clocks clk and clk_reg, scan_mode at $case, $delays port delays"
 }
 
+# Check the reference pins of the port budgets
+# Every port delay of a mode and clock must count from the reference pin that
+# the committed list names for them.
+puts "Checking the reference pins against $::env(HANDOFF_REFERENCE_PINS)"
+if {![file readable $::env(HANDOFF_REFERENCE_PINS)]} {
+  puts "FAIL  can't read $::env(HANDOFF_REFERENCE_PINS)"
+  exit 1
+}
+set file [open $::env(HANDOFF_REFERENCE_PINS)]
+set references [dict create]
+foreach line [split [read $file] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 3} {
+    puts "FAIL  unparsed line in $::env(HANDOFF_REFERENCE_PINS): $line"
+    exit 1
+  }
+  dict set references {*}$line
+}
+close $file
+foreach mode {func shift} {
+  set found [dict create]
+  set bare 0
+  foreach line [regexp -all -inline -line {^set_(?:input|output)_delay .*$} [read_view mwf_engine_$mode.sdc]] {
+    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict lappend found $clock $pin
+    } else {
+      incr bare
+    }
+  }
+  foreach clock {clk clk_reg} {
+    set expected [expr {[dict exists $references $mode $clock] ? [dict get $references $mode $clock] : "none"}]
+    set pins [expr {[dict exists $found $clock] ? [lsort -unique [dict get $found $clock]] : {}}]
+    set delays [expr {[dict exists $found $clock] ? [llength [dict get $found $clock]] : 0}]
+    check {$delays > 0 && [llength $pins] == 1 && [lindex $pins 0] eq $expected} \
+      "$mode: $delays port delays of $clock count from $expected, found [join $pins {, }]"
+  }
+  check {$bare == 0} "$mode: $bare port delays without a reference pin"
+  set propagated [regexp -all -inline -line {^set_propagated_clock \[get_clocks \{(\S+)\}\]} [read_view mwf_engine_$mode.sdc]]
+  set propagated [lsort [lmap {-> clock} $propagated {set clock}]]
+  check {$propagated eq {clk clk_reg}} "$mode: propagated clocks [join $propagated {, }], expected clk and clk_reg"
+}
+
 # Check the layout copy
 puts "Checking the layout"
 set gds $view_dir/mwf_engine.gds

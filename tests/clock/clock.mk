@@ -6,11 +6,11 @@ CLOCK_SPEF ?=
 CLOCK_THREADS ?= 4
 CLOCK_NAME = $(basename $(notdir $(CLOCK_DB)))
 CLOCK_DESCRIPTION ?= tests/clock/clock_release_2.0.txt
-CLOCK_REFERENCES ?= tests/handoff/reference_pins_release_2.0.txt
+CLOCK_REFERENCES ?= $(HANDOFF_REFERENCE_PINS)
 CLOCK_SESSION = CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_FLOW_DIR=flow CLOCK_WORK=$(CLOCK_DIR) \
 	CLOCK_REFERENCES=$(CLOCK_REFERENCES) FLOW_THREADS=$(CLOCK_THREADS)
 
-.PHONY: clock_report clock_description reference_pins clock_bad_sync clock_idle_split clock_estimate
+.PHONY: clock_report clock_description clock_bad_sync clock_idle_split clock_estimate
 
 # Report the trunk, synchronizers, port groups and memories of a layout
 # The report exits 3 when only port group or reference figures are off the
@@ -38,11 +38,6 @@ clock_description:
 	  CLOCK_WRITE=tests/clock/clock_release_$(RELEASE)$(if $(CLOCK_STAGE),_$(CLOCK_STAGE)).txt \
 	  CLOCK_RELEASE=$(RELEASE) \
 	  $(PNR) -no_init -exit -log $(CLOCK_DIR)/$(CLOCK_NAME).description.log scripts/clock_report.tcl
-
-# List the reference pins of a release's hand-off constraints
-# make reference_pins SDC_DIR=... RELEASE=... reads them from its views.
-reference_pins:
-	tclsh flow/reference_pins.tcl $(SDC_DIR) tests/handoff/reference_pins_release_$(RELEASE).txt $(RELEASE)
 
 # Move a synchronizer's second stage to a far leaf in a copy of a layout
 # The clock report must fail on the copy.
