@@ -361,3 +361,12 @@ is the file of its name in this folder.
      - -
      - -
      - read data registers up to 344 um from the pin edge (``u_eig_bank``), four memories over 120 um; fails on a copy with one register moved
+   * - clock-01
+     - release 2.0 layout (signoff-09); clk trunk, idle after traffic split over it, clock report and idle estimate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - trunk buffers 1.151 of 1.326 mW idle, 71 of 107 padding (0.375 mW); synchronizer stage skew 0.4 ps at most; estimate 1.340 mW routed, 1.337 mW at the clock tree stage

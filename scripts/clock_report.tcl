@@ -1,8 +1,10 @@
 # Clock tree report
 
 # A flow script that sets ::clock_report_library before sourcing this file gets
-# the procs only, times its own session and calls clock_report::run, which
-# returns 0, 1 for a failure or 3 for a figure off the release's.
+# the procs only. It times its own session, then calls clock_report::run with
+# the report file, a word on its parasitics, the reference pin list and the
+# release description, and gets 0, 1 for a failure or 3 for a figure off the
+# release's, with no exit.
 namespace eval clock_report {
   variable synchronizers {
     u_core_reset u_core_port_sync u_port_reset u_port_core_sync
@@ -113,24 +115,22 @@ proc clock_report::trace_trunk {{port clk}} {
   dict create nets $nets buffers $buffers sinks $sinks drivers $drivers inputs $inputs
 }
 
-# Find where a net's driver stands, in database units
-proc clock_report::source_point {net} {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    lassign [$driver getAvgXY] found x y
-    return [list $x $y]
-  }
-  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-  list [$box xCenter] [$box yCenter]
-}
-
 # Tell a padding buffer from a distribution buffer
-# A buffer pads when every pin that it drives lies within the reach of the pin
-# that drives it, so that its loads could hang on its input net without a
-# longer wire.
-proc clock_report::buffer_role {trunk inst {reach 50.0}} {
+# A buffer pads when its loads could move onto its input net without a wire
+# longer than the reach from its input pin and without taking that net past
+# the fanout of 8 that the tree keeps. Otherwise it carries distance or load.
+proc clock_report::buffer_role {trunk inst {reach 50.0} {fanout 8}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [source_point [dict get $trunk inputs $inst]] x0 y0
+  set input [dict get $trunk inputs $inst]
+  set loads -1
+  foreach iterm [$input getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+      if {[$iterm getInst] eq $inst} {
+        lassign [$iterm getAvgXY] found x0 y0
+      }
+    }
+  }
   set far 0
   foreach output [$inst getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
@@ -138,12 +138,13 @@ proc clock_report::buffer_role {trunk inst {reach 50.0}} {
     }
     foreach iterm [[$output getNet] getITerms] {
       if {![$iterm isOutputSignal]} {
+        incr loads
         lassign [$iterm getAvgXY] found x y
         set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
       }
     }
   }
-  expr {$far < $reach * $dbu ? "padding" : "distribution"}
+  expr {$far < $reach * $dbu && $loads <= $fanout ? "padding" : "distribution"}
 }
 
 # List the buffers from the port to a trunk net, first one first

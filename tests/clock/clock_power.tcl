@@ -195,6 +195,14 @@ foreach key [lsort -dictionary [dict keys $parts]] {
 }
 line [format "power buffers all count %d internal %.5f switching %.5f leakage %.6f total %.5f mW" \
   [llength $buffer_names] {*}$buffers_total]
+set ranked [lmap inst [dict get $trunk buffers] {
+  list [lindex [dict get $buffer_power [$inst getName]] 3] $inst
+}]
+foreach item [lsort -real -decreasing -index 0 $ranked] {
+  lassign $item total inst
+  line [format "power buffer %s %s %s %.5f mW" [$inst getName] [[$inst getMaster] getName] \
+    [clock_report::buffer_role $trunk $inst] $total]
+}
 
 # Split the trunk nets' switching into wire and pins
 # A buffer's switching power is that of the net it drives, so the wire's share
