@@ -109,6 +109,15 @@ layout with the ECO flow, in spare cells where it can (doc/eco.rst).
 `make eco-trial` shows the metal-only path on a scratch build; it is not part
 of `make signoff` or CI.
 
+`make clock_report CLOCK_DB=layout.odb` reports the `clk` trunk of a layout
+(the routed one by default), the stage skew of the six synchronizers, the
+clock insertion delay of each port's registers and the memories' clock
+arrival, and compares them with release 2.0's figures in `tests/clock/`. It
+fails on a synchronizer whose stages are more than 0.1 ns apart at the fast
+corner, and lists figures off the release as MISS. `make clock_estimate
+CLOCK_DB=layout.odb` estimates the idle power of a layout before routing from
+its trunk (run clock-01).
+
 Release 1.1 is rebuilt from its own commit: `git checkout 60a45dd`, then
 `make final eco1-final` for its layout and `SIGNOFF_RELEASE=1 make signoff`
 for its release run.
@@ -117,7 +126,9 @@ Other targets: `make bench`, `make synth`, `make place`, `make final`,
 `make check_floorplan`, `make check_floorplan_moved`, `make equivalence`,
 `make early`, `make cases`, `make formal`, `make scan-sim`, `make xprop`,
 `make extra-bench`, `make power-runs`, `make gated-share`,
-`make power-figures`, `make handoff`, `make scan_chains`, `make spare_cells`.
+`make power-figures`, `make handoff`, `make scan_chains`, `make spare_cells`,
+`make clock_description`, `make clock_idle_split`, `make clock_bad_sync`,
+`make reference_pins`.
 
 ## Tools
 
@@ -136,10 +147,10 @@ command, and Python 3 runs the model. The IHP SG13G2 kit is read from
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | generated cases, the solver's unit testbench, planted faults, counter proofs, scan, four-state, power and extra bench runs, the description of release 1.1's abstract |
+| `tests/` | generated cases, the solver's unit testbench, planted faults, counter proofs, scan, four-state, power, clock and extra bench runs, the description of release 1.1's abstract, release 2.0's hand-off reference pins and clock figures |
 | `constraints/` | the timing constraints of the func and shift modes |
 | `flow/` | the layout stages, floorplan to GDS, spare cells, the ECO flow and the metal-only ECO trial |
-| `scripts/` | the floorplan check, the scan chain and spare cell tables, the base-layer comparison, and the CI and sign-off runners |
+| `scripts/` | the floorplan check, the clock report, the scan chain and spare cell tables, the base-layer comparison, and the CI and sign-off runners |
 | `signoff/` | the sign-off configuration of the block, that of the ECO trial, and the specification's limits |
 | `doc/` | the specification, interface, arithmetic, design review, integration notes, engineering changes, scan chains, spare cells, power report and release notes |
 | `runs/` | the table of runs, the record of each, and the recorded sign-off figures |
