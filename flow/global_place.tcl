@@ -140,6 +140,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # distant wrappers stay where they are, since a source right at the pins
 # would need more delay cells for hold.
 set strip_offset [expr {round(($::env(MACRO_HALO) + $::env(TEST_STRIP_OFFSET)) * $dbu)}]
+set held {}
 foreach wrapper {u_smp_buf0 u_smp_buf1 u_cov_yy0 u_cov_yy1 u_cov_nn0 u_cov_nn1 u_wgt_bank u_eig_bank} {
   set macro [find_macro $wrapper]
   set box [$macro getBBox]
@@ -153,6 +154,7 @@ foreach wrapper {u_smp_buf0 u_smp_buf1 u_cov_yy0 u_cov_yy1 u_cov_nn0 u_cov_nn1 u
   set read_x 0
   set read_y 0
   set reads 0
+  set reads_list {}
   set compare {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -161,6 +163,7 @@ foreach wrapper {u_smp_buf0 u_smp_buf1 u_cov_yy0 u_cov_yy1 u_cov_nn0 u_cov_nn1 u
       incr read_x $x
       incr read_y $y
       incr reads
+      lappend reads_list $inst
     } elseif {[regexp "^${wrapper}\\.(check\[12\]_q|even\[12\]_q|odd\[12\]_q|fail_q)" $name]} {
       lappend compare $inst
     }
@@ -181,9 +184,47 @@ foreach wrapper {u_smp_buf0 u_smp_buf1 u_cov_yy0 u_cov_yy1 u_cov_nn0 u_cov_nn1 u
   }
   foreach inst $compare {
     $inst setLocation {*}$target
+    lappend held $inst
   }
   puts [format "%s: %d compare registers moved to %.1f %.1f, beside its pin edge" $wrapper [llength $compare] \
     [expr {double([lindex $target 0]) / $dbu}] [expr {double([lindex $target 1]) / $dbu}]]
+
+  # Bring the read data registers back to the pin edge
+  # Their readers pull them away from the memory. Each one farther than
+  # READ_STRIP_DISTANCE from the edge goes to the strip at its own place
+  # along the pins.
+  set reach [expr {round($::env(READ_STRIP_DISTANCE) * $dbu)}]
+  set moved 0
+  foreach inst $reads_list {
+    lassign [$inst getLocation] x y
+    set along_x [expr {min(max($x, [$pins xMin]), [$pins xMax])}]
+    set along_y [expr {min(max($y, [$pins yMin]), [$pins yMax])}]
+    if {[lindex $target 1] > [$box yMax]} {
+      set spot [list $along_x [lindex $target 1]]
+    } elseif {[lindex $target 1] < [$box yMin]} {
+      set spot [list $along_x [lindex $target 1]]
+    } else {
+      set spot [list [lindex $target 0] $along_y]
+    }
+    if {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y) > $reach} {
+      $inst setLocation {*}$spot
+      lappend held $inst
+      incr moved
+    }
+  }
+  puts "$wrapper: $moved of $reads read data registers moved to its pin edge"
+}
+
+# Let the logic follow the moved registers
+# The read data registers' input logic stays where the first placement put
+# it, between the memory and the readers. The moved registers are held while
+# placement goes on from the present places, so that their logic joins them.
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
 foreach {first second} $sync_pairs {
