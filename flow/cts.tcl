@@ -451,11 +451,33 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 set_dont_touch $pad_cells
 
+# Take out the delay buffer next to a driver
+# Returns 1 if the driver's only load was a delay buffer of this stage.
+proc remove_first_pad {driver} {
+  set net [$driver getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match clock_pad* [[[lindex $loads 0] getInst] getName]]} {
+    return 0
+  }
+  set pad [[lindex $loads 0] getInst]
+  set out [[$pad findITerm X] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $out
+  return 1
+}
+
 # Trim the ports' registers to release 2.0's arrival
 # The SoC balanced its tree to each port group's insertion delay in release
 # 2.0. Where a group comes in early, each of its gates and flop taps takes one
-# more buffer, until the group's mean is within CTS_PORT_TRIM of release
-# 2.0's at the tree stage.
+# more buffer, and where it comes in late, each gives up its first delay
+# buffer, until the group's mean is within CTS_PORT_TRIM of release 2.0's at
+# the tree stage.
 set release [clock_report::read_description $::env(CTS_CLOCK_DESCRIPTION)]
 set drivers [dict create]
 foreach group $pad_groups {
@@ -469,6 +491,9 @@ foreach {name clock inputs outputs} $clock_report::port_groups {
     continue
   }
   set target [lindex [dict get $release group $name slow] 1]
+  if {[dict exists $::env(CTS_PORT_OFFSETS) $name]} {
+    set target [expr {$target + [dict get $::env(CTS_PORT_OFFSETS) $name]}]
+  }
   set pins {}
   set group_drivers [dict create]
   foreach register [clock_report::group_registers $inputs $outputs] {
@@ -485,6 +510,17 @@ foreach {name clock inputs outputs} $clock_report::port_groups {
     }
     set mean [expr {$sum / [llength $pins]}]
     puts [format "Port group %s: %d registers at %.3f ns, release 2.0 %.3f ns" $name [llength $pins] $mean $target]
+    if {$mean > $target + $::env(CTS_PORT_TRIM)} {
+      set removed 0
+      foreach driver [dict keys $group_drivers] {
+        incr removed [remove_first_pad $driver]
+      }
+      if {$removed == 0} {
+        break
+      }
+      estimate_parasitics -placement
+      continue
+    }
     if {$mean >= $target - $::env(CTS_PORT_TRIM)} {
       break
     }
@@ -502,7 +538,7 @@ foreach {name clock inputs outputs} $clock_report::port_groups {
     estimate_parasitics -placement
   }
 }
-set_dont_touch $pad_cells
+set_dont_touch [get_cells clock_pad*]
 
 # Hang the memories on early taps
 # The memories' inputs need about 1 ns of hold at the slow corner, so each
@@ -512,8 +548,9 @@ set_dont_touch $pad_cells
 # the pin by a chain of buffers a fixed step apart. The tap is the nearest
 # one whose arrival, with the chain's buffers, does not pass the aim, the
 # latest of those equally near, so that no chain runs beside the trunk. A
-# memory on the trunk takes the nearest trunk buffer, whatever its arrival,
-# since a chain of its own along the trunk would toggle every cycle.
+# memory on the trunk takes the nearest trunk buffer or tap, whatever its
+# arrival, since a chain of its own along the trunk would toggle every cycle,
+# and never a net behind the delay buffers, which would clock it late.
 # Memories on one tap share the chain's first buffer, since the unit gates
 # that drive some taps are weak.
 set lead $::env(CTS_MEMORY_LEAD)
@@ -532,6 +569,10 @@ foreach item $memory_clocks {
   set pin_y [[$iterm getBBox] yCenter]
   set taps {}
   foreach net [branch_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$root eq $clock_net && ($driver eq "NULL" || ![regexp {^clock_(trunk_|gate_tap|flop_tap|hub_tap)} [[$driver getInst] getName]])} {
+      continue
+    }
     lassign [net_source $net] source x y
     set buffers [expr {1 + (abs($x - $pin_x) + abs($y - $pin_y)) / $step}]
     set arrival [rise_arrival $source slow]

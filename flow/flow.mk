@@ -68,7 +68,7 @@ export REPAIR_SLEW_MARGIN ?= 80
 export PLACE_NORTH_WEST_DENSITY ?= 20
 export TEST_REGION_DEPTH ?= 50
 export TEST_STRIP_OFFSET ?= 10
-export READ_STRIP_DISTANCE ?= 60
+export READ_STRIP_DISTANCE ?= 50
 export DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 FLOW_STAGES := floorplan macros pins scan_replace pdn spares global_place scan_stitch detail_place

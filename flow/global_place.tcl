@@ -189,10 +189,11 @@ foreach wrapper {u_smp_buf0 u_smp_buf1 u_cov_yy0 u_cov_yy1 u_cov_nn0 u_cov_nn1 u
   puts [format "%s: %d compare registers moved to %.1f %.1f, beside its pin edge" $wrapper [llength $compare] \
     [expr {double([lindex $target 0]) / $dbu}] [expr {double([lindex $target 1]) / $dbu}]]
 
-  # Bring the read data registers back to the pin edge
+  # Bring the read data registers back toward the pin edge
   # Their readers pull them away from the memory. Each one farther than
-  # READ_STRIP_DISTANCE from the edge goes to the strip at its own place
-  # along the pins.
+  # READ_STRIP_DISTANCE from the strip is moved along the line to its place
+  # on the strip until it is that far, which leaves its output wire as short
+  # as the bound allows. One behind or beside the memory goes to the strip.
   set reach [expr {round($::env(READ_STRIP_DISTANCE) * $dbu)}]
   set moved 0
   foreach inst $reads_list {
@@ -201,18 +202,24 @@ foreach wrapper {u_smp_buf0 u_smp_buf1 u_cov_yy0 u_cov_yy1 u_cov_nn0 u_cov_nn1 u
     set along_y [expr {min(max($y, [$pins yMin]), [$pins yMax])}]
     if {[lindex $target 1] > [$box yMax]} {
       set spot [list $along_x [lindex $target 1]]
+      set front [expr {$y > [$box yMax]}]
     } elseif {[lindex $target 1] < [$box yMin]} {
       set spot [list $along_x [lindex $target 1]]
+      set front [expr {$y < [$box yMin]}]
     } else {
       set spot [list [lindex $target 0] $along_y]
+      set front [expr {$x > [$box xMax]}]
     }
-    if {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y) > $reach} {
-      $inst setLocation {*}$spot
+    lassign $spot spot_x spot_y
+    set distance [expr {abs($spot_x - $x) + abs($spot_y - $y)}]
+    if {$distance > $reach} {
+      set share [expr {$front ? double($reach) / $distance : 0.0}]
+      $inst setLocation [expr {round($spot_x + ($x - $spot_x) * $share)}] [expr {round($spot_y + ($y - $spot_y) * $share)}]
       lappend held $inst
       incr moved
     }
   }
-  puts "$wrapper: $moved of $reads read data registers moved to its pin edge"
+  puts "$wrapper: $moved of $reads read data registers moved toward its pin edge"
 }
 
 # Let the logic follow the moved registers

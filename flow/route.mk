@@ -39,6 +39,7 @@ export CTS_SYNCHRONIZERS ?= u_core_reset u_core_port_sync u_reg_file.u_request_s
   u_reg_port.u_answer_sync
 export CTS_SYNCHRONIZER_BUFFER ?= sg13g2_buf_2
 export CTS_PORT_TRIM ?= 0.03
+export CTS_PORT_OFFSETS ?= wgt 0.06
 export CTS_CLOCK_DESCRIPTION ?= tests/clock/clock_release_2.0_cts.txt
 export CTS_REFERENCE_PINS ?= tests/handoff/reference_pins_release_2.0.txt
 export CTS_MEMORY_LEAD ?= 0.7
