@@ -265,8 +265,8 @@ domains crosses through a two-flop synchronizer or is held stable while a
 synchronized qualifier is high. In scan shift both clocks run at 25 MHz.
 
 Both clocks enter in the gap between the bottom-row banks on the south edge.
-The root of the ``clk`` tree sits at the centre of the channel of the
-southern arm.
+The ``clk`` trunk runs from there up to a hub in the channel of the
+southern arm ("Clock trunk" below).
 
 Early SRAM clock
 ----------------
@@ -300,6 +300,48 @@ state sit behind gates opened by a write or a frame event. Every gate enable
 comes from a flop of the same clock, registered one cycle ahead, because the
 gates sit early on the tree and leave little setup time. The voice flag is
 static for a whole frame.
+
+Clock trunk
+-----------
+
+Every net of the ``clk`` tree ahead of the first-level gates toggles in
+every cycle, busy or idle, so this part of the tree, the trunk, is laid out
+for short wire and few buffers. Behind each first-level gate the tree is
+balanced as usual.
+
+* A stem runs from the clock pin straight up through the bottom-row gap to
+  the hub in the southern arm's channel, 420 um above the south edge. The
+  update, bank, solver and reciprocal square root gates sit at the hub, so
+  their long runs into the arm and up to the square root unit lie behind the
+  gate and stand still between frames.
+* The other first-level gates stay beside their registers: the register
+  file, sequencer and self-test gates in the bottom-row gap, the sample
+  input's gates at the west edge and the weight port's at the east edge.
+  Runs of ``sg13g2_buf_16`` at most 700 um apart lead from the stem to taps,
+  each tap serving up to eight gates or one group of ungated flops, and a
+  tap joins the nearest buffer of the trunk already laid, so that nearer
+  taps share the runs to the far ones.
+* Latency is added behind the gates, never on the trunk. The registers of
+  each first-level gate, and each tap of ungated flops, are delayed to the
+  register arrival of release 2.0, behind the gate with buffers and ahead of
+  the flops' leaves with delay cells. The sample-stream and weight-port
+  groups are then trimmed to release 2.0's insertion delay, because the
+  SoC's clock tree was balanced to it.
+* The three memories on the trunk (``u_smp_buf0``, ``u_smp_buf1`` and
+  ``u_wgt_bank``) take the nearest trunk buffer or tap and a short chain to
+  the clock pin, with no chain of their own along the trunk. Their lead over
+  the registers is therefore about 0.6 ns rather than 0.7 ns, and hold repair
+  covers the rest on their inputs.
+* Both stages of each of the six two-flop synchronizers are clocked by one
+  buffer of their own, so that they share a leaf net and see the same edge.
+  The net between the stages is held from repair, and its hold slack at the
+  fast corner is small.
+
+The clock tree stage writes a clock report of the trunk (nets, wire,
+buffers by size and role, sinks and their arrivals), the synchronizers'
+stage skew and each port group's insertion delay against release 2.0's
+committed figures, and stops on a synchronizer over 0.1 ns at the fast
+corner. ``make signoff`` writes the same report for the routed layout.
 
 Scan enable
 -----------

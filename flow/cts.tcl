@@ -461,10 +461,15 @@ proc remove_first_pad {driver} {
   }
   set pad [[lindex $loads 0] getInst]
   set out [[$pad findITerm X] getNet]
+  $pad setDoNotTouch 0
   foreach iterm [$out getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $net
+      $load setDoNotTouch $held
     }
   }
   odb::dbInst_destroy $pad
@@ -472,12 +477,29 @@ proc remove_first_pad {driver} {
   return 1
 }
 
+# Put a delay buffer next to a driver
+proc insert_pad {driver} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$driver getAvgXY] found x y
+  unset_dont_touch [get_cells [[$driver getInst] getName]]
+  unset_dont_touch [get_nets [[$driver getNet] getName]]
+  set pad [insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -net [get_nets [[$driver getNet] getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_pad -net_name clock_pad]
+  if {[string match clock_* [[$driver getInst] getName]]} {
+    set_dont_touch [get_cells [[$driver getInst] getName]]
+  }
+  return $pad
+}
+
 # Trim the ports' registers to release 2.0's arrival
 # The SoC balanced its tree to each port group's insertion delay in release
-# 2.0. Where a group comes in early, each of its gates and flop taps takes one
-# more buffer, and where it comes in late, each gives up its first delay
-# buffer, until the group's mean is within CTS_PORT_TRIM of release 2.0's at
-# the tree stage.
+# 2.0. Where a group comes in early, its gates and flop taps with the most
+# registers take one more buffer each, as many as the gap needs, and where it
+# comes in late they give up their first delay buffer, until the group's
+# mean is within CTS_PORT_TRIM of its aim: release 2.0's figure at the tree
+# stage, moved by CTS_PORT_OFFSETS for the difference that routing makes on
+# this trunk. A step that overshoots by more than the gap before it is taken
+# back.
 set release [clock_report::read_description $::env(CTS_CLOCK_DESCRIPTION)]
 set drivers [dict create]
 foreach group $pad_groups {
@@ -495,43 +517,62 @@ foreach {name clock inputs outputs} $clock_report::port_groups {
     set target [expr {$target + [dict get $::env(CTS_PORT_OFFSETS) $name]}]
   }
   set pins {}
-  set group_drivers [dict create]
   foreach register [clock_report::group_registers $inputs $outputs] {
     set pin [get_pins -of_objects $register -filter "direction == input && is_clock == 1"]
     if {[dict exists $drivers [get_full_name $pin]]} {
       lappend pins $pin
-      dict set group_drivers [dict get $drivers [get_full_name $pin]] 1
     }
   }
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < 4} {incr round} {
     set sum 0.0
+    set shares [dict create]
     foreach pin $pins {
       set sum [expr {$sum + [rise_arrival $pin slow]}]
+      dict incr shares [dict get $drivers [get_full_name $pin]]
     }
     set mean [expr {$sum / [llength $pins]}]
-    puts [format "Port group %s: %d registers at %.3f ns, release 2.0 %.3f ns" $name [llength $pins] $mean $target]
-    if {$mean > $target + $::env(CTS_PORT_TRIM)} {
-      set removed 0
-      foreach driver [dict keys $group_drivers] {
-        incr removed [remove_first_pad $driver]
-      }
-      if {$removed == 0} {
-        break
-      }
-      estimate_parasitics -placement
-      continue
-    }
-    if {$mean >= $target - $::env(CTS_PORT_TRIM)} {
+    puts [format "Port group %s: %d registers at %.3f ns, aim %.3f ns" $name [llength $pins] $mean $target]
+    set need [expr {$target - $mean}]
+    if {abs($need) <= $::env(CTS_PORT_TRIM)} {
       break
     }
-    foreach driver [dict keys $group_drivers] {
-      lassign [$driver getAvgXY] found x y
-      unset_dont_touch [get_cells [[$driver getInst] getName]]
-      unset_dont_touch [get_nets [[$driver getNet] getName]]
-      lappend pad_cells [insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -net [get_nets [[$driver getNet] getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_pad -net_name clock_pad]
-      if {[string match clock_* [[$driver getInst] getName]]} {
-        set_dont_touch [get_cells [[$driver getInst] getName]]
+    if {$round > 0 && $need * $last_need < 0} {
+      if {abs($last_need) < abs($need)} {
+        foreach driver $picked {
+          if {$last_need < 0} {
+            insert_pad $driver
+          } else {
+            remove_first_pad $driver
+          }
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        puts [format "Port group %s: back to %.3f ns off the aim" $name $last_need]
+      }
+      break
+    }
+    set last_need $need
+    set picked {}
+    set shift 0.0
+    foreach {driver count} [lsort -stride 2 -index 1 -integer -decreasing $shares] {
+      if {$need < 0 && ![string match clock_pad* [[[lindex [lmap iterm [[$driver getNet] getITerms] \
+          {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}] 0] getInst] getName]]} {
+        continue
+      }
+      lappend picked $driver
+      set shift [expr {$shift + $::env(CTS_PAD_DELAY) * $count / [llength $pins]}]
+      if {$shift >= abs($need) - $::env(CTS_PORT_TRIM)} {
+        break
+      }
+    }
+    if {[llength $picked] == 0} {
+      break
+    }
+    foreach driver $picked {
+      if {$need < 0} {
+        remove_first_pad $driver
+      } else {
+        insert_pad $driver
       }
     }
     detailed_placement
@@ -550,7 +591,8 @@ set_dont_touch [get_cells clock_pad*]
 # latest of those equally near, so that no chain runs beside the trunk. A
 # memory on the trunk takes the nearest trunk buffer or tap, whatever its
 # arrival, since a chain of its own along the trunk would toggle every cycle,
-# and never a net behind the delay buffers, which would clock it late.
+# and never a net behind the delay buffers, which would clock it late, nor a
+# trunk net that already drives a leaf's count of pins.
 # Memories on one tap share the chain's first buffer, since the unit gates
 # that drive some taps are weak.
 set lead $::env(CTS_MEMORY_LEAD)
@@ -571,6 +613,13 @@ foreach item $memory_clocks {
   foreach net [branch_nets $root] {
     set driver [$net getFirstOutput]
     if {$root eq $clock_net && ($driver eq "NULL" || ![regexp {^clock_(trunk_|gate_tap|flop_tap|hub_tap)} [[$driver getInst] getName]])} {
+      continue
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      incr loads [expr {[$load getIoType] eq "INPUT"}]
+    }
+    if {$root eq $clock_net && $loads >= $::env(CTS_CLUSTER_SIZE)} {
       continue
     }
     lassign [net_source $net] source x y

@@ -192,14 +192,20 @@ foreach wrapper {u_smp_buf0 u_smp_buf1 u_cov_yy0 u_cov_yy1 u_cov_nn0 u_cov_nn1 u
   # Bring the read data registers back toward the pin edge
   # Their readers pull them away from the memory. Each one farther than
   # READ_STRIP_DISTANCE from the strip is moved along the line to its place
-  # on the strip until it is that far, which leaves its output wire as short
-  # as the bound allows. One behind or beside the memory goes to the strip.
+  # on the strip, in front of the output pin that it loads from, until it is
+  # that far, which leaves its output wire as short as the bound allows. One
+  # behind or beside the memory goes to the strip.
   set reach [expr {round($::env(READ_STRIP_DISTANCE) * $dbu)}]
   set moved 0
   foreach inst $reads_list {
     lassign [$inst getLocation] x y
     set along_x [expr {min(max($x, [$pins xMin]), [$pins xMax])}]
     set along_y [expr {min(max($y, [$pins yMin]), [$pins yMax])}]
+    set source [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$source ne "NULL" && [$source getInst] eq $macro} {
+      set along_x [[$source getBBox] xCenter]
+      set along_y [[$source getBBox] yCenter]
+    }
     if {[lindex $target 1] > [$box yMax]} {
       set spot [list $along_x [lindex $target 1]]
       set front [expr {$y > [$box yMax]}]

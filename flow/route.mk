@@ -38,8 +38,8 @@ export CTS_FLOP_PAD_DELAY ?= 0.5
 export CTS_SYNCHRONIZERS ?= u_core_reset u_core_port_sync u_reg_file.u_request_sync u_port_reset u_port_core_sync \
   u_reg_port.u_answer_sync
 export CTS_SYNCHRONIZER_BUFFER ?= sg13g2_buf_2
-export CTS_PORT_TRIM ?= 0.03
-export CTS_PORT_OFFSETS ?= wgt 0.06
+export CTS_PORT_TRIM ?= 0.015
+export CTS_PORT_OFFSETS ?= smp -0.03 wgt 0.045
 export CTS_CLOCK_DESCRIPTION ?= tests/clock/clock_release_2.0_cts.txt
 export CTS_REFERENCE_PINS ?= tests/handoff/reference_pins_release_2.0.txt
 export CTS_MEMORY_LEAD ?= 0.7
