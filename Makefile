@@ -15,8 +15,8 @@ include flow/route.mk
 include flow/eco.mk
 include flow/trial.mk
 include flow/handoff.mk
-include tests/power/power.mk
 include tests/clock/clock.mk
+include tests/power/power.mk
 include tests/formal/formal.mk
 
 .PHONY: all cases check-cases model-test seed-check solver-unit bench bench-ci early ci signoff check_floorplan_final

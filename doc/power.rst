@@ -7,12 +7,14 @@ corner (1.20 V, 25 C) in five testbench runs: sustained load, partial load,
 idle from reset, idle after traffic and the memory self-test. The specification's limits are
 ratios of standard-cell power to the sustained run's: idle at most 15%,
 partial load at most 45%, and at least 90% of the flops behind clock gates.
-The memories are reported beside the standard cells and are not counted in
-the ratios.
+Release 2.1 also bounds the standard-cell power itself, in each idle run and
+at full load ("Power plan" in the specification), and the power runs fail
+when a run is over its limit. The memories are reported beside the standard
+cells and are not counted in the ratios or the limits.
 
-The figures below come from the routed netlist of revision 2.0 in the run
-named in the generated tables. ``make signoff`` runs the power runs on that
-netlist and fails when the figures differ from the ones written here.
+The figures below come from the routed netlist named in the generated
+tables. ``make signoff`` runs the power runs on that netlist and fails when
+the figures differ from the ones written here.
 
 Runs
 ====
@@ -143,6 +145,41 @@ the flops and their internal clock power, and the combinational logic is
 everything else. The clock port nets themselves are outside the report, and
 they add about 0.005 mW.
 
+The last three tables set the layout beside release 2.0. Release 2.0's
+columns are read from committed descriptions of its power runs and of its
+clock report, both of the release run signoff-09, so they don't need that
+layout's build. ``make power_description`` writes the power description
+from a release's power runs, as ``make clock_description`` does for the
+clock figures.
+
+Hop average
+-----------
+
+The filterbank delivers one frame every 2 ms hop of 230,000 ``clk`` cycles.
+With one solved frame per hop, the block spends the sustained run's frame
+period at full load and the rest of the hop idle with its clocks running, as
+in the run after traffic. The hop average is the standard-cell power
+weighted by those cycles, as derived under "Hop average" in the
+specification's "Power plan". The frame period is taken from the sustained
+run's window. The idle share is the part of the average that the idle cycles
+contribute. About 89% of the hop is idle, so each milliwatt saved in idle
+lowers the hop average by about 0.89 mW.
+
+Clock trunk
+-----------
+
+Every clock gate is closed in idle, so nearly all of the clock network's
+idle power is spent in the trunk, the part of the ``clk`` tree ahead of the
+first-level gates, and in those gates' own clock pins. The trunk table
+counts the nets, routed wire, buffers by cell (delay cells included) and
+sinks that the clock report traces from the ``clk`` port. The layout's
+column comes from the clock report of the routed layout, which
+``make power-figures`` runs again when the layout, the report's script or
+release 2.0's clock description is newer than the last report. The figures
+fail when that report is of a layout in another folder than the power runs'
+netlist, when it does not end in a pass or in listed misses, or when its
+trunk is not fully routed.
+
 What the figures rest on
 ========================
 
@@ -151,6 +188,8 @@ What the figures rest on
 * The kit's models of the SRAMs, whose internal power tables give the
   memory column. The memory figures are estimates.
 * Zero-delay simulation, so glitches are not counted.
+* In the hop average, one solved frame per hop and the rest of the hop as
+  quiet as the idle run after traffic, with no register access.
 * The testbench's workload, which streams the cases' frames. Real signals
   give other toggle rates in the datapath.
 

@@ -15,15 +15,24 @@ CLOCK_SESSION = CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_FLOW_DIR=flo
 # Report the trunk, synchronizers, port groups and memories of a layout
 # The report exits 3 when only port group or reference figures are off the
 # release's, which the report lists as MISS and the target lets pass.
+# clock_report runs every time, since its parasitics can change without a
+# newer file. The report file's own rule serves the power figures.
 CLOCK_REPORT_FILE = $(CLOCK_DIR)/$(CLOCK_NAME).clock.rpt
 
-clock_report:
+define clock_report_run
 	@mkdir -p $(CLOCK_DIR)
 	status=0; $(CLOCK_SESSION) CLOCK_REPORT=$(CLOCK_REPORT_FILE) CLOCK_DESCRIPTION=$(CLOCK_DESCRIPTION) \
 	  $(PNR) -no_init -exit -log $(CLOCK_DIR)/$(CLOCK_NAME).clock.log scripts/clock_report.tcl || status=$$?; \
 	  if [ $$status -eq 3 ] && tail -n 1 $(CLOCK_REPORT_FILE) | grep -q '^result MISS'; then \
 	    echo "clock_report: figures off the release are listed as MISS in $(CLOCK_REPORT_FILE)"; status=0; fi; \
 	  exit $$status
+endef
+
+clock_report:
+	$(clock_report_run)
+
+$(CLOCK_REPORT_FILE): $(CLOCK_DB) $(CLOCK_SPEF) scripts/clock_report.tcl $(CLOCK_DESCRIPTION) $(CLOCK_REFERENCES)
+	$(clock_report_run)
 
 # Describe a release's clock figures for the comparison
 # make clock_description CLOCK_DB=... CLOCK_SPEF=... RELEASE=... writes the

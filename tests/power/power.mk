@@ -36,7 +36,7 @@ else
 POWER_NETLIST ?= $(SYNTH_NETLIST)
 endif
 
-.PHONY: power-runs gated-share power-figures check-power-figures
+.PHONY: power-runs gated-share power-figures check-power-figures power_description
 .PRECIOUS: $(POWER_OUT)/%.full.log $(POWER_OUT)/%.window $(POWER_OUT)/%.saif
 
 POWER_SIM = $(SIM) $(SIM_FLAGS) +define+FUNCTIONAL $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) \
@@ -95,14 +95,33 @@ gated-share: $(POWER_NETLIST) tests/power/gated_share.tcl
 		$(PNR) -no_init -exit tests/power/gated_share.tcl
 
 # Write the figures of the power runs for the documents
-# The report names the target that made it, which the ECO's checks set.
+# The report names the target that made it, which the ECO's checks set. The
+# trunk comes from the layout's clock report, which is made again when the
+# layout or the report's script is newer.
 POWER_FIGURES_TARGET ?= power-figures
 
-power-figures: $(POWER_OUT)/summary.txt $(POWER_OUT)/gated_share.rpt tests/power/power_figures.py
-	POWER_FIGURES_TARGET=$(POWER_FIGURES_TARGET) $(PYTHON) tests/power/power_figures.py $(POWER_OUT) doc/power_figures.rst
+# Stop when the clock report's make file comes later, which would drop the report from the prerequisites
+ifndef CLOCK_REPORT_FILE
+$(error tests/clock/clock.mk must be included ahead of tests/power/power.mk)
+endif
+
+POWER_RELEASE_FIGURES := tests/power/power_release_2.0.txt
+POWER_FIGURES_INPUTS := $(CLOCK_REPORT_FILE) $(POWER_RELEASE_FIGURES) $(CLOCK_DESCRIPTION) tests/power/power_figures.py \
+	tests/power/power_ratios.py
+POWER_FIGURES = POWER_FIGURES_TARGET=$(POWER_FIGURES_TARGET) $(PYTHON) tests/power/power_figures.py $(POWER_OUT) \
+	$(CLOCK_REPORT_FILE) $(POWER_RELEASE_FIGURES) $(CLOCK_DESCRIPTION)
+
+power-figures: $(POWER_OUT)/summary.txt $(POWER_OUT)/gated_share.rpt $(POWER_FIGURES_INPUTS)
+	$(POWER_FIGURES) doc/power_figures.rst
 
 # Fail when the committed figures are not those of these runs
-check-power-figures: power-runs gated-share tests/power/power_figures.py
-	POWER_FIGURES_TARGET=$(POWER_FIGURES_TARGET) $(PYTHON) tests/power/power_figures.py $(POWER_OUT) \
-		$(POWER_OUT)/power_figures.rst
+check-power-figures: power-runs gated-share $(POWER_FIGURES_INPUTS)
+	$(POWER_FIGURES) $(POWER_OUT)/power_figures.rst
 	diff doc/power_figures.rst $(POWER_OUT)/power_figures.rst
+
+# Describe a release's power figures for the comparison
+# make power_description POWER_DIR=... POWER_STAGE=routed RELEASE=... RELEASE_RUN=...
+# writes the committed description from a release's power runs.
+power_description:
+	$(PYTHON) tests/power/power_figures.py describe $(POWER_OUT) $(RELEASE) "$(RELEASE_RUN)" \
+		tests/power/power_release_$(RELEASE).txt

@@ -8,6 +8,7 @@ RUNS = ("workload", "partial", "idle", "idle_after", "memtest")
 GROUPS = ("Sequential", "Combinational", "Clock")
 KINDS = ("internal", "switching", "leakage", "total")
 TARGETS = {"idle": 15.0, "idle_after": 15.0, "partial": 45.0}
+LIMITS_MW = {"workload": 17.17, "idle": 0.90, "idle_after": 0.90}
 LABELS = {"workload": "Sustained", "partial": "Partial load", "idle": "Idle from reset",
           "idle_after": "Idle after traffic", "memtest": "Memory self-test"}
 
@@ -86,13 +87,20 @@ def main(argv):
         if shares[run] > limit:
             misses.append(f"{run} {shares[run]:.1f}% above {limit:.0f}%")
     lines.append(f"{LABELS['memtest']} against full load: {shares['memtest']:.1f}% (no target)")
+    for run, limit in LIMITS_MW.items():
+        power = results[run]["mw"]["Cells"]["total"]
+        verdict = "met" if power <= limit else "MISSED"
+        lines.append(f"{LABELS[run]} standard cells: {power:.3f} mW (at most {limit:.2f} mW) {verdict}")
+        if power > limit:
+            misses.append(f"{run} {power:.3f} mW above {limit:.2f} mW")
     with open(summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     if misses:
         fail(", ".join(misses))
     print(f"power ratios: PASS idle from reset {shares['idle']:.1f}%, idle after traffic {shares['idle_after']:.1f}%, "
-          f"partial {shares['partial']:.1f}% of full load")
+          f"partial {shares['partial']:.1f}% of full load; idle {results['idle']['mw']['Cells']['total']:.3f} and "
+          f"{results['idle_after']['mw']['Cells']['total']:.3f} mW, full load {full:.3f} mW")
 
 
 if __name__ == "__main__":

@@ -126,9 +126,9 @@ Other targets: `make bench`, `make synth`, `make place`, `make final`,
 `make check_floorplan`, `make check_floorplan_moved`, `make equivalence`,
 `make early`, `make cases`, `make formal`, `make scan-sim`, `make xprop`,
 `make extra-bench`, `make power-runs`, `make gated-share`,
-`make power-figures`, `make handoff`, `make scan_chains`, `make spare_cells`,
-`make clock_description`, `make clock_idle_split`, `make clock_bad_sync`,
-`make reference_pins`.
+`make power-figures`, `make power_description`, `make handoff`,
+`make scan_chains`, `make spare_cells`, `make clock_description`,
+`make clock_idle_split`, `make clock_bad_sync`, `make reference_pins`.
 
 ## Tools
 
@@ -147,7 +147,7 @@ command, and Python 3 runs the model. The IHP SG13G2 kit is read from
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | generated cases, the solver's unit testbench, planted faults, counter proofs, scan, four-state, power, clock and extra bench runs, the description of release 1.1's abstract, release 2.0's hand-off reference pins and clock figures |
+| `tests/` | generated cases, the solver's unit testbench, planted faults, counter proofs, scan, four-state, power, clock and extra bench runs, the description of release 1.1's abstract, release 2.0's hand-off reference pins, clock and power figures |
 | `constraints/` | the timing constraints of the func and shift modes |
 | `flow/` | the layout stages, floorplan to GDS, spare cells, the ECO flow and the metal-only ECO trial |
 | `scripts/` | the floorplan check, the clock report, the scan chain and spare cell tables, the base-layer comparison, and the CI and sign-off runners |
