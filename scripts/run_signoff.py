@@ -33,6 +33,8 @@ STEPS = [
     ("power figures of the power report", ["make", "check-power-figures", "POWER_STAGE=routed"], False),
     ("utilization over the L and floorplan targets", ["make", "check_floorplan_final"], False),
     ("hand-off views, abstract against release 1.1", ["make", "handoff"], False),
+    ("clock report of the routed layout against release 2.0",
+     ["make", "clock_report", "CLOCK_SPEF=build/handoff/mwf_engine_slow.spef"], False),
     ("scan chain table of the specification", ["make", "check_scan_chains"], False),
     ("spare cell table of the integration notes", ["make", "check_spare_cells"], False),
 ]
@@ -61,6 +63,12 @@ for number, (name, command, needed) in enumerate(STEPS, 1):
             if re.match(r"(FAIL|ERROR|OPEN)\s", line) or line.startswith("figures:"):
                 print(f"signoff:   {line}")
         status = 0 if verdict.startswith("SIGNOFF PASS") else 1
+
+    # Show the clock figures off the release, which pass as listed misses
+    if command[1] == "clock_report":
+        for line in text.splitlines():
+            if line.startswith(("MISS ", "FAIL ", "result ")):
+                print(f"signoff:   {line}")
     if status == 0:
         passed += 1
         print(f"signoff:   passed in {seconds:.0f} s", flush=True)

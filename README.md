@@ -99,10 +99,12 @@ the routed netlist: the scan shift through all nine chains, the four-state
 reset simulation, the five power runs with their ratios, the share of flops
 behind clock gates, the power report's figures against the runs, the
 floorplan check (utilization over the L), the hand-off views with the
-abstract compared with release 1.1's, and the scan chain and spare cell
-tables against the routed layout. With `SIGNOFF_RECORD=1` it writes the
-run's figures to `runs/signoff.csv`, and with `SIGNOFF_RELEASE=1` it judges
-the block at the release bars, against its recorded figures.
+abstract compared with release 1.1's, the clock report of the routed layout
+against release 2.0's figures, and the scan chain and spare cell tables
+against the routed layout. Each of the 12 steps keeps its log in
+`build/signoff-steps/`. With `SIGNOFF_RECORD=1` it writes the run's figures
+to `runs/signoff.csv`, and with `SIGNOFF_RELEASE=1` it judges the block at
+the release bars, against its recorded figures.
 
 `make eco ECO_NAME=name ECO_CHANGE=script` makes a change on the routed
 layout with the ECO flow, in spare cells where it can (doc/eco.rst).
@@ -114,7 +116,9 @@ of `make signoff` or CI.
 clock insertion delay of each port's registers and the memories' clock
 arrival, and compares them with release 2.0's figures in `tests/clock/`. It
 fails on a synchronizer whose stages are more than 0.1 ns apart at the fast
-corner, and lists figures off the release as MISS. `make clock_estimate
+corner, and lists figures off the release as MISS. `make signoff` runs it
+after the hand-off views, with their slow SPEF, so a MISS shows in its output
+without failing the step. `make clock_estimate
 CLOCK_DB=layout.odb` estimates the idle power of a layout before routing from
 its trunk (run clock-01).
 
