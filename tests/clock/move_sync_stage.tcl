@@ -31,11 +31,12 @@ lassign [$pin getAvgXY] found pin_x pin_y
 
 # Pick the leaf of the same clock farthest from the flop
 # A leaf net is one that a clock buffer drives to flops.
-set clock [expr {[string match *clk_reg [$leaf getName]] ? "clk_reg" : "clk"}]
+set clock [expr {[string match *clk_reg* [$leaf getName]] ? "clk_reg" : "clk"}]
 set farthest ""
 set distance 0
 foreach net [$block getNets] {
-  if {$net eq $leaf || ![string match "clknet_leaf_*_$clock" [$net getName]]} {
+  set name [$net getName]
+  if {$net eq $leaf || ![string match "clknet_leaf_*" $name] || [string match *clk_reg* $name] != ($clock eq "clk_reg")} {
     continue
   }
   set driver [$net getFirstOutput]
