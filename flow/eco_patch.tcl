@@ -104,6 +104,8 @@ proc move_pin {inst pin net} {
 }
 
 # Walk a buffer and inverter tree from its root net
+# Delay cells count as buffers, since the clock tree delays its ungated flops
+# with them.
 # Returns pairs of net and polarity against the root.
 proc buffer_tree {root} {
   set result {}
@@ -118,7 +120,7 @@ proc buffer_tree {root} {
         continue
       }
       set master [[[$iterm getInst] getMaster] getName]
-      if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $master]} {
         continue
       }
       set next [output_net [$iterm getInst]]

@@ -36,7 +36,7 @@ else
 POWER_NETLIST ?= $(SYNTH_NETLIST)
 endif
 
-.PHONY: power-runs gated-share power-figures check-power-figures power_description
+.PHONY: power-runs power-summary gated-share power-figures check-power-figures power_description
 .PRECIOUS: $(POWER_OUT)/%.full.log $(POWER_OUT)/%.window $(POWER_OUT)/%.saif
 
 POWER_SIM = $(SIM) $(SIM_FLAGS) +define+FUNCTIONAL $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) \
@@ -86,6 +86,12 @@ $(POWER_OUT)/%.power.json: $(POWER_OUT)/%.saif tests/power/power.tcl $(DESIGN_SD
 power-runs: SHELL := /bin/bash
 power-runs: .SHELLFLAGS := -o pipefail -c
 power-runs: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).power.json) tests/power/power_ratios.py
+	$(PYTHON) tests/power/power_ratios.py $(POWER_OUT) $(POWER_OUT)/summary.txt
+
+# Report the ratios of the runs that have results
+# With make -k, a run that fails its window check leaves the others to be
+# reported. The report still fails on the missing run.
+power-summary:
 	$(PYTHON) tests/power/power_ratios.py $(POWER_OUT) $(POWER_OUT)/summary.txt
 
 # Count the flops behind clock gates

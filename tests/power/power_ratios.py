@@ -2,6 +2,7 @@
 # Power ratios against full load
 
 import json
+import os
 import sys
 
 RUNS = ("workload", "partial", "idle", "idle_after", "memtest")
@@ -19,8 +20,11 @@ def fail(message):
 
 
 # Read one run's result and check its sections
-def read_result(folder, run):
+def read_result(folder, run, missing):
     path = f"{folder}/{run}.power.json"
+    if run != "workload" and not os.path.exists(path):
+        missing.append(run)
+        return None
     try:
         with open(path) as handle:
             result = json.load(handle)
@@ -45,7 +49,9 @@ def main(argv):
         print("usage: power_ratios.py FOLDER SUMMARY")
         sys.exit(2)
     folder, summary = argv[1], argv[2]
-    results = {run: read_result(folder, run) for run in RUNS}
+    missing = []
+    results = {run: read_result(folder, run, missing) for run in RUNS}
+    results = {run: result for run, result in results.items() if result is not None}
 
     # Check that the runs share one netlist
     hashes = {result["netlist_sha256"] for result in results.values()}
@@ -70,6 +76,9 @@ def main(argv):
         fail(f"full-load standard-cell power is {full} mW")
     shares = {}
     for run in RUNS:
+        if run not in results:
+            lines.append(f"{LABELS[run]:<20}  no result, see its window check")
+            continue
         mw = results[run]["mw"]
         shares[run] = 100.0 * mw["Cells"]["total"] / full
         lines.append(f"{LABELS[run]:<20}{results[run]['window_cycles']:>8}{results[run]['unknown_pct']:>8.2f}%"
@@ -82,12 +91,19 @@ def main(argv):
     # Check the targets
     misses = []
     for run, limit in TARGETS.items():
+        if run not in shares:
+            lines.append(f"{LABELS[run]} against full load: not measured")
+            continue
         verdict = "met" if shares[run] <= limit else "MISSED"
         lines.append(f"{LABELS[run]} against full load: {shares[run]:.1f}% (at most {limit:.0f}%) {verdict}")
         if shares[run] > limit:
             misses.append(f"{run} {shares[run]:.1f}% above {limit:.0f}%")
-    lines.append(f"{LABELS['memtest']} against full load: {shares['memtest']:.1f}% (no target)")
+    if "memtest" in shares:
+        lines.append(f"{LABELS['memtest']} against full load: {shares['memtest']:.1f}% (no target)")
     for run, limit in LIMITS_MW.items():
+        if run not in results:
+            lines.append(f"{LABELS[run]} standard cells: not measured")
+            continue
         power = results[run]["mw"]["Cells"]["total"]
         verdict = "met" if power <= limit else "MISSED"
         lines.append(f"{LABELS[run]} standard cells: {power:.3f} mW (at most {limit:.2f} mW) {verdict}")
@@ -96,6 +112,7 @@ def main(argv):
     with open(summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    misses += [f"no result of the {run} run" for run in missing]
     if misses:
         fail(", ".join(misses))
     print(f"power ratios: PASS idle from reset {shares['idle']:.1f}%, idle after traffic {shares['idle_after']:.1f}%, "
