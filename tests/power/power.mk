@@ -121,7 +121,7 @@ power-figures: $(POWER_OUT)/summary.txt $(POWER_OUT)/gated_share.rpt $(POWER_FIG
 	$(POWER_FIGURES) doc/power_figures.rst
 
 # Fail when the committed figures are not those of these runs
-check-power-figures: power-runs gated-share $(POWER_FIGURES_INPUTS)
+check-power-figures: $(POWER_OUT)/summary.txt gated-share $(POWER_FIGURES_INPUTS)
 	$(POWER_FIGURES) $(POWER_OUT)/power_figures.rst
 	diff doc/power_figures.rst $(POWER_OUT)/power_figures.rst
 

@@ -32,8 +32,11 @@ def fail(message):
     sys.exit(1)
 
 
-def read_result(folder, run):
+def read_result(folder, run, missing=None):
     path = f"{folder}/{run}.power.json"
+    if missing is not None and run != "workload" and not os.path.exists(path):
+        missing.append(run)
+        return None
     try:
         with open(path) as handle:
             result = json.load(handle)
@@ -235,7 +238,11 @@ def main(argv):
         print("       power_figures.py describe FOLDER RELEASE RUN DESCRIPTION")
         sys.exit(2)
     folder, clock_report, release_power, release_clock, document = argv[1:]
-    results = {run: read_result(folder, run) for run in RUNS}
+    missing = []
+    results = {run: read_result(folder, run, missing) for run in RUNS}
+    results = {run: result for run, result in results.items() if result is not None}
+    if "idle_after" in missing:
+        fail("the hop average needs the idle after traffic run")
     gated_netlist, gated_rows = read_gated(f"{folder}/gated_share.rpt")
     layout, trunk = read_trunk(clock_report, True)
     release, before = read_release(release_power)
@@ -258,7 +265,7 @@ def main(argv):
         fail(f"full-load standard-cell power is {full} mW")
     if results["workload"]["window_frames"] <= 0:
         fail("the sustained run's window holds no frame")
-    print(f"power figures: {len(RUNS)} runs of the {first['stage']} netlist from {folder}")
+    print(f"power figures: {len(results)} runs of the {first['stage']} netlist from {folder}")
     print(f"power figures: trunk of {layout} from {clock_report}, release {release} from {release_power} "
           f"and {release_clock}")
 
@@ -280,6 +287,7 @@ def main(argv):
         ["Wires", first["wires"]],
         ["Corner", f"``{first['corner']}``"],
         ["Pins annotated", f"{first['annotated_pins']:,} of {first['pins']:,} in every run"
+         + (" with a result" if missing else "")
          if all(r["annotated_pins"] == first["annotated_pins"] for r in results.values())
          else ", ".join(f"{run} {r['annotated_pins']:,}" for run, r in results.items())],
     ], [1, 3])
@@ -287,6 +295,10 @@ def main(argv):
     # Runs and windows
     rows = []
     for run in RUNS:
+        if run in missing:
+            rows.append([power_ratios.LABELS[run], BENCH_RUNS[run], "No result: the run failed its window check", "",
+                         "", "", f"{power_window.UNKNOWN_LIMITS[run]:.1f}%"])
+            continue
         result = results[run]
         rows.append([power_ratios.LABELS[run], BENCH_RUNS[run], result["window_note"].capitalize(),
                      f"{result['window_cycles']:,}", str(result["window_frames"]),
@@ -298,6 +310,9 @@ def main(argv):
     # Power by group
     rows = []
     for run in RUNS:
+        if run in missing:
+            rows.append([power_ratios.LABELS[run], "", "", "", "not measured", ""])
+            continue
         groups = results[run]["mw"]
         rows.append([power_ratios.LABELS[run], mw(groups["Clock"]["total"]), mw(groups["Sequential"]["total"]),
                      mw(groups["Combinational"]["total"]), mw(groups["Cells"]["total"]),
@@ -308,6 +323,9 @@ def main(argv):
     # Standard cells by kind
     rows = []
     for run in RUNS:
+        if run in missing:
+            rows.append([power_ratios.LABELS[run], "", "", "", "not measured"])
+            continue
         cells = results[run]["mw"]["Cells"]
         rows.append([power_ratios.LABELS[run], mw(cells["internal"]), mw(cells["switching"]),
                      mw(cells["leakage"]), mw(cells["total"])])
@@ -317,6 +335,10 @@ def main(argv):
     rows = []
     misses = 0
     for run, limit in power_ratios.TARGETS.items():
+        if run in missing:
+            misses += 1
+            rows.append([f"{power_ratios.LABELS[run]} against sustained", "not measured", f"{limit:.0f}%", "missed"])
+            continue
         share = 100.0 * results[run]["mw"]["Cells"]["total"] / full
         met = share <= limit
         misses += not met
@@ -337,6 +359,10 @@ def main(argv):
     # Standard-cell limits
     rows = []
     for run, limit in power_ratios.LIMITS_MW.items():
+        if run in missing:
+            misses += 1
+            rows.append([power_ratios.LABELS[run], mw(before[run]["cells"]), "not measured", f"{limit:.2f}", "missed"])
+            continue
         power = results[run]["mw"]["Cells"]["total"]
         met = power <= limit
         misses += not met
@@ -371,6 +397,8 @@ def main(argv):
         if kind != "other" or trunk_before["sinks"][kind] or trunk["sinks"][kind]:
             rows.append([label, str(trunk_before["sinks"][kind]), str(trunk["sinks"][kind])])
     for run in ("idle", "idle_after"):
+        if run in missing:
+            continue
         rows.append([f"Clock network, {power_ratios.LABELS[run].lower()} (mW)", mw(before[run]["clock"]),
                      mw(results[run]["mw"]["Clock"]["total"])])
     lines += table("Clock trunk ahead of the first-level gates",
