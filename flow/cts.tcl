@@ -278,8 +278,9 @@ foreach group $groups {
 }
 
 # Lay the trunk
-# A stem runs from the clock pin up to the hub in the arm's channel. The taps
-# join it farthest first, each at the nearest buffer of the trunk laid so
+# A stem runs from the clock pin up to the hub in the arm's channel, and the
+# unit gates' tap hangs on the root buffer beside it, since their registers
+# are the latest of the tree. The other taps join the stem farthest first, each at the nearest buffer of the trunk laid so
 # far, over an L with a buffer each step, so that nearer taps share the
 # runs of the far ones.
 set step [expr {$::env(CTS_TRUNK_STEP) * $dbu}]
@@ -303,6 +304,10 @@ foreach item $taps {
 }
 foreach entry [lsort -integer -decreasing -index 0 $ranked] {
   lassign [lindex $entry 1] tap kind x y
+  if {$kind eq "hub"} {
+    [$tap findITerm A] connect [[$root findITerm X] getNet]
+    continue
+  }
   set nearest {}
   set distance {}
   foreach node $nodes {
