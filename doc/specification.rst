@@ -311,9 +311,10 @@ balanced as usual.
 
 * A stem runs from the clock pin straight up through the bottom-row gap to
   the hub in the southern arm's channel, 420 um above the south edge. The
-  update, bank, solver and reciprocal square root gates sit at the hub, so
-  their long runs into the arm and up to the square root unit lie behind the
-  gate and stand still between frames.
+  update, bank, solver and reciprocal square root gates sit at the hub on a
+  tap of their own, driven by the root buffer at the pin, so their long runs
+  into the arm and up to the square root unit lie behind the gate and stand
+  still between frames, and the largest trees start earliest.
 * The other first-level gates stay beside their registers: the register
   file, sequencer and self-test gates in the bottom-row gap, the sample
   input's gates at the west edge and the weight port's at the east edge.
@@ -329,9 +330,9 @@ balanced as usual.
   SoC's clock tree was balanced to it.
 * The three memories on the trunk (``u_smp_buf0``, ``u_smp_buf1`` and
   ``u_wgt_bank``) take the nearest trunk buffer or tap and a short chain to
-  the clock pin, with no chain of their own along the trunk. Their lead over
-  the registers is therefore about 0.6 ns rather than 0.7 ns, and hold repair
-  covers the rest on their inputs.
+  the clock pin, with no chain of their own along the trunk. They therefore
+  arrive about 0.1 to 0.2 ns later than in release 2.0, still well ahead of
+  the registers, and hold repair covers the difference on their inputs.
 * Both stages of each of the six two-flop synchronizers are clocked by one
   buffer of their own, so that they share a leaf net and see the same edge.
   The net between the stages is held from repair, and its hold slack at the
