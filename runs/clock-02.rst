@@ -7,7 +7,7 @@ at the clock tree stage with the clock report and the idle estimate (``make
 clock_report``, ``make clock_estimate``), and the promising ones were routed
 and timed. The layouts were built in scratch flow folders of
 ``/var/cache`` from the scripts of the commits named below; the last one is
-the layout of commit ``5ec05eb`` and later, which the record and release
+the layout of commit ``2dbda87`` and later (trial F), which the record and release
 runs rebuild.
 
 Attempts
@@ -57,26 +57,36 @@ Attempts
        calibrated offsets for the difference that routing makes; read data
        registers placed in front of the pin that they load from, at most
        50 um from the strip
-     - The layout below. Port flops on buffers alone instead of delay cells
-       cost 0.07 mW of idle estimate for no better fast-corner match and
-       were taken back; a weight bank hung on a delay chain arrived later
-       than the registers and was stopped by the tap rule.
+     - Port groups within 46 ps. Port flops on buffers alone instead of
+       delay cells cost 0.07 mW of idle estimate for no better fast-corner
+       match and were taken back; a weight bank hung on a delay chain
+       arrived later than the registers and was stopped by the tap rule. The
+       solver's 3,542 registers came 0.13 ns later than in 2.0 and the
+       registers' mean with them (1.878 against 1.807 ns slow at the tree
+       stage), and the output paths, held to the mean, took a second hold
+       buffer: ``clk`` to ``wgt_rdata[0]`` rose to 2.409 ns slow from 2.172.
+   * - F
+     - The unit gates' tap hung on the root buffer at the pin instead of
+       the stem's top
+     - The layout below: the solver's registers 0.13 ns earlier, the mean
+       back at 1.795 ns, ``clk`` to ``wgt_rdata[0]`` 2.222 ns slow.
 
 The layout
 ----------
 
-Clock report of the routed layout with its extracted parasitics against
-release 2.0's committed figures::
+This is the layout of commit ``2dbda87`` and later, which the record and
+release runs rebuild. Clock report of the routed layout with its extracted
+parasitics against release 2.0's committed figures::
 
    trunk nets 47
-   trunk wire 10118.1 um routed
+   trunk wire 10131.1 um routed
    trunk buffers 46
-   compare group smp slow now 1.7280 release 1.7540 difference -0.0260 ok
-   compare group smp fast now 0.7593 release 0.7578 difference +0.0015 ok
-   compare group wgt slow now 1.8011 release 1.7671 difference +0.0340 ok
-   compare group wgt fast now 0.8137 release 0.7681 difference +0.0456 ok
-   compare group reg slow now 0.5062 release 0.5089 difference -0.0027 ok
-   compare group reg fast now 0.2163 release 0.2173 difference -0.0010 ok
+   compare group smp slow now 1.7252 release 1.7540 difference -0.0288 ok
+   compare group smp fast now 0.7592 release 0.7578 difference +0.0014 ok
+   compare group wgt slow now 1.7991 release 1.7671 difference +0.0320 ok
+   compare group wgt fast now 0.8124 release 0.7681 difference +0.0443 ok
+   compare group reg slow now 0.5068 release 0.5089 difference -0.0021 ok
+   compare group reg fast now 0.2165 release 0.2173 difference -0.0008 ok
    result PASS
 
 .. list-table::
@@ -97,24 +107,31 @@ release 2.0's committed figures::
      - 0.795 mW
    * - Sign-off slack, setup slow and hold fast (``--only slack,electrical``)
      - +1.074 ns, +0.053 ns
-     - +1.272 ns, +0.058 ns
-   * - Full load, workload run
-     - 17.004 mW
-     - 16.261 mW
+     - +1.053 ns, +0.081 ns
+   * - ``clk`` to ``wgt_rdata[0]`` in the timing models, slow and fast
+     - 2.172 ns, 0.941 ns
+     - 2.222 ns, 0.986 ns
+   * - ``clk`` insertion, smallest to largest, slow
+     - 0.705 to 1.735 ns
+     - 0.951 to 2.119 ns
    * - Synchronizer stage skew, fast corner
      - 0.4 ps at most
      - 0.1 ps at most, each pair on one buffer
 
-The three memories on the trunk lead the registers by less than in 2.0
-(``u_smp_buf0`` and ``u_smp_buf1`` at 1.185 ns slow, ``u_wgt_bank`` at
-1.056 ns, against 0.89 to 0.99 ns), and hold repair covers the rest on their
-inputs.
+The smallest insertion is now a trunk memory's: the three memories on the
+trunk lead the registers by less than in 2.0 (``u_smp_buf0`` and
+``u_smp_buf1`` at 1.171 ns slow, ``u_wgt_bank`` at 1.053 ns, against 0.89 to
+0.99 ns), and hold repair covers the rest on their inputs. The largest is
+the self-test's: its 192 registers, the spare flops across the die among
+them, come at 2.32 ns at the tree stage. The port groups and the hand-off
+constraints' reference registers stay within 50 ps of 2.0 at both corners.
 
 Partial-load run
 ----------------
 
-Every layout of trials C to E ran the partial-load testbench run past its
+Every layout of trials C to F ran the partial-load testbench run past its
 bound on unknown net time: 2.101% (C), 2.032% (D), 2.044% and 2.022% (E),
+2.026% (F),
 against the bound of 2.0% and release 2.0's 1.975%. The power runs stop
 there, so the partial-load ratio of these layouts is not measured by the
 method. The unknown time comes from the words that the partial run never
@@ -130,8 +147,8 @@ front of the pin that each loads from (2.022%), and the same with registers
 of double drive, so that the outputs to the solver need fewer buffers
 (2.027%: the eigenvector bank's read outputs lost 20 net-equivalents and its
 inputs gained 29). Moving the registers less far (80 um) broke the 120 um
-bound of the floorplan check. The bound is kept, the layout of the third
-placement is the release's, and the miss stands in signoff/pending.
+bound of the floorplan check. The bound is kept, the release's layout (F)
+has the third placement, and the miss stands in signoff/pending.
 
 The power runs now go on past a run that fails its window check (``make -k
 power-runs``, then ``make power-summary``), so that the release run gives
@@ -139,9 +156,9 @@ the other four runs and the limits, and the step still fails on the missing
 run.
 
 Computed outside the method, from the run's activity with the bound
-exceeded, the partial-load power of the layout is 4.940 mW, 30.4% of full
-load against the limit of 45%. This figure is not a measurement by the power
-runs' rules.
+exceeded, the partial-load power of layout F is 4.935 mW, 30.4% of its full
+load of 16.248 mW, against the limit of 45% (layout E: 4.940 mW). This
+figure is not a measurement by the power runs' rules.
 
 Not checked: the tree-stage figures of trials A and B were not routed; the
 calibrated offsets (``CTS_PORT_OFFSETS``) were set from routed layouts of
