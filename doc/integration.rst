@@ -10,7 +10,7 @@ These notes tell you what you receive and what the block assumes about its
 surroundings. Its ports and registers are described in "Interface", its
 design in "Specification", and its power in "Power report".
 
-Every figure below comes from the release run of release 2.0, signoff-09,
+Every figure below comes from the release run of release 2.1, signoff-11,
 unless another run is named. Its record in ``runs/`` gives the commit and the
 verdict.
 
@@ -23,38 +23,40 @@ made earlier by ``make final`` and copied. Set ``HANDOFF_LAYOUT_DIR`` to take
 the layout from another folder. ``make handoff_check`` repeats the checks
 alone.
 
-Release 2.0 is a new layout of the block in the same outline. Its abstract
-must equal release 1.1's in its outline, pins and obstructions, so that your
-floorplan stands. The check compares the abstract with
+Release 2.1 is a new layout of the revision 2.0 RTL in the same outline,
+with the ``clk`` trunk laid out again for idle power. Its abstract must equal
+release 1.1's in its outline, pins and obstructions, so that your floorplan
+stands. The check compares the abstract with
 ``tests/handoff/abstract_release_1.1.txt``, a description of release 1.1's
 abstract written by ``flow/abstract_description.tcl``, and fails on any
 difference in size, origin, pin names, directions, uses, layers and shapes,
 or obstructions. Antenna figures are not compared, because they follow the
-wiring inside the block. Take these views again from release 2.0:
+wiring inside the block. Take these views again from release 2.1:
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - View
-     - Change from release 1.1
+     - Change from release 2.0
    * - GDS
-     - A new layout: the memory self-test, the spare cell groups and a new
-       placement and routing in the same outline
+     - A new placement and routing in the same outline, with the clock
+       trunk laid out again and the read data registers at their memories'
+       pins
    * - Netlist and SPEF
-     - A new netlist and its parasitics
+     - A new netlist, equal in logic to release 2.0's, and its parasitics
    * - Timing models
-     - Rewritten from the new layout, with the same arcs
+     - Rewritten from the new layout, with the same arcs. Their values move
+       by up to about 50 ps on the functional ports ("Clocks")
    * - Scan chains
-     - New chains of new lengths ("Scan chains"), so scan patterns must be
-       generated again
-   * - Register map
-     - ``MEMTEST`` at 0x08 ("Interface"); the other registers are unchanged
+     - The same flops in the same order. Generate the patterns again from
+       the new netlist
    * - Power report
-     - Figures of the new layout, and a run of the self-test
+     - Figures of the new layout beside release 2.0's
 
-The abstract LEF is unchanged, and the constraints are the same commands;
-you need not take them again.
+The abstract LEF is unchanged, the register map is unchanged, and the
+constraints are the same commands with the same reference registers; you
+need not take them again.
 
 .. list-table::
    :header-rows: 1
@@ -128,13 +130,13 @@ the release run every check passed:
      - Every port of the netlist in all four models. Each model's late
        clock-to-output at zero clock slew and the constraint's load is within
        10 ps of the routed design's, 85 arcs in each func model and 94 in each shift model. From ``clk`` to
-       ``wgt_rdata[0]`` in func mode it is 2.172 and 0.941 ns slow and fast, and
-       to ``scan_out[0]`` in shift mode 2.363 and 1.035 ns.
+       ``wgt_rdata[0]`` in func mode it is 2.222 and 0.986 ns slow and fast, and
+       to ``scan_out[0]`` in shift mode 2.554 and 1.102 ns.
    * - Netlist
      - 314 port bits with ``scan_en``, ``scan_mode``, ``scan_in`` and
        ``scan_out``, 6,777 scan flops, 8 memories, no fill cells
    * - SPEF
-     - 59,945 nets in each file
+     - 60,155 nets in each file
    * - SDC
      - Clocks ``clk`` and ``clk_reg``, ``scan_mode`` held at 0 in func and
        at 1 in shift, 616 port delays in each
@@ -229,10 +231,41 @@ filter-and-sum unit runs on a divided clock, give them ``clk`` or its phase
 at the boundary.
 
 The block's own clock trees start at its clock pins. Balance the SoC's tree
-against these insertion delays, from the pin to the clock pins of the
-registers and memories, with the routed parasitics and nominal delays. The
-earliest ``clk`` sink is the weight bank's memory clock, which leads the
-registers by design.
+against the insertion delay of the registers that the ports meet, with the
+routed parasitics and nominal delays. Release 2.1 keeps release 2.0's
+figures for each port group within 50 ps at both corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Port group, mean register insertion (ns)
+     - 2.1 slow
+     - 2.1 fast
+     - 2.0 slow
+     - 2.0 fast
+   * - Sample stream (``smp_*``, ``clk``)
+     - 1.725
+     - 0.759
+     - 1.754
+     - 0.758
+   * - Weight port (``wgt_*``, ``clk``)
+     - 1.799
+     - 0.812
+     - 1.767
+     - 0.768
+   * - Register port (``reg_*``, ``clk_reg``)
+     - 0.507
+     - 0.217
+     - 0.509
+     - 0.217
+
+Over all sinks the insertion delays spread wider than in release 2.0. The
+earliest ``clk`` sinks are the memories' clock pins, which lead the registers
+by design and come about 0.1 to 0.2 ns later than in 2.0, and the latest are
+the self-test's registers, which are idle in function. On ``clk_reg`` the
+synchronizers' stages share a buffer of their own and come about 0.09 ns
+later than the port's registers.
 
 .. list-table::
    :header-rows: 1
@@ -244,20 +277,20 @@ registers by design.
      - Largest insertion (ns)
    * - ``clk``
      - slow
-     - 0.705
-     - 1.735
+     - 0.951 (2.0: 0.705)
+     - 2.119 (2.0: 1.735)
    * - ``clk``
      - fast
-     - 0.319
-     - 0.769
+     - 0.449 (2.0: 0.319)
+     - 0.901 (2.0: 0.769)
    * - ``clk_reg``
      - slow
-     - 0.405
-     - 0.425
+     - 0.402 (2.0: 0.405)
+     - 0.512 (2.0: 0.425)
    * - ``clk_reg``
      - fast
-     - 0.174
-     - 0.185
+     - 0.173 (2.0: 0.174)
+     - 0.221 (2.0: 0.185)
 
 Resets
 ======
@@ -447,14 +480,17 @@ measures 25,556 cycles for both.
 Power
 =====
 
-"Power report" gives every power run. At the typical corner full load takes
-17.00 mW of standard-cell power. Partial load takes 32.6% of that, idle from
-reset 7.8% and idle after traffic 7.8%, against limits of 45% and 15%. 99.4%
-(6,733 of 6,777) of the flops are behind clock gates, against at least 90%.
-The whole block, memories included, takes 19.86 mW on the sign-off command's
-workload. The memory self-test takes 10.64 mW of standard-cell power and
-43.0 mW in the memories, all eight of which it accesses at every cycle, for
-about 89 us.
+"Power report" gives every power run, beside release 2.0's. At the typical
+corner full load takes 16.25 mW of standard-cell power (2.0: 17.00 mW), and
+idle takes 0.775 mW in both idle runs (2.0: 1.326 mW), 4.8% of full load
+against a limit of 15%. Over a 2 ms hop with one solved frame the standard
+cells average 2.49 mW (2.0: 3.07 mW). The partial-load run exceeds its own
+bound on unknown net time in release 2.1, so its ratio is not measured
+("Known limitations"). 99.4% (6,733 of 6,777) of the flops are behind clock
+gates, against at least 90%. The whole block, memories included, takes
+19.11 mW on the sign-off command's workload (signoff-10). The memory
+self-test takes 9.64 mW of standard-cell power and 43.0 mW in the memories,
+all eight of which it accesses at every cycle, for about 89 us.
 
 Known limitations
 =================
@@ -474,6 +510,13 @@ Known limitations
 * The kit's extra DRC rules are left out of the release run, as a release of
   a block of this size leaves them out. They passed in runs of their own on
   release 1.1's layout (runs/drc-01) and on the 2.0 layout (runs/drc-02).
+  On the 2.1 layout they are not yet recorded.
+* The partial-load power run of release 2.1 exceeds its own bound on unknown
+  net time (2.026% against 2.0%), because the memories' unwritten words now
+  pass more buffered nets from the read data registers at the pins, so its
+  ratio against full load is not measured by the power runs. Computed from
+  the same activity outside that rule it is about 30%, against the limit of
+  45% (runs/clock-02).
 * The power figures are at the typical corner, and the memories' share rests
   on the kit's models of them. They are estimates.
 * The timing models carry nominal delays, and their check compares

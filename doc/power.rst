@@ -14,7 +14,10 @@ cells and are not counted in the ratios or the limits.
 
 The figures below come from the routed netlist named in the generated
 tables. ``make signoff`` runs the power runs on that netlist and fails when
-the figures differ from the ones written here.
+the figures differ from the ones written here. In release 2.1 the
+partial-load run exceeds its bound on unknown net time (2.026% against
+2.0%), so it has no result here and the step fails on it; the other runs
+and the limits are reported ("Unknown activity").
 
 Runs
 ====
@@ -111,6 +114,10 @@ fails when it exceeds the run's bound:
      - 2.0%
      - As above, and the second sample buffer is never written because all
        frames fit the first, while the weight bank returns unwritten words.
+       Release 2.1 measures 2.026% (release 2.0: 1.975%): the eigenvector
+       bank's unwritten words pass more buffered nets from the read data
+       registers, which now stand at the memory's pins. The bound is kept
+       and the miss is open (runs/clock-02).
    * - Idle from reset
      - 65%
      - Reset leaves the datapath registers and memory outputs unknown by
@@ -195,6 +202,6 @@ What the figures rest on
 
 The sign-off command's own power check annotates the routed netlist from
 its own simulation of the whole workload run, 1,333 us from reset, at the
-same corner. It gives 19.86 mW for the whole block, of which 0.14 mW in
-the memories (signoff-08). Its window and its handling of activity differ from the runs
+same corner. For release 2.1 it gives 19.11 mW for the whole block
+(signoff-10; release 2.0: 19.86 mW, signoff-08). Its window and its handling of activity differ from the runs
 above, so that figure is not comparable with the ratios.

@@ -2,6 +2,162 @@
 Release notes
 =============
 
+Release 2.1
+===========
+
+Release 2.1 is commit ``585f0f7``, a new layout of the revision 2.0
+RTL in the same outline that cuts the block's idle power. Its release run,
+signoff-11, was ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of
+the release commit. It rebuilt the layout to GDS, gave
+SIGNOFF PASS at the release bars (31 checks, record 19 of 19), and the
+project's own checks passed 10 steps of 12. The power runs and the power
+figures failed, both on the partial-load run, which is open (below).
+
+What changed for the SoC
+------------------------
+
+* Idle power. The ``clk`` trunk, the part of the tree ahead of the
+  first-level clock gates that toggles in every cycle, is laid out again:
+  47 nets with 10.1 mm of routed wire and 46 buffers against 108 nets,
+  19.7 mm and 107 buffers in 2.0. The standard cells draw 0.775 mW in both
+  idle runs against 1.326 mW, and 16.248 mW at full load against 17.004 mW.
+  Over a 2 ms hop with one solved frame they average 2.494 mW against
+  3.068 mW. "Power report" gives both layouts side by side.
+* The function, the RTL, the ports, the register map, the pins and the
+  abstract are those of release 2.0. The netlist is equal to the 2.0 RTL.
+* Insertion delays. The registers of each port group keep release 2.0's
+  clock insertion delay within 50 ps at both corners, and the hand-off
+  constraints keep release 2.0's reference registers:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 18 18 18 18
+
+     * - Port group, mean register insertion (ns)
+       - 2.0 slow
+       - 2.1 slow
+       - 2.0 fast
+       - 2.1 fast
+     * - Sample stream (``smp_*``)
+       - 1.754
+       - 1.725
+       - 0.758
+       - 0.759
+     * - Weight port (``wgt_*``)
+       - 1.767
+       - 1.799
+       - 0.768
+       - 0.812
+     * - Register port (``reg_*``, ``clk_reg``)
+       - 0.509
+       - 0.507
+       - 0.217
+       - 0.217
+
+  The range over all sinks moves: ``clk`` now reaches its clock pins from
+  0.951 to 2.119 ns at the slow corner and 0.449 to 0.901 ns at the fast
+  corner (2.0: 0.705 to 1.735 and 0.319 to 0.769). The earliest sinks are
+  the memories on the trunk, which come about 0.1 to 0.2 ns later than in
+  2.0, and the latest the self-test's registers, which are idle in function.
+  If your tree was balanced to the range rather than to the port groups,
+  balance it again to the port groups above.
+* Timing models. The arcs move by up to about 50 ps: ``clk`` to
+  ``wgt_rdata[0]`` is 2.222 and 0.986 ns slow and fast, against 2.172 and
+  0.941 ns. Time the ports again with the new models.
+
+What the SoC must take again
+----------------------------
+
+Take the GDS, the netlist, the SPEF, the four timing models and the power
+report again. The abstract LEF is unchanged and equal to release 1.1's, the
+constraints are the same commands with the same reference registers, the
+scan chains have the same flops in the same order, and the spare cell table
+is unchanged. Scan patterns are best generated again from the new netlist,
+whose logic is equal to 2.0's.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Limit
+     - Release 2.0 (signoff-09)
+     - Release 2.1 (signoff-11)
+   * - Idle standard-cell power, from reset and after traffic
+     - 0.90 mW (2.1)
+     - 1.326 and 1.326 mW
+     - 0.775 and 0.775 mW
+   * - Full-load standard-cell power
+     - 17.17 mW (2.1)
+     - 17.004 mW
+     - 16.248 mW
+   * - Hop average, one solved frame per 2 ms
+     - reported
+     - 3.068 mW
+     - 2.494 mW
+   * - Clock trunk: nets, routed wire, buffers
+     - reported
+     - 108, 19.7 mm, 107
+     - 47, 10.1 mm, 46
+   * - Port groups' insertion delay against 2.0
+     - 50 ps at both corners
+     -
+     - 45 ps at most (weight port, fast)
+   * - Setup slack, slow corner, 115 MHz
+     - 0 ns or more
+     - +1.074 ns
+     - +1.053 ns
+   * - Hold slack, fast corner
+     - 0 ns or more
+     - +0.053 ns
+     - +0.081 ns
+   * - Static IR drop
+     - 3% of each rail
+     - 0.055%
+     - 0.051%
+   * - Idle from reset, idle after traffic
+     - 15% of full load
+     - 7.8% and 7.8%
+     - 4.8% and 4.8%
+   * - Partial load
+     - 45% of full load
+     - 32.6%
+     - not measured (bound on unknown time exceeded); about 30% outside it
+   * - Flops behind clock gates
+     - 90%
+     - 99.4% (6,733 of 6,777)
+     - 99.4% (6,733 of 6,777)
+   * - Utilization over the L, at the floorplan and routed
+     - 60% ceiling
+     - 54.7% and 58.4%
+     - 54.7% and 58.2%
+   * - Power on the sign-off command's workload, whole block
+     - reported
+     - 19.86 mW
+     - 19.11 mW
+
+Open
+----
+
+* The partial-load power run fails its own bound on unknown net time:
+  2.026% against 2.0% (release 2.0: 1.975%). The words that the run never
+  writes now pass more buffered nets, since the memories' read data
+  registers stand at their pins, so that run has no result and the
+  partial-load ratio of 2.1 is not measured. Computed outside the method,
+  from the run's activity, it is about 30% of full load against the limit
+  of 45% (runs/clock-02). It stands in signoff/pending.
+* The items of release 2.0 stay open: one extraction model for both SPEF
+  files, the memories' power from the kit's models, typical-corner power
+  figures, IR drop with every strap fed, density unchecked, the self-test's
+  failing memory without address, and the mutant in the root unit that no
+  port shows.
+
+Release 2.0 stays buildable from its own commit: ``git checkout aea65fa``,
+then ``SIGNOFF_RELEASE=1 make signoff`` for its release run.
+
 Release 2.0
 ===========
 

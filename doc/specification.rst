@@ -585,6 +585,10 @@ read bus and the eigenvector bus cross there, registered on each side.
 Each SRAM wrapper's test mux and compare sit in the strip along its memory's
 pin edge. The floorplan check holds the compare registers and the read data
 registers, one for each data output of the macro, within 120 um of that edge.
+Placement pulls the read data registers toward their readers, so after the
+first placement each one farther than 50 um from the strip is moved toward
+the pin that it loads from, and placement goes on around it. Their outputs
+then run to the readers, which in release 2.0 took the inputs' long wires.
 The eigenvector bank stands 110 um above the top row (60 um in release 1.x),
 because its channel also holds its wrapper's test logic. The spare groups keep
 40 um from every memory and from the notch, so that none stands in a channel

@@ -370,3 +370,39 @@ is the file of its name in this folder.
      - -
      - -
      - trunk buffers 1.151 of 1.326 mW idle, 71 of 107 padding (0.375 mW); synchronizer stage skew 0.4 ps at most; estimate 1.340 mW routed, 1.337 mW at the clock tree stage
+   * - clock-02
+     - release 2.1 clock tree stage: trials A to F, four routed layouts and their power runs
+     - +1.053 (F, sign-off slack check)
+     - 0
+     - +0.081 (F)
+     - -
+     - 0
+     - 0.933 mm2 cells, 58.2% over the L
+     - trunk 10.1 mm, 46 buffers (2.0: 19.7 mm, 107); idle 0.775 mW; port groups within 45 ps; partial-load run 2.022% to 2.101% unknown against its 2.0% bound in every layout
+   * - eco-trial-02
+     - metal-only ECO on a scratch layout of the 2.1 scripts without fix B
+     - +0.905
+     - 0
+     - +0.029
+     - -
+     - 0
+     - 0 cells added, removed or moved
+     - first run stopped (ECO flow saw no ``clk`` leaf behind the delay cells); then four spare cells of group 3, 11 nets rerouted, frozen and base layers pass
+   * - signoff-10
+     - release 2.1 layout (2dbda87); every sign-off check, recorded
+     - +1.053
+     - 0
+     - +0.081
+     - -
+     - 0
+     - 0.933 mm2 cells, 58.2% over the L
+     - SIGNOFF PASS, 30 checks; figures recorded in signoff.csv; 19.11 mW on the command's workload
+   * - signoff-11
+     - release 2.1: clean checkout of 585f0f7 to GDS, every check at the release bars, own checks
+     - +1.053
+     - 0
+     - +0.081
+     - -
+     - 0
+     - 0.933 mm2 cells, 58.2% over the L
+     - SIGNOFF PASS at the release bars, 31 checks (record 19 of 19); 10 of 12 steps, the power runs and power figures failing on the partial-load run's unknown share (2.026%, open)

@@ -12,28 +12,39 @@ corner to the audio codec.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of revision 2.0 (`make layout_routed_picture`).
+The picture is the routed layout of release 2.1 (`make layout_routed_picture`).
 
 ## Status
 
-Release 2.0 is commit `aea65fa`. It is the block's second full layout, in
-the outline, pins and abstract of release 1.x. It adds a self-test of the
-eight memories (`MEMTEST` at 0x08, doc/interface.rst) and groups of spare
-cells for metal-only changes, and its RTL holds ECO 1's three fixes. Its
-release run, signoff-09, is `SIGNOFF_RELEASE=1 make signoff` from a clean
-checkout of that commit: SIGNOFF PASS at the release bars (31
-checks), and the project's own checks passed, 11 steps of
-11 (runs/signoff-09). The release notes in doc/release_notes.rst
-give what changed for the SoC, which views to take again, and what is open.
+Release 2.1 is commit `585f0f7`. It is a new layout of the revision
+2.0 RTL in the same outline, pins and abstract, with the `clk` trunk (the
+part of the clock tree ahead of the first-level gates, which toggles in
+every cycle) laid out again: 10.1 mm of routed wire and 46 buffers against
+19.7 mm and 107 in release 2.0. Idle standard-cell power is 0.775 mW against
+1.326 mW, full load 16.248 mW against 17.004 mW, and the average over a
+2 ms hop with one solved frame 2.494 mW against 3.068 mW. The port groups'
+clock insertion delays stay within 50 ps of release 2.0's at both corners.
+Its release run, signoff-11, is `SIGNOFF_RELEASE=1 make signoff` from a
+clean checkout of that commit: SIGNOFF PASS at the release bars (31 checks, record 19 of 19), and the project's own checks passed 10 steps of 12; the two that failed, the power runs and the power figures, both fail on the partial-load run below (runs/signoff-11). The release notes in
+doc/release_notes.rst give what changed for the SoC, which views to take
+again, and what is open.
 
-The extra DRC rules of the kit, which a release run leaves out, passed on
-release 1.1's layout (runs/drc-01) and on the 2.0 layout, whose DEF is that
-of the release run (862 rules, no marker, runs/drc-02).
+Open in release 2.1: the partial-load power run exceeds its own bound on
+unknown net time (2.026% against 2.0%), so the partial-load ratio is not
+measured by the power runs (signoff/pending, runs/clock-02). The kit's extra DRC rules, which a release run leaves out, are not yet
+recorded on the 2.1 layout.
 
-A metal-only ECO on a scratch 2.0 layout, with ECO 1's request arming taken
-out of the RTL, restored the fix in four spare cells of the nearest group:
-no cell added, removed or moved, base layers unchanged, equal to the 2.0
-RTL, timing and routing met (runs/eco-trial-01).
+The clock tree stage and its trials are in runs/clock-02, release 2.0's
+trunk and its idle power in runs/clock-01. A metal-only ECO trial on a
+scratch layout of the 2.1 scripts restored ECO 1's request arming in four
+spare cells with no cell added, removed or moved and the base layers
+unchanged (runs/eco-trial-02).
+
+Release 2.0 (commit `aea65fa`, run signoff-09) is signed off and with the
+SoC until it takes the views of 2.1. It stays buildable from its own commit:
+`git checkout aea65fa`, then `SIGNOFF_RELEASE=1 make signoff`. Its extra DRC
+rules passed (runs/drc-02), as did a metal-only ECO trial on its scripts
+(runs/eco-trial-01).
 
 Release 1.1 (commit `60a45dd`, run signoff-06) is release 1.0's layout with
 ECO 1. It stays buildable from its own commit (below), and the SoC holds it
@@ -55,29 +66,35 @@ strap fed by the SoC's grid; density was not checked.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +1.074 ns | signoff-09 |
-| hold at both corners | no negative slack | +0.053 ns (fast corner) | signoff-09 |
-| scan shift mode, 25 MHz | no negative slack | +26.37 ns setup, +0.053 ns hold | signoff-09 |
-| frame cycles (two solver multipliers) | at most 36,000 | 25,556 | testbench workload run, signoff-09 |
-| weight latency after a frame's last beat | at most 46,000 cycles | 25,556 | testbench workload run, signoff-09 |
-| memory self-test length | about 10,300 cycles (the plan's count) | 10,253 at most (DONE by S+10,247) | testbench, signoff-09, bench-03 |
-| static IR drop | at most 3% per rail | 0.055% | signoff-09 |
-| idle power against full load | at most 15% | 7.8% from reset, 7.8% after traffic | signoff-09 own power runs |
-| partial-load power against full load | at most 45% | 32.6% | signoff-09 own power runs |
-| flops behind clock gates | at least 90% | 99.4% (6,733 of 6,777) | signoff-09 own gated-share count |
-| starting utilization over the L | 54% | 54.7% at the floorplan, 58.4% routed (ceiling 60%) | signoff-09 own floorplan check |
-| outline (die area, notch included) | at most 3,881,864 um2 | 3,881,863 um2 | signoff-09 |
-| pins and abstract | those of release 1.1 | 316 pins and 13 obstruction shapes equal | signoff-09 own hand-off check |
-| cells | about 32,000 (ceiling 64,000) | 48,701 after synthesis (46,346 without buffers and ties), 627 spare cells | signoff-09 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-09 routing, floorplan and hand-off checks |
-| coverage, mutants | 90%, 85% and 70% | 99.66% lines, 99.43% branches; 90% and 95% by the main bench, which alone counts at the release bars (100%, 99.86%, 100% and 95% with the extra bench in signoff-08) | signoff-09 |
-| metal-only ECO trial | no cell added, removed or moved; base layers unchanged | 0, 0 and 0; base layers equal | eco-trial-01 |
+| idle standard-cell power, both idle runs (release 2.1) | at most 0.90 mW | 0.775 mW from reset, 0.775 mW after traffic (2.0: 1.326 mW) | signoff-11 own power runs |
+| full-load standard-cell power (release 2.1) | at most 17.17 mW | 16.248 mW (2.0: 17.004 mW) | signoff-11 own power runs |
+| hop average, one solved frame per 2 ms hop | reported | 2.494 mW (2.0: 3.068 mW) | signoff-11 power figures |
+| clock trunk ahead of the first-level gates | reported | 47 nets, 10.1 mm, 46 buffers (2.0: 108, 19.7 mm, 107) | signoff-11 clock report |
+| port groups' register insertion delay | within 50 ps of release 2.0's at both corners | sample -29/+1 ps, weight +32/+44 ps, register -2/-1 ps (slow/fast) | signoff-11 clock report |
+| synchronizers' stage skew | under 0.1 ns at the fast corner, one leaf net | 0.1 ps at most, each pair on one buffer | signoff-11 clock report |
+| core clock, setup at the slow corner with 5% OCV | 8.695 ns, no negative slack | +1.053 ns | signoff-11 |
+| hold at both corners | no negative slack | +0.081 ns (fast corner) | signoff-11 |
+| scan shift mode, 25 MHz | no negative slack | +26.27 ns setup, +0.081 ns hold | signoff-11 |
+| frame cycles (two solver multipliers) | at most 36,000 | 25,556 | testbench workload run, signoff-11 |
+| weight latency after a frame's last beat | at most 46,000 cycles | 25,556 | testbench workload run, signoff-11 |
+| memory self-test length | about 10,300 cycles (the plan's count) | 10,253 at most (DONE by S+10,247) | testbench, signoff-11, bench-03 |
+| static IR drop | at most 3% per rail | 0.051% | signoff-11 |
+| idle power against full load | at most 15% | 4.8% from reset, 4.8% after traffic | signoff-11 own power runs |
+| partial-load power against full load | at most 45% | not measured: the run exceeds its bound on unknown net time (2.026% against 2.0%); about 30% outside that rule | signoff-11 own power runs, clock-02 |
+| flops behind clock gates | at least 90% | 99.4% (6,733 of 6,777) | signoff-11 own gated-share count |
+| starting utilization over the L | 54% | 54.7% at the floorplan, 58.2% routed (ceiling 60%) | signoff-11 own floorplan check |
+| outline (die area, notch included) | at most 3,881,864 um2 | 3,881,863 um2 | signoff-11 |
+| pins and abstract | those of release 1.1 | 316 pins and 13 obstruction shapes equal | signoff-11 own hand-off check |
+| cells | about 32,000 (ceiling 64,000) | 48,701 after synthesis (46,346 without buffers and ties), 627 spare cells | signoff-11 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | held | signoff-11 routing, floorplan and hand-off checks |
+| coverage, mutants | 90%, 85% and 70% | 99.66% lines, 99.43% branches; 90% and 95% by the main bench, which alone counts at the release bars (survivors 5, 12 and 20 caught by the extra bench, 111 by no port) | signoff-11 |
+| metal-only ECO trial | no cell added, removed or moved; base layers unchanged | 0, 0 and 0; base layers equal | eco-trial-02 (2.1 scripts), eco-trial-01 (2.0) |
 
-All figures come from the release run signoff-09 of commit `aea65fa`, whose
-sign-off figures equal those recorded by signoff-08.
-The power ratios count standard cells only, at the typical corner, against
-the full load of the same netlist. The memories are timed by the kit's
-Liberty views.
+All figures come from the release run signoff-11 of commit `585f0f7`,
+whose sign-off figures equal those recorded by signoff-10, unless another
+run is named. The power figures count standard cells only, at the typical
+corner, against the full load of the same netlist. The memories are timed by
+the kit's Liberty views.
 
 ## Building and testing
 
