@@ -509,8 +509,8 @@ Known limitations
   operand register holds the same value from one start to the next.
 * The kit's extra DRC rules are left out of the release run, as a release of
   a block of this size leaves them out. They passed in runs of their own on
-  release 1.1's layout (runs/drc-01) and on the 2.0 layout (runs/drc-02).
-  On the 2.1 layout they are not yet recorded.
+  release 1.1's layout (runs/drc-01), on the 2.0 layout (runs/drc-02) and
+  on the 2.1 layout (runs/drc-03).
 * The partial-load power run of release 2.1 exceeds its own bound on unknown
   net time (2.026% against 2.0%), because the memories' unwritten words now
   pass more buffered nets from the read data registers at the pins, so its

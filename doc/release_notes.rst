@@ -149,6 +149,8 @@ Open
   partial-load ratio of 2.1 is not measured. Computed outside the method,
   from the run's activity, it is about 30% of full load against the limit
   of 45% (runs/clock-02). It stands in signoff/pending.
+* The kit's extra DRC rules, which a release run leaves out, ran on the 2.1
+  layout in a check of their own and found no marker (runs/drc-03).
 * The items of release 2.0 stay open: one extraction model for both SPEF
   files, the memories' power from the kit's models, typical-corner power
   figures, IR drop with every strap fed, density unchecked, the self-test's

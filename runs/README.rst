@@ -406,3 +406,12 @@ is the file of its name in this folder.
      - 0
      - 0.933 mm2 cells, 58.2% over the L
      - SIGNOFF PASS at the release bars, 31 checks (record 19 of 19); 10 of 12 steps, the power runs and power figures failing on the partial-load run's unknown share (2.026%, open)
+   * - drc-03
+     - release 2.1 layout (DEF of signoff-11); drc check with the kit's extra rules
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - no marker in 272 rule categories, 10,512 s

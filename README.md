@@ -31,8 +31,10 @@ again, and what is open.
 
 Open in release 2.1: the partial-load power run exceeds its own bound on
 unknown net time (2.026% against 2.0%), so the partial-load ratio is not
-measured by the power runs (signoff/pending, runs/clock-02). The kit's extra DRC rules, which a release run leaves out, are not yet
-recorded on the 2.1 layout.
+measured by the power runs (signoff/pending, runs/clock-02).
+
+The kit's extra DRC rules, which a release run leaves out, passed on the
+2.1 layout, whose DEF is that of the release run: no marker (runs/drc-03).
 
 The clock tree stage and its trials are in runs/clock-02, release 2.0's
 trunk and its idle power in runs/clock-01. A metal-only ECO trial on a
