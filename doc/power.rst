@@ -14,10 +14,11 @@ cells and are not counted in the ratios or the limits.
 
 The figures below come from the routed netlist named in the generated
 tables. ``make signoff`` runs the power runs on that netlist and fails when
-the figures differ from the ones written here. In release 2.1 the
-partial-load run exceeds its bound on unknown net time (2.026% against
-2.0%), so it has no result here and the step fails on it; the other runs
-and the limits are reported ("Unknown activity").
+the figures differ from the ones written here. Since release 2.1.1 every
+memory word starts each run with a defined value, and each run's unknown
+nets are checked against the registers that the run leaves unknown by design
+("Unknown activity"). Release 2.1 measured with the earlier method, whose
+figures are given once under "What the method moved".
 
 Runs
 ====
@@ -56,7 +57,16 @@ Method
 ======
 
 A harness instantiates the testbench unchanged and logs the ``clk`` edges of
-frame starts, weight updates, weight reads and register transfers. Each run
+frame starts, weight updates, weight reads and register transfers. At time
+zero it writes every word and the read data latch of each of the eight
+memory models from a xorshift64 sequence, as a memory holds some value after
+power-up. Words left unknown would switch nothing in simulation, and all
+zeros would toggle nothing when read. Every run takes the seed
+11400714819323198485 (the 64-bit golden-ratio constant), so that the runs
+repeat and release 2.0 and 2.1 are measured from the same contents. The
+values are written only in the power runs. The testbench's checks pass in
+every run, which shows that no output depends on a word that no frame
+wrote. Each run
 is simulated twice on the routed netlist, with the kit's cell and memory
 models and no delays. The first simulation is the whole testbench run, and
 its events place the activity window. The second stops at the window's end
@@ -95,52 +105,101 @@ unknown for the whole window gets 0.5. The toggle density is the number of
 known transitions over the window. The simulator counts no transition into
 or out of an unknown value, so unknown time adds no switching power.
 
-Each run computes the share of net time that is unknown in its window and
-fails when it exceeds the run's bound:
+With the memories defined, only registers without a reset can hold an
+unknown value, until a frame, a push or a read first loads them. Each run
+names those it leaves unknown by design, in groups:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 66
+   :widths: 22 78
 
    * - Run
-     - Bound
-     - Reason
-   * - Sustained
-     - 0.5%
-     - Only memory words that no frame has written stay unknown behind their
-       valid flags, such as the eigenvector bank after the noise-only first
-       frame.
-   * - Partial load
-     - 2.0%
-     - As above, and the second sample buffer is never written because all
-       frames fit the first, while the weight bank returns unwritten words.
-       Release 2.1 measures 2.026% (release 2.0: 1.975%): the eigenvector
-       bank's unwritten words pass more buffered nets from the read data
-       registers, which now stand at the memory's pins. The bound is kept
-       and the miss is open (runs/clock-02).
-   * - Idle from reset
-     - 65%
-     - Reset leaves the datapath registers and memory outputs unknown by
-       design. The bound sits just above the measured share and catches
-       control logic that reset no longer clears.
+     - Registers left unknown
+   * - Sustained, partial load
+     - The eigenvector bank's read data registers until the first solve of
+       a bin that holds an eigenvector (never in the partial-load run, whose
+       solved frames are noise-only), the second sample buffer's until its
+       first read (never in the partial-load run, whose frames all fit the
+       first buffer), the weight write buffer until the first push, the
+       eigenvector norm register until the first solve whose norm is above
+       ``FLOOR``, and the weight read pipeline until the first read
    * - Idle after traffic
-     - 0.75%
-     - As for the sustained run. Since revision 2.0 each memory wrapper's
-       compare reads every read data bit, and the eigenvector and weight
-       banks keep their upper read data bits, so more nets follow the
-       eigenvector words that the noise-only first frame leaves unwritten:
-       the share rose from 0.33% in release 1.1 to 0.55%, over the earlier
-       bound of 0.5%.
-   * - Memory self-test
-     - 65%
-     - The test starts from reset, so the datapath registers stay unknown as
-       in the idle run from reset. The bound was set before the run, at the
-       idle run's.
+     - The eigenvector bank's read data registers, since no solve of the run
+       finds an eigenvector stored
+   * - Idle from reset, memory self-test
+     - Every register without a reset (5,244 of 6,777), since no frame has
+       loaded any
 
-The bounds were set after the shares were measured. A run that exceeds one
-needs a look at its cause, not a wider bound. The idle after traffic exists
-because of the large unknown share of the idle from reset. The two give the
-same power, so the unknown share does not bias the idle figure.
+The check, ``tests/power/unknown_nets.py``, reads the routed netlist, the
+Liberty views and the window's activity. A group may hold only registers
+whose reset pin is tied high. An unknown value may start only at a register
+of the run's groups, and any other register, clock gate or memory output
+that is unknown at all fails the run. A net driven by logic may be unknown
+only for as long as the longest-unknown input that can pass its driver,
+given the inputs that the window holds at one level and, where every
+setting that passes it needs an input at one level, the time that input
+spends there. This holds because every unknown value of these windows lasts
+from the window's start until its register is first loaded. The run's bound
+is that time summed over all nets, as a share of net time, and a net that is
+unknown for longer fails the run. The bound therefore follows from the
+groups and the logic they reach, not from a measured share plus headroom.
+The tables below give each run's share, its bound and each group's
+registers, their longest unknown time and their own net time.
+
+The check was seen to fail on a copy of the harness that leaves the second
+sample buffer's words and latch undefined: the partial-load run's share rose
+to 1.493% against a bound of 1.442%, and the 32 read data nets of that
+memory were unknown outside the groups (runs/power-03).
+
+What the method moved
+---------------------
+
+Release 2.1's power runs in release run signoff-11 left every memory word
+unknown until written, and held each run to a fixed bound (0.5%, 2.0%, 65%,
+0.75% and 65%) set above a measured share. Their figures on the same layout
+were these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Earlier method (signoff-11)
+     - This method
+     - Change
+   * - Sustained, unknown net time
+     - 0.19%
+     - 0.08%
+     - -0.11 points
+   * - Sustained, standard cells
+     - 16.248 mW
+     - 16.249 mW
+     - +0.001 mW
+   * - Partial load, unknown net time
+     - 2.026%, over its bound
+     - 1.41%
+     - -0.61 points
+   * - Partial load, standard cells
+     - no result (4.935 mW outside the bound)
+     - 4.938 mW
+     - 
+   * - Idle from reset and after traffic, standard cells
+     - 0.775 and 0.775 mW
+     - 0.775 and 0.775 mW
+     - none
+   * - Idle from reset and after traffic, unknown net time
+     - 60.32% and 0.58%
+     - 59.38% and 0.35%
+     - -0.94 and -0.23 points
+   * - Memory self-test, standard cells
+     - 9.636 mW
+     - 9.636 mW
+     - none
+
+The method moves the power by less than 0.01 mW in every run. Its effect is
+on the unknown share, so the partial-load run now has a result. Release
+2.0's columns in the tables below come from its layout rebuilt from its own
+commit and run by this method, so both releases are compared by one method.
 
 Figures
 =======
@@ -152,12 +211,15 @@ the flops and their internal clock power, and the combinational logic is
 everything else. The clock port nets themselves are outside the report, and
 they add about 0.005 mW.
 
-The last three tables set the layout beside release 2.0. Release 2.0's
+The last four tables set the layout beside release 2.0. Release 2.0's
 columns are read from committed descriptions of its power runs and of its
-clock report, both of the release run signoff-09, so they don't need that
-layout's build. ``make power_description`` writes the power description
-from a release's power runs, as ``make clock_description`` does for the
-clock figures.
+clock report, so they don't need that layout's build. The power description
+comes from the five runs of this method on release 2.0's routed layout,
+rebuilt from its release commit ``aea65fa`` with a DEF byte-equal to release
+run signoff-09's (runs/power-03), and the clock description from signoff-09.
+``make power_description`` writes the power description from a release's
+power runs, as ``make clock_description`` does for the clock figures, and
+the figures fail when that description names another memory seed or none.
 
 Hop average
 -----------

@@ -415,3 +415,12 @@ is the file of its name in this folder.
      - 0
      - -
      - no marker in 272 rule categories, 10,512 s
+   * - power-03
+     - power runs with the memories preloaded and unknown nets checked by group, on the 2.1 layout and on 2.0's rebuilt from aea65fa
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every run within its groups' bound; 2.1 partial load 1.415% unknown (bound 1.417%), 4.938 mW, 30.4%; 2.0 partial 32.6%; a harness copy with one memory left undefined failed

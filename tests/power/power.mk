@@ -42,6 +42,10 @@ endif
 POWER_SIM = $(SIM) $(SIM_FLAGS) +define+FUNCTIONAL $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) \
 	$(POWER_HARNESS) $(SIM_TOP) power_harness +period_ns=$(POWER_PERIOD_NS)
 
+# Typical views, for the pin directions and functions of the unknown-net check
+POWER_LIBERTY := $(KIT_MODELS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach size,256x32 512x64 256x64,$(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+
 # Run the whole testbench run on the netlist
 # Its log must end in a pass and gives the events that place the window.
 $(POWER_OUT)/%.full.log: SHELL := /bin/bash
@@ -60,12 +64,14 @@ $(POWER_OUT)/%.window: $(POWER_OUT)/%.full.log tests/power/power_window.py
 # Run again up to the window's end, writing the activity from its start
 $(POWER_OUT)/%.saif: SHELL := /bin/bash
 $(POWER_OUT)/%.saif: .SHELLFLAGS := -o pipefail -c
-$(POWER_OUT)/%.saif: $(POWER_OUT)/%.window
+$(POWER_OUT)/%.saif: $(POWER_OUT)/%.window tests/power/unknown_nets.py
 	from=$$(awk '$$1 == "from_ps" {print $$2}' $<); stop=$$(awk '$$1 == "stop_ps" {print $$2}' $<); \
 	$(POWER_SIM) +test=$* +power_stop_ps=$$stop $(call SIM_ACTIVITY,$@.part,$$from,$(subst /,.,$(POWER_SCOPE))) \
 		2>&1 | tee $(POWER_OUT)/$*.window.log
 	$(PYTHON) tests/power/power_window.py check $* $(POWER_OUT)/$*.full.log $< $(POWER_OUT)/$*.window.log \
 		$@.part $(POWER_SCOPE)
+	$(PYTHON) tests/power/unknown_nets.py $* $(POWER_NETLIST) $@.part $(POWER_SCOPE) $(POWER_OUT)/$*.unknown \
+		$(POWER_LIBERTY)
 	mv $@.part $@
 
 # Extract the routed layout's parasitics

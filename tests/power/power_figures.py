@@ -7,7 +7,6 @@ import re
 import sys
 
 import power_ratios
-import power_window
 
 RUNS = power_ratios.RUNS
 BENCH_RUNS = {run: f"``+test={run}``" for run in RUNS}
@@ -15,6 +14,9 @@ GATED_LINE = re.compile(r"^(.+?)\s+(\d+) flops\s+(\d+) gated\s+([\d.]+)%$")
 MIN_GATED_SHARE = 90.0
 HOP_CYCLES = 230_000
 RELEASE_LINE = re.compile(r"^run (\w+) cycles (\d+) frames (\d+) cells ([\d.]+) clock ([\d.]+) memories ([\d.]+)$")
+RELEASE_SEED = re.compile(r"^memory_seed (\d+)$")
+RELEASE_GATED = re.compile(r"^gated (\d+) of (\d+)$")
+UNKNOWN_GROUP = re.compile(r"^group ([^|]+)\|(\d+)\|([\d.]+)\|([\d.]+)\|(.+)$")
 TRUNK_LINES = {
     "nets": re.compile(r"^trunk nets (\d+)$"),
     "wire": re.compile(r"^trunk wire ([\d.]+) um routed$"),
@@ -55,6 +57,47 @@ def read_result(folder, run, missing=None):
     return result
 
 
+# Read the memory seed of a run's window
+def read_seed(folder, run):
+    path = f"{folder}/{run}.window"
+    try:
+        with open(path) as handle:
+            seeds = [line.split()[1] for line in handle if line.startswith("memory_seed ")]
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if len(seeds) != 1 or not seeds[0].isdigit():
+        fail(f"{path} has no single memory seed")
+    return int(seeds[0])
+
+
+# Read the result of a run's unknown-net check
+def read_unknown(folder, run):
+    path = f"{folder}/{run}.unknown"
+    try:
+        with open(path) as handle:
+            lines = [line.rstrip("\n") for line in handle]
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    result = {"groups": []}
+    for line in lines:
+        key, _, value = line.partition(" ")
+        if key in ("run", "netlist"):
+            result[key] = value
+        elif key in ("share", "bound"):
+            result[key] = float(value)
+        elif key == "group" and UNKNOWN_GROUP.match(line):
+            name, registers, longest, share, reason = UNKNOWN_GROUP.match(line).groups()
+            result["groups"].append((name, int(registers), float(longest), float(share), reason))
+        else:
+            fail(f"{path}: unparsed line '{line}'")
+    for key in ("run", "netlist", "share", "bound"):
+        if key not in result:
+            fail(f"{path} has no {key}")
+    if result["run"] != run or not result["groups"]:
+        fail(f"{path} is not a checked result of run {run}")
+    return result
+
+
 # Read the clock-gating report
 def read_gated(path):
     try:
@@ -89,12 +132,19 @@ def read_release(path):
         fail(f"cannot read {path}: {error.strerror}")
     release = None
     runs = {}
+    extra = {}
     for line in lines:
         match = re.match(r"^# release (\S+)$", line)
         if match:
             release = match.group(1)
             continue
         if line.startswith("#") or not line.strip():
+            continue
+        if RELEASE_SEED.match(line) and "seed" not in extra:
+            extra["seed"] = int(RELEASE_SEED.match(line).group(1))
+            continue
+        if RELEASE_GATED.match(line) and "gated" not in extra:
+            extra["gated"] = tuple(int(value) for value in RELEASE_GATED.match(line).groups())
             continue
         match = RELEASE_LINE.match(line)
         if not match or match.group(1) not in RUNS or match.group(1) in runs:
@@ -109,7 +159,10 @@ def read_release(path):
     for run in RUNS:
         if run not in runs:
             fail(f"{path} has no figures of run {run}")
-    return release, runs
+    for key in ("seed", "gated"):
+        if key not in extra:
+            fail(f"{path} has no {key} line, so its runs were not made by this method")
+    return release, runs, extra
 
 
 # Read the trunk lines of a clock report or a release's clock description
@@ -197,10 +250,21 @@ def describe(folder, release, made_by, path):
         for key in ("stage", "netlist", "netlist_sha256", "corner"):
             if result[key] != first[key]:
                 fail(f"run {run} has {key} {result[key]}, run {RUNS[0]} {first[key]}")
+    seeds = {read_seed(folder, run) for run in RUNS}
+    if len(seeds) != 1:
+        fail(f"the runs in {folder} preloaded the memories from {len(seeds)} seeds")
+    for run in RUNS:
+        read_unknown(folder, run)
+    gated_netlist, gated_rows = read_gated(f"{folder}/gated_share.rpt")
+    if gated_netlist != first["netlist"]:
+        fail(f"the clock-gating report is of {gated_netlist}, the power runs of {first['netlist']}")
     lines = [f"# release {release}",
              f"# Written by make power_description (tests/power/power_figures.py) from the power runs of {made_by},",
-             f"# {first['stage']} netlist {first['netlist']} (SHA-256 {first['netlist_sha256'][:16]}), "
-             f"corner {first['corner']}.",
+             f"# {first['stage']} netlist SHA-256 {first['netlist_sha256'][:16]}, corner {first['corner']}.",
+             "# Every memory word preloaded from the seed below, each run's unknown nets checked against its groups.",
+             f"memory_seed {seeds.pop()}",
+             "# Flops behind clock gates, of all flops.",
+             f"gated {gated_rows[-1][2]} of {gated_rows[-1][1]}",
              "# Window cycles and frames, then power in mW: standard cells, their clock network, the memories."]
     for run in RUNS:
         result = results[run]
@@ -245,7 +309,14 @@ def main(argv):
         fail("the hop average needs the idle after traffic run")
     gated_netlist, gated_rows = read_gated(f"{folder}/gated_share.rpt")
     layout, trunk = read_trunk(clock_report, True)
-    release, before = read_release(release_power)
+    release, before, before_extra = read_release(release_power)
+    unknowns = {run: read_unknown(folder, run) for run in results}
+    seeds = {read_seed(folder, run) for run in results}
+    if len(seeds) != 1:
+        fail(f"the runs in {folder} preloaded the memories from {len(seeds)} seeds")
+    seed = seeds.pop()
+    if before_extra["seed"] != seed:
+        fail(f"release {release}'s runs preloaded the memories from seed {before_extra['seed']}, these from {seed}")
     clock_release, trunk_before = read_trunk(release_clock, False)
     if clock_release != release:
         fail(f"{release_power} is of release {release}, {release_clock} of release {clock_release}")
@@ -286,6 +357,7 @@ def main(argv):
         ["Netlist", f"{first['stage']}, SHA-256 ``{first['netlist_sha256'][:16]}``"],
         ["Wires", first["wires"]],
         ["Corner", f"``{first['corner']}``"],
+        ["Memory contents", f"every word preloaded from seed {seed}"],
         ["Pins annotated", f"{first['annotated_pins']:,} of {first['pins']:,} in every run"
          + (" with a result" if missing else "")
          if all(r["annotated_pins"] == first["annotated_pins"] for r in results.values())
@@ -297,15 +369,27 @@ def main(argv):
     for run in RUNS:
         if run in missing:
             rows.append([power_ratios.LABELS[run], BENCH_RUNS[run], "No result: the run failed its window check", "",
-                         "", "", f"{power_window.UNKNOWN_LIMITS[run]:.1f}%"])
+                         "", "", ""])
             continue
         result = results[run]
         rows.append([power_ratios.LABELS[run], BENCH_RUNS[run], result["window_note"].capitalize(),
                      f"{result['window_cycles']:,}", str(result["window_frames"]),
-                     f"{result['unknown_pct']:.2f}%", f"{power_window.UNKNOWN_LIMITS[run]:.1f}%"])
+                     f"{result['unknown_pct']:.2f}%", f"{unknowns[run]['bound']:.2f}%"])
     lines += table("Runs and windows",
                    ["Run", "Testbench run", "Window", "Cycles", "Frames", "Net time unknown", "Bound"], rows,
                    [3, 3, 8, 2, 2, 2, 2])
+
+    # Registers left unknown by design
+    rows = []
+    for run in RUNS:
+        if run in missing:
+            continue
+        for name, registers, longest, share, reason in unknowns[run]["groups"]:
+            rows.append([power_ratios.LABELS[run], name[0].upper() + name[1:], f"{registers:,}", f"{longest:.2f}%",
+                         f"{share:.3f}%", reason[0].upper() + reason[1:]])
+    lines += table("Registers left unknown by design",
+                   ["Run", "Group", "Registers", "Longest unknown", "Their net time", "Reason"], rows,
+                   [3, 4, 2, 2, 2, 8])
 
     # Power by group
     rows = []
@@ -351,8 +435,8 @@ def main(argv):
     for port, flops, gated in gated_rows:
         name = "All" if port == "all" else f"``{port}``"
         rows.append([name, f"{flops:,}", f"{gated:,}", f"{100.0 * gated / flops:.1f}%"])
-    share = 100.0 * gated_rows[-1][2] / gated_rows[-1][1]
-    misses += share < MIN_GATED_SHARE
+    gated_share = 100.0 * gated_rows[-1][2] / gated_rows[-1][1]
+    misses += gated_share < MIN_GATED_SHARE
     lines += table(f"Flops behind clock gates (at least {MIN_GATED_SHARE:.0f}% of all)",
                    ["Clock", "Flops", "Gated", "Share"], rows)
 
@@ -370,6 +454,17 @@ def main(argv):
                      "met" if met else "missed"])
     lines += table(f"Standard-cell power against release {release} (mW)",
                    ["Run", f"Release {release}", "This layout", "Limit", "Result"], rows)
+
+    # Ratios against the release
+    rows = []
+    for run, limit in power_ratios.TARGETS.items():
+        then = 100.0 * before[run]["cells"] / before["workload"]["cells"]
+        now = "not measured" if run in missing else f"{100.0 * results[run]['mw']['Cells']['total'] / full:.1f}%"
+        rows.append([f"{power_ratios.LABELS[run]} against sustained", f"{then:.1f}%", now, f"{limit:.0f}%"])
+    gated_then = 100.0 * before_extra["gated"][0] / before_extra["gated"][1]
+    rows.append(["Flops behind clock gates", f"{gated_then:.1f}%", f"{gated_share:.1f}%",
+                 f"{MIN_GATED_SHARE:.0f}%"])
+    lines += table(f"Ratios against release {release}", ["Ratio", f"Release {release}", "This layout", "Limit"], rows)
 
     # Hop average
     frames = {"before": before["workload"]["cycles"] / before["workload"]["frames"],

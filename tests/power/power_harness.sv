@@ -20,6 +20,51 @@ module power_harness;
   logic [31:0] request_wdata;
   logic [31:0] answer_rdata;
 
+  // Preload every memory word and read data latch with a seeded pattern
+  // A memory holds some value after power-up. Words left unknown would count no switching on the nets they
+  // reach, so each word and each output latch starts from a xorshift64 sequence. Every run takes the same
+  // seed, so that the runs repeat, and +memory_seed=N changes it for a trial.
+  localparam longint unsigned MemorySeed = 64'h9e37_79b9_7f4a_7c15;
+
+  longint unsigned pattern;
+
+  function automatic longint unsigned next_word();
+    pattern ^= pattern << 13;
+    pattern ^= pattern >> 7;
+    pattern ^= pattern << 17;
+    return pattern;
+  endfunction
+
+  initial begin : preload
+    if (!$value$plusargs("memory_seed=%d", pattern))
+      pattern = MemorySeed;
+    $display("POWER memory seed %0d", pattern);
+    foreach (bench.dut.\u_smp_buf0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address])
+      bench.dut.\u_smp_buf0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address] = 32'(next_word());
+    bench.dut.\u_smp_buf0.u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = 32'(next_word());
+    foreach (bench.dut.\u_smp_buf1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address])
+      bench.dut.\u_smp_buf1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address] = 32'(next_word());
+    bench.dut.\u_smp_buf1.u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = 32'(next_word());
+    foreach (bench.dut.\u_cov_yy0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address])
+      bench.dut.\u_cov_yy0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address] = next_word();
+    bench.dut.\u_cov_yy0.u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = next_word();
+    foreach (bench.dut.\u_cov_yy1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address])
+      bench.dut.\u_cov_yy1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address] = next_word();
+    bench.dut.\u_cov_yy1.u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = next_word();
+    foreach (bench.dut.\u_cov_nn0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address])
+      bench.dut.\u_cov_nn0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address] = next_word();
+    bench.dut.\u_cov_nn0.u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = next_word();
+    foreach (bench.dut.\u_cov_nn1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address])
+      bench.dut.\u_cov_nn1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address] = next_word();
+    bench.dut.\u_cov_nn1.u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = next_word();
+    foreach (bench.dut.\u_eig_bank.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address])
+      bench.dut.\u_eig_bank.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address] = next_word();
+    bench.dut.\u_eig_bank.u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = next_word();
+    foreach (bench.dut.\u_wgt_bank.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address])
+      bench.dut.\u_wgt_bank.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address] = next_word();
+    bench.dut.\u_wgt_bank.u_macro .i_SRAM_1P_behavioral_bm_bist.dr_r = next_word();
+  end
+
   // End the run at the close of the activity window
   initial begin : window_end
     if ($value$plusargs("power_stop_ps=%d", stop_ps)) begin

@@ -22,18 +22,6 @@ IDLE_AFTER_MIN_CYCLES = 32000
 
 BUSY_EVENTS = ("frame_start", "update", "read", "read_end", "register_start", "register_done")
 
-# Largest share of net time unknown in each window, in percent
-# Reset leaves the datapath registers and the memories' outputs unknown until a frame loads them, so most nets of
-# the idle window from reset stay unknown by design. Its bound sits a little above that share, to catch control
-# logic that reset no longer clears. The other windows follow traffic, where only memory words that no frame has
-# written stay unknown, behind their valid flags: the eigenvector bank after a noise-only first frame, and in the
-# partial-load case, whose solved frames are both noise-only and whose frames all fit the first sample buffer,
-# also the weight bank and the second sample buffer. Since revision 2.0 the memory wrappers also compare every
-# read data bit and keep the upper read data bits of the weight and eigenvector banks, so more nets follow those
-# unwritten words: after traffic the eigenvector bank's wrapper and the buffers behind it hold 0.47 points of the
-# 0.55% unknown (0.33% in release 1.1).
-UNKNOWN_LIMITS = {"workload": 0.5, "partial": 2.0, "idle": 65.0, "idle_after": 0.75, "memtest": 65.0}
-
 # Fail a self-test window shorter than this
 # The test makes 10,240 accesses, and MEMTEST is polled every few hundred cycles.
 MEMTEST_MIN_CYCLES = 9000
@@ -41,6 +29,7 @@ MEMTEST_MIN_CYCLES = 9000
 EVENT = re.compile(r"^POWER (\w+) edge (\d+) time (\d+)$")
 STOP = re.compile(r"^POWER stop time (\d+) edges (\d+)$")
 END = re.compile(r"^POWER end edge (\d+) time (\d+)$")
+SEED = re.compile(r"^POWER memory seed (\d+)$")
 NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$")
 
 
@@ -62,7 +51,7 @@ def read_lines(path):
 def read_events(path):
     events = []
     for line in read_lines(path):
-        if line.startswith("POWER ") and not STOP.match(line) and not END.match(line):
+        if line.startswith("POWER ") and not STOP.match(line) and not END.match(line) and not SEED.match(line):
             match = EVENT.match(line)
             if not match:
                 fail(f"{path}: unreadable harness line '{line}'")
@@ -75,6 +64,14 @@ def read_end(path):
     if len(ends) != 1 or not ends[0]:
         fail(f"{path}: no single end line from the harness")
     return int(ends[0].group(1)), int(ends[0].group(2))
+
+
+# Read the seed of the memories' preload
+def read_seed(path):
+    seeds = [SEED.match(line) for line in read_lines(path) if line.startswith("POWER memory ")]
+    if len(seeds) != 1 or not seeds[0]:
+        fail(f"{path}: no single memory seed line from the harness")
+    return int(seeds[0].group(1))
 
 
 def of_kind(events, kind):
@@ -209,6 +206,7 @@ def pick(run, full_log, window_file):
     print(f"power window: picking the {run} window from {full_log}")
     check_passed(full_log)
     events = read_events(full_log)
+    seed = read_seed(full_log)
     period = clock_period(events)
     if run == "workload":
         start, end, frames, note = pick_workload(events)
@@ -232,6 +230,7 @@ def pick(run, full_log, window_file):
         handle.write(f"frames {frames}\n")
         handle.write(f"from_ps {start[1] - MARGIN_PS}\n")
         handle.write(f"stop_ps {end[1] - MARGIN_PS}\n")
+        handle.write(f"memory_seed {seed}\n")
         handle.write(f"note {note}\n")
     print(f"power window: {run} edges {start[0]} to {end[0]}, {cycles} cycles, {frames} frames, {note}")
 
@@ -241,7 +240,7 @@ def read_window(path):
     for line in read_lines(path):
         key, _, value = line.partition(" ")
         window[key] = value
-    for key in ("run", "period_ps", "cycles", "frames", "from_ps", "stop_ps"):
+    for key in ("run", "period_ps", "cycles", "frames", "from_ps", "stop_ps", "memory_seed"):
         if key not in window:
             fail(f"{path}: no {key}")
     return window
@@ -305,6 +304,8 @@ def check(run, full_log, window_file, window_log, activity, scope):
     stops = [STOP.match(line) for line in lines if line.startswith("POWER stop ")]
     if len(stops) != 1 or not stops[0] or int(stops[0].group(1)) != stop:
         fail(f"{window_log}: the run did not stop at {stop} ps")
+    if read_seed(window_log) != int(window["memory_seed"]):
+        fail(f"{window_log}: the memories were preloaded from another seed than the full run's")
     expected = [e for e in read_events(full_log) if e[2] < stop]
     seen = read_events(window_log)
     if seen != expected:
@@ -322,15 +323,8 @@ def check(run, full_log, window_file, window_log, activity, scope):
     print(f"power window: {run} activity covers {cycles} cycles ({duration} ps), "
           f"{len(seen)} events as in the full run")
 
-    # Check the share of unknown net time
-    if run not in UNKNOWN_LIMITS:
-        fail(f"no bound on the unknown share of run {run}")
-    limit = UNKNOWN_LIMITS[run]
-    verdict = "within" if unknown_share <= limit else "above"
-    print(f"power window: {run} nets unknown for {unknown_share:.3f}% of the window over {nets} nets, "
-          f"{verdict} the bound of {limit}%")
-    if unknown_share > limit:
-        fail(f"{activity}: {unknown_share:.3f}% of net time unknown, bound {limit}%")
+    # Report the share of unknown net time, which tests/power/unknown_nets.py checks
+    print(f"power window: {run} nets unknown for {unknown_share:.3f}% of the window over {nets} nets")
 
 
 def main(argv):
