@@ -262,10 +262,11 @@ figures for each port group within 50 ps at both corners:
 
 Over all sinks the insertion delays spread wider than in release 2.0. The
 earliest ``clk`` sinks are the memories' clock pins, which lead the registers
-by design and come about 0.1 to 0.2 ns later than in 2.0, and the latest are
-the self-test's registers, which are idle in function. On ``clk_reg`` the
-synchronizers' stages share a buffer of their own and come about 0.09 ns
-later than the port's registers.
+by design and come later than in 2.0 by 0.276 ns (``u_smp_buf0``), 0.182 ns
+(``u_smp_buf1``) and 0.067 ns (``u_wgt_bank``) at the slow corner, and the
+latest are the self-test's registers, which are idle in function. On
+``clk_reg`` the synchronizers' stages share a buffer of their own and come
+about 0.09 ns later than the port's registers.
 
 .. list-table::
    :header-rows: 1

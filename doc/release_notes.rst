@@ -57,8 +57,9 @@ What changed for the SoC
   The range over all sinks moves: ``clk`` now reaches its clock pins from
   0.951 to 2.119 ns at the slow corner and 0.449 to 0.901 ns at the fast
   corner (2.0: 0.705 to 1.735 and 0.319 to 0.769). The earliest sinks are
-  the memories on the trunk, which come about 0.1 to 0.2 ns later than in
-  2.0, and the latest the self-test's registers, which are idle in function.
+  the memories on the trunk, which come later than in 2.0 by 0.276 ns
+  (``u_smp_buf0``), 0.182 ns (``u_smp_buf1``) and 0.067 ns (``u_wgt_bank``)
+  at the slow corner, and the latest the self-test's registers, which are idle in function.
   If your tree was balanced to the range rather than to the port groups,
   balance it again to the port groups above.
 * Timing models. The arcs move by up to about 50 ps: ``clk`` to

@@ -331,8 +331,11 @@ balanced as usual.
 * The three memories on the trunk (``u_smp_buf0``, ``u_smp_buf1`` and
   ``u_wgt_bank``) take the nearest trunk buffer or tap and a short chain to
   the clock pin, with no chain of their own along the trunk. They therefore
-  arrive about 0.1 to 0.2 ns later than in release 2.0, still well ahead of
-  the registers, and hold repair covers the difference on their inputs.
+  arrive later than in release 2.0, still well ahead of the registers, and
+  hold repair covers the difference on their inputs. The clock report of
+  release 2.1 gives +0.276 ns for ``u_smp_buf0``, +0.182 ns for
+  ``u_smp_buf1`` and +0.067 ns for ``u_wgt_bank`` at the slow corner
+  (+0.148, +0.115 and +0.067 ns at the fast corner).
 * Both stages of each of the six two-flop synchronizers are clocked by one
   buffer of their own, so that they share a leaf net and see the same edge.
   The net between the stages is held from repair, and its hold slack at the
@@ -583,8 +586,9 @@ the west end of the top row and one between the two top-row banks. The sample
 read bus and the eigenvector bus cross there, registered on each side.
 
 Each SRAM wrapper's test mux and compare sit in the strip along its memory's
-pin edge. The floorplan check holds the compare registers and the read data
-registers, one for each data output of the macro, within 120 um of that edge.
+pin edge. The compare registers and the read data registers, one for each
+data output of the macro, stand within the capture distance of the timing
+plan.
 Placement pulls the read data registers toward their readers, so after the
 first placement each one farther than 50 um from the strip is moved toward
 the pin that it loads from, and placement goes on around it. Their outputs
@@ -682,8 +686,8 @@ the architecture are these.
      - How it is met
    * - 512x64 read data to capture register
      - Access 6.4 to 6.7 ns, about 1.2 ns left after derate and uncertainty
-     - Capture register within about 50 um of the pin row, on the ordinary
-       tree while the macro is clocked early
+     - Capture register within the capture distance of the pin edge (below),
+       on the ordinary tree while the macro is clocked early
    * - 256x32 and 256x64 read data
      - Access 5.1 to 5.3 ns
      - Same rule
@@ -723,6 +727,23 @@ the architecture are these.
        held address and data buses are bounded by a maximum delay of one
        ``clk`` period, so the data settles before the synchronized request
        can use it.
+
+The capture distance is 120 um, measured from a memory's pin edge, and it
+holds for the read data registers and the compare registers of every memory.
+It follows from the 512x64 read path. Of the 1.2 ns left at the slow corner,
+the capture register's setup takes up to 0.35 ns and a buffer that repair may
+put on the net about 0.2 ns, so 0.65 ns remain for the net itself. The
+macro's output slows by 2.2 ns per pF of load, and a micrometre of routed
+Metal2 or Metal3 adds about 0.17 fF, so the net costs about 0.4 ps per um.
+Delay alone would allow over a millimetre, but the output's limit of 64 fF
+is reached first, at about 360 um of route. A route from the pin row runs
+along the edge and around the wrapper's logic as well as away from it, so
+the registers stand within a third of that. A route of three times the
+capture distance then costs about 0.15 ns, and the path keeps about 0.5 ns of
+the 1.2 ns. In release 2.1 the most heavily loaded read data net carries 34 fF, on
+the eigenvector bank, whose farthest read data register stands 98 um from its
+pin edge. The floorplan check
+fails a read data or compare register farther than the capture distance.
 
 A path that still misses at placement is pipelined in the RTL. If a two-cycle
 SRAM read is ever needed, it is a multicycle path with the address held, and

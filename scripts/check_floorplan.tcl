@@ -53,7 +53,8 @@ set release_floorplan_utilization 54.0
 set release_routed_utilization 56.9
 set opening_min 100.0
 set macro_clearance_min 20.0
-set test_strip_max 120.0
+# capture distance of the timing plan, for read data and compare registers
+set capture_distance 120.0
 set edge_clearance_min 10.0
 set arm_margin_min 25.0
 set strip_min 50.0
@@ -475,12 +476,12 @@ if {[dict size $placed] == [llength $memories] / 4} {
     }
     set distance [um [dict get $strips $wrapper]]
     lappend report [format "%s %.0f" $wrapper $distance]
-    if {$distance > $test_strip_max} {
+    if {$distance > $capture_distance} {
       lappend far $wrapper
     }
   }
   item "self-test at pin rows" [expr {[llength $far] == 0}] \
-    "farthest compare register from its memory's pin edge (um): [join $report {, }]; at most $test_strip_max um[expr {$far eq {} ? "" : "; [join $far {, }]"}]"
+    "farthest compare register from its memory's pin edge (um): [join $report {, }]; at most the capture distance of $capture_distance um[expr {$far eq {} ? "" : "; [join $far {, }]"}]"
 
   # Hold every read data register to the same strip
   set report {}
@@ -497,12 +498,12 @@ if {[dict size $placed] == [llength $memories] / 4} {
     if {$count != $width} {
       lappend far "$wrapper has $count read data registers for $width data outputs"
     }
-    if {$distance > $test_strip_max} {
+    if {$distance > $capture_distance} {
       lappend far $wrapper
     }
   }
   item "read data at pin rows" [expr {[llength $far] == 0}] \
-    "farthest read data register from its memory's pin edge (um), registers of data outputs: [join $report {, }]; at most $test_strip_max um[expr {$far eq {} ? "" : "; [join $far {, }]"}]"
+    "farthest read data register from its memory's pin edge (um), registers of data outputs: [join $report {, }]; at most the capture distance of $capture_distance um[expr {$far eq {} ? "" : "; [join $far {, }]"}]"
 }
 
 # Pins by interface
