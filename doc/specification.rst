@@ -780,8 +780,12 @@ runs measure them.
 
 The four power runs are testbench runs on the final netlist, each writing
 its own activity file, with power computed at the typical corner
-(1.20 V, 25 C). Both idle runs are held to the idle limit. "Power report"
-gives their windows and figures.
+(1.20 V, 25 C). Both idle runs are held to the idle limit. Every memory
+word starts a power run with a defined value from one seeded pattern, as a
+memory holds some value after power-up, and each run names the registers
+without a reset that it leaves unknown by design. No other net may be
+unknown, and none for longer than those registers let it. "Power report"
+gives their windows, groups and figures.
 
 .. list-table::
    :header-rows: 1

@@ -66,7 +66,9 @@ ended in ``BENCH PASS`` and passed its window and unknown-net checks:
      - 55.906% / 55.922%
      - 10.639 mW
 
-Against the earlier method on the same layouts the power moved by at most
+Each run's window file (less its seed line) and its list of port events are
+byte-equal to those of release run signoff-11, so the stimulus is release
+2.1's. Against the earlier method on the same layouts the power moved by at most
 0.003 mW (2.1 sustained 16.248 to 16.249 mW, 2.0 partial 5.545 to 5.547 mW).
 The 2.0 figures were written to ``tests/power/power_release_2.0.txt`` by
 ``make power_description`` with the seed and the gated share (6,733 of 6,777
@@ -83,6 +85,7 @@ left its words and latch undefined. The partial-load run then failed::
    unknown nets: partial nets unknown for 1.493% of the window over 60155 nets, above the groups' bound of 1.442%
    unknown nets: FAIL 32 nets unknown longer than the groups of run partial allow
 
-Not run: a second seed. The read paths' toggle rates depend on the
-contents, so the partial-load figure may move with the seed; by how much was
-not measured.
+A second seed (12345, given as ``+memory_seed=12345`` to the sustained and
+partial-load runs on the 2.1 layout) gave the same figures to the fourth
+decimal: 16.2487 and 4.9381 mW, with 0.083% and 1.415% unknown. The other
+three runs were not repeated with it.
