@@ -64,13 +64,13 @@
       "+test=workload",
       "+test=partial +then=memtest_reset",
       "+test=idle +then=idle_start",
-      "+test=reset_core",
+      "+test=reset_core +then=memtest_launch",
       "+test=reset_reg +then=short_reset",
       "+test=stream +then=release_edge",
       "+test=collide +then=merge",
       "+test=regs +then=memtest",
       "+test=onset +then=settled",
-      "+test=queue",
+      "+test=queue +then=memtest_update",
       "+test=loud +then=memtest_frames",
       "+test=vectors"
     ]

@@ -396,9 +396,12 @@ named by their ``+test`` argument.
      - "Interface" states that a frame launched at S-1 starts at S and runs
        like one started earlier, gives the beat and frame-end edges for
        which that happens, and lists the case among the collisions.
-     - No directed test yet. It waits for the next functional change,
-       because the testbench is held unchanged for release 2.1. The probe
-       showed a last beat at S-6 started and one at S-5 not.
+     - ``memtest_launch`` (with the block idle, a last beat at S-5 leaves
+       the frame in buffer 0 through the whole test with ``FRAMES`` 0 until
+       the core reset discards it, and one at S-6 starts a frame that is
+       counted in ``UPDATED`` and solved, with no ``wgt_update`` and only
+       default words read, in the run ``+test=reset_core
+       +then=memtest_launch``)
    * - R35
      - A solve's ``wgt_update`` pulse rises at edge S-1 and is seen high at
        edge S, where ``START`` is performed. "Interface" said both that a
@@ -411,6 +414,10 @@ named by their ``+test`` argument.
      - The self-test's rule takes precedence, and "Interface" says so where
        it describes ``wgt_update``. It also states that the write buffer's
        head word can still reach the bank at S, where no read returns it.
-     - No directed test yet. It waits for the next functional change,
-       because the testbench is held unchanged for release 2.1. The probe
-       showed both reads and the count.
+     - ``memtest_update`` (a second frame placed by its measured latency
+       so that its ``wgt_update`` is seen at S, where a read taken at S-1
+       returns the model's word, reads taken from S the default word and
+       ``FRAMES`` reads 0x0002_0002, and a solve under reads on every cycle
+       with none at S-4 to S-1, so that the head group of the full write
+       buffer reaches the bank at S-3 to S and every word read from S is
+       the default word, in the run ``+test=queue +then=memtest_update``)

@@ -58,6 +58,12 @@ The abstract LEF is unchanged, the register map is unchanged, and the
 constraints are the same commands with the same reference registers; you
 need not take them again.
 
+Release 2.1.1 is release 2.1's layout, unchanged. Its GDS, abstract,
+netlist, SPEF, timing models and constraints are byte-equal to release
+2.1's. Only the power report is new: its runs start every memory from a
+defined pattern, which gives the partial-load ratio. Take the power report
+again and nothing else.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 45 25
@@ -428,8 +434,12 @@ contents. Run it in this sequence:
    since the core reset returns it to its reset values.
 #. Start the sample stream again.
 
-From the write of ``START`` until the core reset, ``smp_ready`` is low,
-``wgt_update`` is low and no frame starts. ``wgt_ready`` behaves as always.
+From the edge at which the write of ``START`` is performed until the core
+reset, ``smp_ready`` is low, no ``wgt_update`` pulse rises and no frame
+starts, apart from a frame that the block launched at the edge before, which
+runs with its weights dropped. Every read taken from that edge on returns
+the default word, also at the edge at which you see a ``wgt_update`` pulse.
+``wgt_ready`` behaves as always.
 ``rst_reg_n`` alone does not stop the test.
 
 Spare cells
@@ -485,9 +495,9 @@ Power
 corner full load takes 16.25 mW of standard-cell power (2.0: 17.00 mW), and
 idle takes 0.775 mW in both idle runs (2.0: 1.326 mW), 4.8% of full load
 against a limit of 15%. Over a 2 ms hop with one solved frame the standard
-cells average 2.49 mW (2.0: 3.07 mW). The partial-load run exceeds its own
-bound on unknown net time in release 2.1, so its ratio is not measured
-("Known limitations"). 99.4% (6,733 of 6,777) of the flops are behind clock
+cells average 2.49 mW (2.0: 3.07 mW). Partial load, with weights every
+fourth frame, takes 4.94 mW, 30.4% of full load against a limit of 45%
+(2.0: 32.6%). 99.4% (6,733 of 6,777) of the flops are behind clock
 gates, against at least 90%. The whole block, memories included, takes
 19.11 mW on the sign-off command's workload (signoff-10). The memory
 self-test takes 9.64 mW of standard-cell power and 43.0 mW in the memories,
@@ -512,14 +522,10 @@ Known limitations
   a block of this size leaves them out. They passed in runs of their own on
   release 1.1's layout (runs/drc-01), on the 2.0 layout (runs/drc-02) and
   on the 2.1 layout (runs/drc-03).
-* The partial-load power run of release 2.1 exceeds its own bound on unknown
-  net time (2.026% against 2.0%), because the memories' unwritten words now
-  pass more buffered nets from the read data registers at the pins, so its
-  ratio against full load is not measured by the power runs. Computed from
-  the same activity outside that rule it is about 30%, against the limit of
-  45% (runs/clock-02).
 * The power figures are at the typical corner, and the memories' share rests
-  on the kit's models of them. They are estimates.
+  on the kit's models of them. They are estimates. The power runs start
+  every memory from one seeded pattern, and the figures of a second seed
+  agreed to 0.1 uW in the two runs that tried it.
 * The timing models carry nominal delays, and their check compares
   clock-to-output arcs by value and setup and hold arcs by presence only.
 * The static IR figure assumes every TopMetal1 strap fed along its length,

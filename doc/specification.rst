@@ -403,8 +403,12 @@ in "Interface" (Memory self-test). This section gives its structure.
        starts the controller, clears ``DONE`` and the fail flags, clears the
        weight valid flags and empties the weight write buffer at that edge,
        and sets a hold flag that keeps ``smp_ready`` low, drops the solver's
-       words, keeps ``wgt_update`` low and stops frame starts until the next
-       core reset.
+       words, keeps ``wgt_update`` from rising and stops frame starts until
+       the next core reset. A frame that the sequencer launched at the edge
+       before still starts at this edge, and a ``wgt_update`` pulse that
+       rose at the edge before is still seen and counted. The head word of
+       a whole group can still be written into the bank at this edge, where
+       the cleared flags keep every read from returning it.
    * - Algorithm
      - March C- (any order w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
        any order r0), run with a solid and then with a checkerboard
@@ -461,11 +465,12 @@ ones, up to about 1 ns at the slow corner, met by the early SRAM clock and
 delay cells as in "Early SRAM clock".
 
 The test is meant for production test and for power-on, while the
-filterbank and the filter-and-sum unit are not using the block. It abandons
-the frame in progress and every buffered beat, and no functional state is
-valid after it until a core reset, which clears the covariance banks and the
-written-bin masks, eigenvector valid flags and weight valid flags, so that no
-word the test wrote is ever used.
+filterbank and the filter-and-sum unit are not using the block. The frame
+in progress runs to its end with its weights dropped, a frame that has not
+started and every buffered beat are abandoned, and no functional state is
+valid after the test until a core reset, which clears the covariance banks
+and the written-bin masks, eigenvector valid flags and weight valid flags, so
+that no word the test wrote is ever used.
 
 Spare cells
 ===========
@@ -957,21 +962,32 @@ compares every weight word with the model's output. It has these runs.
        where each read taken before edge S returns its word and every later
        one the default word, the frame runs to its end with no
        ``wgt_update``, and register transfers work during the test
-   * - ``reset_core``
+   * - ``reset_core``, then ``memtest_launch``
      - ``rst_n`` alone in mid-traffic, during an update and at each of 96
        ``clk`` cycles of a register transfer, from its request to after its
        close. Weight reads at every edge across ``rst_n``, with reads in
        flight that never return. The first access of each port after it, and
-       both resets released in scan mode
+       both resets released in scan mode. Then ``START`` with the block idle
+       and a frame's last beat taken at S-5, which leaves the frame waiting
+       in buffer 0 through the test until the core reset, and at S-6, which
+       starts the frame at S, so that it is counted in ``UPDATED`` and
+       solved with its weights dropped and no ``wgt_update``
    * - ``reset_reg``, then ``short_reset``
      - ``rst_reg_n`` alone in mid-transfer, and accesses in the first cycle
        after it. Then a write to ``FORGET`` cut by ``rst_n`` pulses of 100
        to 200 ns, falling 1 to 141 ns after ``reg_req`` rises, with
        ``reg_req`` lowered as ``rst_n`` rises. ``FORGET`` must read its
        reset value each time
-   * - ``queue``
+   * - ``queue``, then ``memtest_update``
      - Two complete frames waiting behind a solve, taken oldest first from
-       either buffer
+       either buffer. Then both frames of the ``short`` case with their
+       weights, and its second frame twice more. Once under reads on every
+       cycle with none in the four edges before S, so that the head group of
+       the full write buffer reaches the bank at S-3 to S, and every read
+       from S returns the default word. Once after a core reset, placed by
+       the latency just measured so that its ``wgt_update`` is seen at S,
+       where a read taken at S-1 returns the model's word, one taken at S
+       the default word, and ``SOLVED`` counts the pulse
    * - ``loud``
      - Full-scale samples that saturate the covariances, a noise trace of
        exactly 2^31 and a normalization that rounds up to the 24-bit limit,
@@ -993,14 +1009,10 @@ can have answered, that ``wgt_ready`` is low from ``rst_n`` falling to edge
 ``wgt_ready`` is high, and that no reset pulse is shorter than 100 ns.
 
 Monitors in the self-test runs check, from edge S to the next core reset,
-that ``smp_ready`` and ``wgt_update`` are low, that every ``MEMTEST`` read
-has exactly one of ``RUNNING`` and ``DONE``, that ``FAIL`` is the OR of the
-fail bits, and that ``DONE`` is read neither before S+10,240 nor
-``RUNNING`` at S+10,300 or later.
-
-Rows R34 and R35 of "Design review" have no directed test yet. The
-testbench is held unchanged for release 2.1, so their tests wait for the
-next functional change.
+that ``smp_ready`` is low and no ``wgt_update`` pulse rises, that every
+``MEMTEST`` read has exactly one of ``RUNNING`` and ``DONE``, that ``FAIL`` is
+the OR of the fail bits, and that ``DONE`` is read neither before S+10,240
+nor ``RUNNING`` at S+10,300 or later.
 
 A second process of the same testbench runs five more tests, which the
 sign-off command counts for coverage and mutants as an extra bench:

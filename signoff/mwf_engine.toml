@@ -199,6 +199,16 @@ fails = "bench:run/test=loud,then=memtest_frames"
 patch = "tests/faults/memtest_ready_high.patch"
 fails = "bench:run/test=partial,then=memtest_reset"
 
+# A frame whose last beat is taken at S-5 starts at S+1, since START's own edge no longer stops a launch.
+[[fault]]
+patch = "tests/faults/memtest_launch_late.patch"
+fails = "bench:run/test=reset_core,then=memtest_launch"
+
+# Weight valid flags kept at a START that meets a wgt_update pulse let a read taken at S return the new word.
+[[fault]]
+patch = "tests/faults/memtest_flags_kept_at_update.patch"
+fails = "bench:run/test=queue,then=memtest_update"
+
 # FRAMES.UPDATED held at 0xFFFF breaks the counter proof.
 [[fault]]
 patch = "tests/faults/frames_saturate.patch"

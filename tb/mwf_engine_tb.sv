@@ -62,15 +62,16 @@ module mwf_engine_tb;
   localparam int FaultBridge = 3;
 
   // Runs
-  localparam int Tests = 25;
+  localparam int Tests = 27;
   localparam string TestNames [Tests] = '{
     "workload", "partial", "idle", "reset_core", "reset_reg", "stream", "collide", "regs", "onset", "queue",
     "loud", "vectors", "idle_after", "settled", "merge", "dropped", "aborted", "gates", "idle_start",
-    "short_reset", "release_edge", "memtest", "memtest_faults", "memtest_frames", "memtest_reset"
+    "short_reset", "release_edge", "memtest", "memtest_faults", "memtest_frames", "memtest_reset",
+    "memtest_launch", "memtest_update"
   };
   localparam int TestCycles [Tests] = '{
     260000, 340000, 30000, 180000, 110000, 120000, 180000, 150000, 180000, 180000, 180000, 240000,
-    140000, 500000, 150000, 300000, 300000, 80000, 120000, 30000, 60000, 80000, 240000, 160000, 90000
+    140000, 500000, 150000, 300000, 300000, 80000, 120000, 30000, 60000, 80000, 240000, 160000, 90000, 60000, 150000
   };
 
   string test;
@@ -582,12 +583,13 @@ module mwf_engine_tb;
     if (wgt_update === 1'b1)
       last_update_edge = clk_edges;
 
-    // Check the ports from edge S until the core reset
+    // Check the ports from edge S until the core reset.
+    // A wgt_update pulse that rose at S-1 is still seen at S, where it is counted, but none may rise from S on.
     if (memtest_hold && rst_n && clk_edges >= memtest_edge) begin
       if (smp_ready !== 1'b0)
         fail($sformatf("smp_ready high at edge S+%0d of the self-test", clk_edges - memtest_edge));
       if (wgt_update !== 1'b0)
-        fail($sformatf("wgt_update at edge S+%0d of the self-test", clk_edges - memtest_edge));
+        fail($sformatf("wgt_update rose at edge S+%0d of the self-test", clk_edges - memtest_edge));
     end
 
     // Check the input rate after every taken beat
@@ -2964,7 +2966,7 @@ module mwf_engine_tb;
         if (last_beat_edge > memtest_edge)
           fail($sformatf("beat taken at edge S+%0d of the self-test", last_beat_edge - memtest_edge));
         if (last_update_edge >= memtest_edge)
-          fail($sformatf("wgt_update at edge S+%0d of the self-test", last_update_edge - memtest_edge));
+          fail($sformatf("wgt_update rose at edge S+%0d of the self-test", last_update_edge - memtest_edge));
       end
       note($sformatf("%s: START performed at edge %0d (S)", label, memtest_edge));
     end else begin
@@ -3427,6 +3429,258 @@ module mwf_engine_tb;
     read_set(-1, "weights in the solve of a first frame after the self-test");
   endtask
 
+  // Frames and weight sets at edge S
+
+  // Measure the edge of a register access with a START on the idle block, then reset the core
+  task automatic measure_access_offset();
+    if (access_offset >= 0)
+      return;
+    memtest_start("START to find the access edge");
+    core_reset_assert();
+    tick(3);
+    core_reset_release();
+    register_expect(RegMemtest, 32'h0, "MEMTEST after rst_n");
+  endtask
+
+  // Send frame 0 of the case but its last beat, then take that beat a number of edges before edge S
+  task automatic start_behind_last_beat(input int lead);
+    string label = $sformatf("last beat at S-%0d", lead);
+    int start_edge;
+    send_head(0);
+    tick_reg();
+    while (next_access_edge() - lead < sent_edge + BeatCycles || next_access_edge() - lead <= clk_edges + 1)
+      tick_reg();
+    start_edge = next_access_edge();
+    fork
+      memtest_start(label);
+      begin
+        wait_edge(start_edge - lead - 1);
+        send_last(0);
+      end
+    join
+    if (frame_last_edge[0] != start_edge - lead)
+      fail($sformatf("%s: last beat taken at edge S-%0d", label, start_edge - frame_last_edge[0]));
+    if (memtest_edge != start_edge)
+      fail($sformatf("%s: START performed at edge %0d, the bench placed it at %0d", label, memtest_edge, start_edge));
+  endtask
+
+  // R34: START six and five edges after the last beat of a frame, with the sequencer idle
+  task automatic test_memtest_launch();
+    int done_edge;
+    int base;
+    load_case("short");
+    start_run();
+    check_memory_watches();
+    done_after = 0;
+    done_by = Never;
+    measure_access_offset();
+    configure();
+    wait_clear();
+    base = update_count;
+
+    // Last beat at S-5: the frame waits in buffer 0 and never starts
+    start_behind_last_beat(5);
+    register_expect(RegStatus, StatusBuffer0, "STATUS after START, last beat at S-5");
+    register_expect(RegFrames, 32'h0, "FRAMES after START, last beat at S-5");
+    memtest_finish("last beat at S-5", 8'h00, 1'b1, done_edge);
+    register_expect(RegStatus, StatusBuffer0, "STATUS at DONE, last beat at S-5");
+    register_expect(RegFrames, 32'h0, "FRAMES at DONE, last beat at S-5");
+    register_expect(RegErrors, 32'h0, "ERRORS at DONE, last beat at S-5");
+    read_set(-1, "weights at DONE, last beat at S-5");
+    note("frame with its last beat at S-5 still waits in buffer 0 at DONE");
+
+    // The core reset discards the waiting frame
+    core_reset_assert();
+    tick(3);
+    core_reset_release();
+    register_expect(RegMemtest, 32'h0, "MEMTEST after rst_n");
+    configure();
+    wait_clear();
+    register_expect(RegStatus, 32'h0, "STATUS after rst_n with a frame waiting");
+    register_expect(RegFrames, 32'h0, "FRAMES after rst_n with a frame waiting");
+
+    // Last beat at S-6: the frame starts at S, runs to its end and is counted, with no wgt_update
+    start_behind_last_beat(6);
+    register_expect(RegStatus, StatusBusy | StatusBuffer0, "STATUS after START, last beat at S-6");
+    wait_updated(1);
+    register_expect(RegFrames, 32'h0000_0001, "FRAMES after the update, last beat at S-6");
+    register_expect(RegStatus, StatusBusy | StatusSolving, "STATUS in the solve, last beat at S-6");
+    memtest_finish("last beat at S-6", 8'h00, 1'b1, done_edge);
+    wait_status_low(StatusBusy | StatusSolving, 1000);
+    register_expect(RegFrames, 32'h0000_0001, "FRAMES after the solve, last beat at S-6");
+    register_expect(RegStatus, 32'h0, "STATUS after the solve, last beat at S-6");
+    register_expect(RegErrors, 32'h0, "ERRORS after the solve, last beat at S-6");
+    register_expect(RegMemtest, MemtestDone, "MEMTEST after the solve, last beat at S-6");
+    if (update_count != base)
+      fail("wgt_update for the frame started at edge S");
+    read_set(-1, "weights after the solve, last beat at S-6");
+    note("frame with its last beat at S-6 started, updated and solved with its weights dropped");
+  endtask
+
+  int gap_edge = Never;
+
+  // Read random words on every cycle up to the gap, none in the four edges from it, then every word from S on
+  task automatic read_to_gap(input int set);
+    read_t request;
+    request.ordered = 1'b0;
+    request.kind = ReadAroundStart;
+    request.position = 0;
+    request.old_set = -1;
+    request.new_set = -1;
+    while (clk_edges + 1 < gap_edge) begin
+      request.address = 9'($urandom);
+      request.first = set_word(set, int'(request.address));
+      request.second = default_word(int'(request.address));
+      request_read(request);
+    end
+    wait_edge(gap_edge + 3);
+    for (int a = 0; a < 512; a++) begin
+      request.address = 9'(a);
+      request.first = set_word(set, a);
+      request.second = default_word(a);
+      request_read(request);
+    end
+  endtask
+
+  // Read one word of a set at edge S-1, then the four words of its group from S on
+  task automatic read_at_update(input int set, input int address);
+    read_t request;
+    request.ordered = 1'b0;
+    request.kind = ReadAroundStart;
+    request.position = 0;
+    request.old_set = -1;
+    request.new_set = -1;
+    for (int i = -1; i < 4; i++) begin
+      request.address = (i < 0) ? 9'(address) : 9'(address) ^ 9'(i);
+      request.first = set_word(set, int'(request.address));
+      request.second = default_word(int'(request.address));
+      request_read(request);
+    end
+  endtask
+
+  // R35: START with a whole group in the write buffer, then at the edge at which wgt_update is seen
+  task automatic test_memtest_update();
+    logic [31:0] status;
+    int base;
+    int latency;
+    int later;
+    int target;
+    int address;
+    load_case("short");
+    if (case_sets < 2)
+      fail("case short needs two weight sets");
+    start_run();
+    check_memory_watches();
+    done_after = 0;
+    done_by = Never;
+    measure_access_offset();
+    configure();
+    wait_clear();
+    base = update_count;
+
+    // Both frames, the second with the block idle, and the latency of its wgt_update
+    plan_frame(0, 1'b0, 0);
+    send_plan(0, 0);
+    wait_updates(base + 1);
+    read_set(0, "weights after frame 0");
+    plan_frame(1, 1'b0, 0);
+    send_plan(1, 0);
+    wait_updates(base + 2);
+    latency = update_edges[base + 1] - frame_last_edge[1];
+    note($sformatf("wgt_update of frame 1 seen %0d edges after its last beat", latency));
+    read_set(1, "weights after frame 1");
+    register_expect(RegFrames, 32'h0002_0002, "FRAMES after frame 1");
+
+    // Frame 1 again under reads on every cycle, which stall the solver with the write buffer full.
+    // No read is taken at S-4 to S-1, so the head group's four words reach the bank at S-3 to S.
+    start_reads_before = 0;
+    start_reads_after = 0;
+    gap_edge = Never;
+    fork
+      read_to_gap(1);
+      begin
+        plan_frame(1, 1'b0, 0);
+        send_plan(1, 0);
+        wait_status(StatusSolving, 200);
+        tick(1500);
+        register_read(RegStatus, status);
+        if (status !== (StatusBusy | StatusSolving | StatusPending))
+          fail($sformatf("STATUS %02h in a solve under reads on every cycle, expected %02h", status,
+                         StatusBusy | StatusSolving | StatusPending));
+        tick_reg();
+        target = next_access_edge();
+        gap_edge = target - 4;
+        memtest_start("START with a whole group in the write buffer");
+        if (memtest_edge != target)
+          fail($sformatf("START performed at edge %0d, the bench placed it at %0d", memtest_edge, target));
+      end
+    join
+    drain_reads();
+    check_reads("reads around START with a whole group in the write buffer");
+    note($sformatf("reads on every cycle to S-5 and from S on: %0d before edge S, %0d from S on", start_reads_before,
+                   start_reads_after));
+    if (start_reads_before == 0 || start_reads_after != 512)
+      fail("reads missing on one side of edge S");
+    register_expect(RegFrames, 32'h0002_0003, "FRAMES after START in the solve of frame 2");
+    register_expect(RegStatus, StatusBusy | StatusSolving, "STATUS after START in the solve of frame 2");
+
+    // Both frames after a core reset, with frame 1's last beat placed so that its wgt_update is seen at S
+    core_reset_assert();
+    tick(3);
+    core_reset_release();
+    register_expect(RegMemtest, 32'h0, "MEMTEST after rst_n");
+    configure();
+    wait_clear();
+    base = update_count;
+    plan_frame(0, 1'b0, 0);
+    send_plan(0, 0);
+    wait_updates(base + 1);
+    send_head(1);
+    tick_reg();
+    later = 0;
+    while (next_access_edge(later) - latency < sent_edge + BeatCycles
+           || next_access_edge(later) - latency <= clk_edges + 1)
+      later++;
+    target = next_access_edge(later);
+    address = $urandom_range(511, 0);
+    while (set_word(1, address) == default_word(address))
+      address = (address + 1) % 512;
+    start_reads_before = 0;
+    start_reads_after = 0;
+    fork
+      begin
+        tick_reg(later);
+        memtest_start("START at the edge at which wgt_update is seen");
+      end
+      begin
+        wait_edge(target - latency - 1);
+        send_last(1);
+        if (sent_edge != target - latency)
+          fail($sformatf("last beat of frame 1 taken at edge %0d, expected %0d", sent_edge, target - latency));
+      end
+      begin
+        wait_edge(target - 2);
+        read_at_update(1, address);
+      end
+    join
+    drain_reads();
+    check_reads("reads at S-1 and from S on with wgt_update seen at S");
+    if (memtest_edge != target)
+      fail($sformatf("START performed at edge %0d, the bench placed it at %0d", memtest_edge, target));
+    if (update_count != base + 2)
+      fail($sformatf("%0d wgt_update pulses for frames 0 and 1", update_count - base));
+    if (update_edges[base + 1] != memtest_edge)
+      fail($sformatf("wgt_update of frame 1 seen %0d edges after edge S, expected at S",
+                     update_edges[base + 1] - memtest_edge));
+    note($sformatf("wgt_update seen at S: %s read at S-1 gives the word of set 1, at S the default word",
+                   word_name(9'(address))));
+    register_expect(RegFrames, 32'h0002_0002, "FRAMES with wgt_update seen at S");
+    register_expect(RegStatus, 32'h0, "STATUS with wgt_update seen at S");
+    register_expect(RegErrors, 32'h0, "ERRORS with wgt_update seen at S");
+    register_expect(RegMemtest, MemtestRunning, "MEMTEST with wgt_update seen at S");
+    read_set(-1, "weights after START at the edge of wgt_update");
+  endtask
+
   // Watchdog
   initial begin : watchdog
     int limit;
@@ -3470,7 +3724,7 @@ module mwf_engine_tb;
         later_running = 1'b1;
         wait (!later_running);
       end
-      "memtest", "memtest_faults", "memtest_frames", "memtest_reset": begin
+      "memtest", "memtest_faults", "memtest_frames", "memtest_reset", "memtest_launch", "memtest_update": begin
         memory_running = 1'b1;
         wait (!memory_running);
       end
@@ -3508,6 +3762,8 @@ module mwf_engine_tb;
         "memtest": test_memtest();
         "memtest_faults": test_memtest_faults();
         "memtest_frames": test_memtest_frames();
+        "memtest_launch": test_memtest_launch();
+        "memtest_update": test_memtest_update();
         default: test_memtest_reset();
       endcase
       memory_running = 1'b0;
