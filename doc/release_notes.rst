@@ -59,8 +59,8 @@ What changed for the SoC
   corner (2.0: 0.705 to 1.735 and 0.319 to 0.769). The earliest sinks are
   the memories on the trunk, which come later than in 2.0 by 0.276 ns
   (``u_smp_buf0``), 0.182 ns (``u_smp_buf1``) and 0.067 ns (``u_wgt_bank``)
-  at the slow corner, and the latest the self-test's registers, which are idle in function.
-  If your tree was balanced to the range rather than to the port groups,
+  at the slow corner, and the latest the self-test's registers, which are
+  idle in function. If your tree was balanced to the range rather than to the port groups,
   balance it again to the port groups above.
 * Timing models. The arcs move by up to about 50 ps: ``clk`` to
   ``wgt_rdata[0]`` is 2.222 and 0.986 ns slow and fast, against 2.172 and
