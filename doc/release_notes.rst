@@ -2,6 +2,52 @@
 Release notes
 =============
 
+Release 2.1.1
+=============
+
+Release 2.1.1 is release 2.1's layout with the power report measured again
+and two directed testbench runs added. The RTL, the layout and every
+hand-off view but the power report are byte-equal to release 2.1's.
+
+What changed for the SoC
+------------------------
+
+* The power runs start every memory word and read data latch with a
+  defined value from one seeded pattern, as a memory holds some value after
+  power-up, and each run's unknown nets are checked against the registers
+  without a reset that it leaves unknown by design, in place of the fixed
+  bounds of 2.1. The partial-load run, which had no result in release 2.1,
+  gives 4.938 mW, 30.4% of full load (limit 45%). Every other figure moved
+  by less than 0.01 mW: full load 16.249 mW, idle 0.775 mW in both idle
+  runs. Release 2.0, run again by the same method on its own layout, gives
+  32.6%, 17.005 mW and 1.326 mW. "Power report" sets the two releases side
+  by side and gives 2.1's figures by the earlier method.
+* The testbench has directed runs for the self-test's start against a
+  frame launch (R34) and against a ``wgt_update`` pulse (R35), each caught
+  by a planted fault. The self-test's description now says that a frame
+  launched at the edge before ``START`` still starts and runs with its
+  weights dropped, and that a pulse seen at that edge is counted. This is
+  the behaviour of release 2.0 and 2.1; only the text changed.
+* The capture distance of the read data and compare registers is stated
+  once, 120 um from the pin edge, with its derivation from the read path.
+  The floorplan check enforces it unchanged.
+
+What the SoC must take again
+----------------------------
+
+Take the power report again. The GDS, abstract LEF, netlist, SPEF, timing
+models, constraints, scan chains and spare cell table are those of release
+2.1.
+
+Open
+----
+
+The items of release 2.1 stay open, less the partial-load ratio: one
+extraction model for both SPEF files, the memories' power from the kit's
+models, typical-corner power figures, IR drop with every strap fed, density
+unchecked, the self-test's failing memory without address, and the mutant in
+the root unit that no port shows.
+
 Release 2.1
 ===========
 

@@ -16,6 +16,10 @@ The picture is the routed layout of release 2.1 (`make layout_routed_picture`).
 
 ## Status
 
+Release 2.1.1 is release 2.1's layout, unchanged, with the power report
+measured again and directed testbench runs for review items R34 and R35
+(doc/release_notes.rst). Its release run follows its release commit.
+
 Release 2.1 is commit `585f0f7`. It is a new layout of the revision
 2.0 RTL in the same outline, pins and abstract, with the `clk` trunk (the
 part of the clock tree ahead of the first-level gates, which toggles in
