@@ -58,9 +58,11 @@ The abstract LEF is unchanged, the register map is unchanged, and the
 constraints are the same commands with the same reference registers; you
 need not take them again.
 
-Release 2.1.1 is release 2.1's layout, unchanged. Its GDS, abstract,
-netlist, SPEF, timing models and constraints are byte-equal to release
-2.1's. Only the power report is new: its runs start every memory from a
+Release 2.1.1 (commit ``8b89b41``, release run signoff-12) is release
+2.1's layout, unchanged. Its abstract, netlist, SPEF, timing models and
+constraints are byte-equal to release 2.1's, and its GDS differs only in the
+dates that a GDS stream records when it is written. Only the power report
+is new: its runs start every memory from a
 defined pattern, which gives the partial-load ratio. Take the power report
 again and nothing else.
 

@@ -18,7 +18,8 @@ the figures differ from the ones written here. Since release 2.1.1 every
 memory word starts each run with a defined value, and each run's unknown
 nets are checked against the registers that the run leaves unknown by design
 ("Unknown activity"). Release 2.1 measured with the earlier method, whose
-figures are given once under "What the method moved".
+figures are given once under "What the method moved". The release run of
+release 2.1.1, signoff-12, wrote the generated tables below line for line.
 
 Runs
 ====

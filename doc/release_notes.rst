@@ -5,9 +5,17 @@ Release notes
 Release 2.1.1
 =============
 
-Release 2.1.1 is release 2.1's layout with the power report measured again
-and two directed testbench runs added. The RTL, the layout and every
-hand-off view but the power report are byte-equal to release 2.1's.
+Release 2.1.1 is commit ``8b89b41``: release 2.1's layout with the power
+report measured again and two directed testbench runs added. The RTL, the
+layout and every hand-off view but the power report are those of release
+2.1: the DEF, abstract, netlist, SPEF, timing models and constraints
+byte-equal, and the GDS equal in every byte but the dates that a GDS stream
+records when it is written. Its release run, signoff-12, was
+``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of the release
+commit. It rebuilt the layout to GDS, gave SIGNOFF PASS at the release bars
+(31 checks, faults 27 of 27, record 19 of 19), and the project's own checks
+passed all 12 steps, the five power runs within their bounds. The release
+record lists each view's checksum against release 2.1's.
 
 What changed for the SoC
 ------------------------

@@ -424,3 +424,12 @@ is the file of its name in this folder.
      - -
      - -
      - every run within its groups' bound; 2.1 partial load 1.415% unknown (bound 1.417%), 4.938 mW, 30.4%; 2.0 partial 32.6%; a harness copy with one memory left undefined failed
+   * - signoff-12
+     - release 2.1.1: clean checkout of 8b89b41 to GDS, every check at the release bars, own checks
+     - +1.053
+     - 0
+     - +0.081
+     - -
+     - 0
+     - 0.933 mm2 cells, 58.2% over the L
+     - SIGNOFF PASS at the release bars, 31 checks (faults 27 of 27, record 19 of 19); 12 of 12 steps; partial load 30.4% of full load with its bound met; DEF and views equal to release 2.1's (GDS but for its dates)

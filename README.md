@@ -12,13 +12,25 @@ corner to the audio codec.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 2.1 (`make layout_routed_picture`).
+The picture is the routed layout of release 2.1, which release 2.1.1 keeps
+(`make layout_routed_picture`).
 
 ## Status
 
-Release 2.1.1 is release 2.1's layout, unchanged, with the power report
-measured again and directed testbench runs for review items R34 and R35
-(doc/release_notes.rst). Its release run follows its release commit.
+Release 2.1.1 is commit `8b89b41`: release 2.1's layout, unchanged, with
+the power report measured again and directed testbench runs for review items
+R34 and R35 (doc/release_notes.rst). Its release run, signoff-12, is
+`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of that commit:
+SIGNOFF PASS at the release bars (31 checks, faults 27 of 27, record 19 of
+19), and the project's own checks passed all 12 steps. The power runs now
+start every memory word from a seeded pattern and check each run's unknown
+nets against the registers that it leaves unknown by design (doc/power.rst);
+the partial-load run meets its bound (1.415% of net time unknown against
+1.417%) and gives 4.938 mW, 30.4% of full load, and the other power figures
+moved by less than 0.01 mW. The DEF, abstract, netlist, SPEF, timing models
+and constraints are byte-equal to release 2.1's, and the GDS differs only in
+the dates a GDS stream records when it is written (runs/signoff-12). Only
+the power report is new for the SoC.
 
 Release 2.1 is commit `585f0f7`. It is a new layout of the revision
 2.0 RTL in the same outline, pins and abstract, with the `clk` trunk (the
@@ -33,13 +45,9 @@ clean checkout of that commit: SIGNOFF PASS at the release bars (31 checks, reco
 doc/release_notes.rst give what changed for the SoC, which views to take
 again, and what is open.
 
-Since release 2.1 the power runs start every memory word from a seeded
-pattern and check each run's unknown nets against the registers that it
-leaves unknown by design, in place of fixed bounds (doc/power.rst). On the
-2.1 layout the partial-load run then meets its bound (1.415% of net time
-unknown against 1.417%) and gives 4.938 mW, 30.4% of full load; the other
-figures moved by less than 0.01 mW (runs/power-03). Release 2.1's own run,
-signoff-11, still shows the partial-load run failing its earlier bound.
+Release 2.1's own run, signoff-11, measured with the earlier method and
+shows the partial-load run failing its earlier bound; runs/power-03 first
+measured the 2.1 layout, and release 2.0's rebuilt, by the new method.
 
 The kit's extra DRC rules, which a release run leaves out, passed on the
 2.1 layout, whose DEF is that of the release run: no marker (runs/drc-03).
@@ -90,7 +98,7 @@ strap fed by the SoC's grid; density was not checked.
 | memory self-test length | about 10,300 cycles (the plan's count) | 10,253 at most (DONE by S+10,247) | testbench, signoff-11, bench-03 |
 | static IR drop | at most 3% per rail | 0.051% | signoff-11 |
 | idle power against full load | at most 15% | 4.8% from reset, 4.8% after traffic | signoff-11 own power runs |
-| partial-load power against full load | at most 45% | 30.4% with the memories preloaded, bound met (1.415% of net time unknown, bound 1.417%); not measured in signoff-11 (2.026% against the earlier 2.0%) | power-03 |
+| partial-load power against full load | at most 45% | 30.4% (4.938 mW), measured with the memories preloaded and its bound met (1.415% of net time unknown, bound 1.417%) | signoff-12 own power runs |
 | flops behind clock gates | at least 90% | 99.4% (6,733 of 6,777) | signoff-11 own gated-share count |
 | starting utilization over the L | 54% | 54.7% at the floorplan, 58.2% routed (ceiling 60%) | signoff-11 own floorplan check |
 | outline (die area, notch included) | at most 3,881,864 um2 | 3,881,863 um2 | signoff-11 |
@@ -100,9 +108,11 @@ strap fed by the SoC's grid; density was not checked.
 | coverage, mutants | 90%, 85% and 70% | 99.66% lines, 99.43% branches; 90% and 95% by the main bench, which alone counts at the release bars (survivors 5, 12 and 20 caught by the extra bench, 111 by no port) | signoff-11 |
 | metal-only ECO trial | no cell added, removed or moved; base layers unchanged | 0, 0 and 0; base layers equal | eco-trial-02 (2.1 scripts), eco-trial-01 (2.0) |
 
-All figures come from the release run signoff-11 of commit `585f0f7`,
-whose sign-off figures equal those recorded by signoff-10, unless another
-run is named. The power figures count standard cells only, at the typical
+Every row naming signoff-11 was measured again by the release run
+signoff-12 of commit `8b89b41` with the same result (its sign-off figures
+equal those recorded by signoff-10, and its power runs those of the table);
+the full-load figure reads 16.249 mW there, with the memories preloaded.
+Figures come from those runs unless another run is named. The power figures count standard cells only, at the typical
 corner, against the full load of the same netlist. The memories are timed by
 the kit's Liberty views.
 
@@ -149,6 +159,10 @@ without failing the step. `make clock_estimate
 CLOCK_DB=layout.odb` estimates the idle power of a layout before routing from
 its trunk (run clock-01).
 
+`python3 scripts/gds_digest.py FILE...` prints the SHA-256 of a GDS stream
+with the dates of its library and structure records set to zero, so that two
+writes of one layout compare equal (runs/signoff-12).
+
 Release 1.1 is rebuilt from its own commit: `git checkout 60a45dd`, then
 `make final eco1-final` for its layout and `SIGNOFF_RELEASE=1 make signoff`
 for its release run.
@@ -181,7 +195,7 @@ command, and Python 3 runs the model. The IHP SG13G2 kit is read from
 | `tests/` | generated cases, the solver's unit testbench, planted faults, counter proofs, scan, four-state, power, clock and extra bench runs, the description of release 1.1's abstract, release 2.0's hand-off reference pins, clock and power figures |
 | `constraints/` | the timing constraints of the func and shift modes |
 | `flow/` | the layout stages, floorplan to GDS, spare cells, the ECO flow and the metal-only ECO trial |
-| `scripts/` | the floorplan check, the clock report, the scan chain and spare cell tables, the base-layer comparison, and the CI and sign-off runners |
+| `scripts/` | the floorplan check, the clock report, the scan chain and spare cell tables, the base-layer comparison, the GDS digest with its date words masked, and the CI and sign-off runners |
 | `signoff/` | the sign-off configuration of the block, that of the ECO trial, and the specification's limits |
 | `doc/` | the specification, interface, arithmetic, design review, integration notes, engineering changes, scan chains, spare cells, power report and release notes |
 | `runs/` | the table of runs, the record of each, and the recorded sign-off figures |
