@@ -151,9 +151,10 @@ the other matrix is not written. Each component ``c`` of an entry becomes
 ``R.c = sat(R.c + rnd(P.c - R.c, k), 32)``
 
 so ``k = 0`` stores ``sat(P.c, 32)``. The difference ``P.c - R.c`` needs 34
-bits. The only outer product that reaches the 32-bit limit is the diagonal of
-a sample with both components at -32768, which gives ``2^31`` and is stored as
-``2^31 - 1``. The imaginary part of a diagonal entry is always 0.
+bits. An outer product reaches the 32-bit limit only at ``2^31``, which is
+stored as ``2^31 - 1``: the diagonal of a sample with both components at
+-32768, and the real part of an off-diagonal entry whose two samples both have
+both components at -32768. The imaginary part of a diagonal entry is always 0.
 
 Each matrix is split over two banks, one per update lane. A bank word is
 ``{imag[31:0], real[31:0]}`` at address ``{bin[5:0], slot[2:0]}``.

@@ -176,6 +176,9 @@ Clocks and resets
 should run them with periods of 8.695 ns and 50 ns and vary their relative
 phase between runs.
 
+You may stop ``clk_reg`` while no register transfer is in flight. The sample
+stream, the weight port and frames do not need it.
+
 Resets
 ------
 
@@ -324,17 +327,17 @@ Backpressure and buffer release
 -------------------------------
 
 ``smp_ready`` is low while the block is in reset, in the three cycles after a
-beat is taken, and while neither buffer is free or filling. The last case
-arises when one buffer is active and the other is full, or both are full.
-Beats are never lost to backpressure.
+beat is taken, while neither buffer is free or filling, and at every edge
+after edge S of a memory self-test until the next core reset. It is high at
+every other edge. Neither buffer is free or filling when one is active and
+the other full, or both are full. Beats are never lost to backpressure.
 
 The frame sequencer takes the oldest full buffer when it is idle, makes it
-active, and releases it (free again) when the update phase of that frame
-ends, before the solve. ``smp_ready`` can rise in the cycle after the release,
-so a waiting beat is taken one edge after the release at the earliest. A
-beat taken at the edge of a release is handled as if the release came after
-it, so a frame start taken at that edge takes the other buffer if that one is
-free.
+active, and releases it (free again) at the edge after the update phase of
+that frame ends, before the solve. A beat that waits for a free buffer is
+taken one edge after the release. A beat taken at the edge of a release is
+handled as if the release came after it, so a frame start taken at that edge
+takes the other buffer if that one is free.
 
 Weight port
 ===========
@@ -425,14 +428,15 @@ waits while the buffer is full. A group leaves the buffer when its
 microphone 3 word has been written. ``STATUS.WBUF_PENDING`` is high while
 the buffer holds a group.
 
-``wgt_update`` pulses for one cycle once a solve has ended and every word it
-wrote is in the bank: one cycle after the later of the edge at which the
-solve ends (``STATUS.SOLVING`` falls) and the edge at which the buffer's
-last word is written. A solve that writes no bin still gives its pulse. A read taken at
-or after the edge at which you see ``wgt_update`` high returns the new set,
-unless it is taken at or after the edge S of a memory self-test. Such a
-read returns a default word, even when S is the edge at which you see the
-pulse (see `Ports and function during and after the test`_).
+``wgt_update`` pulses once a solve has ended and every word it wrote is in
+the bank. It is high for the one cycle after the later of the edge at which
+the solve ends (``STATUS.SOLVING`` falls) and the edge at which the buffer's
+last word is written, so you see it high at the next edge. A solve that
+writes no bin still gives its pulse. A read taken at or after the edge at
+which you see ``wgt_update`` high returns the new set, unless it is taken at
+or after the edge S of a memory self-test. Such a read returns a default
+word, even when S is the edge at which you see the pulse
+(see `Ports and function during and after the test`_).
 The first word of the next set cannot reach the bank before the next
 frame's update phase, at least 768 cycles long, has ended, and no write
 reaches the bank while reads take every cycle. If you read all 512 words on
@@ -583,16 +587,20 @@ The fields are these:
   Cholesky factor is taken.
 * ``FLOOR`` is the floor of the power step's squared norm. Below it the
   eigenvector is not written and the previous one is kept.
-* ``BUSY`` is high from the start of a frame to its end, which is the end of
-  the update for an update-only frame and the solver finishing bin 63 for a
-  solved frame. ``SOLVING`` is high during the solve phase and ``CLEARING``
-  during the clear phase after reset.
+* ``BUSY`` rises at the edge at which the sequencer launches a frame, one
+  edge before the frame starts, and falls at the edge at which the frame
+  ends, which is the end of the update for an update-only frame and the
+  solver finishing bin 63 for a solved frame. ``SOLVING`` is high during
+  the solve phase and ``CLEARING`` during the clear phase after reset.
 * ``BUF0_FULL`` and ``BUF1_FULL`` are high while that buffer holds a complete
   frame that has not been released, that is while it is full or active.
-* ``UPDATED`` counts frames whose update phase has ended. ``SOLVED`` counts
-  ``wgt_update`` pulses.
-* Any write to ``ERRORS`` clears both counters, whatever the data. An event at
-  the same edge as the clear is counted after it, so the counter reads 1.
+* ``UPDATED`` counts a frame at the edge at which its buffer is released.
+  ``SOLVED`` counts a ``wgt_update`` pulse at the edge at which you see it
+  high.
+* Any write to ``ERRORS`` clears both counters, whatever the data. A beat
+  taken at edge n that is dropped or aborts a partial frame is counted at
+  edge n+2. A clear at the edge at which an event is counted comes first, so
+  the counter reads 1.
 
 * ``MEMTEST`` starts and reports the memory self-test, described under
   `Memory self-test`_. Bit 0 is ``START`` when written and ``RUNNING`` when
@@ -842,14 +850,14 @@ buffer or register. Where the order is free it says so.
        frame is solved when the count at its start is 0 modulo 4.
    * - Register read of a counter or status bit at the edge of a change
      - The read returns the value from before that edge.
-   * - Write to ``ERRORS`` and a drop or abort at the same edge
+   * - Write to ``ERRORS`` at the edge at which a drop or abort is counted
      - The clear happens first and the event is counted, so the counter
        reads 1.
    * - Beat and a buffer release at the same edge
-     - A beat offered while neither buffer is free or filling waits. It can
-       be taken one edge after the release at the earliest, into the
-       released buffer. A beat taken at the release edge is handled as if
-       the release had not happened yet.
+     - A beat offered while neither buffer is free or filling waits. It is
+       taken one edge after the release, into the released buffer. A beat
+       taken at the release edge is handled as if the release had not
+       happened yet.
    * - Frame-start beat while both buffers are full or active
      - ``smp_ready`` is low and the beat waits until a buffer is released.
    * - Frame-start beat while a partial frame is filling

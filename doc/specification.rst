@@ -197,10 +197,11 @@ After ``rst_n`` the sequencer runs a clear phase of 512 cycles, writing zero
 to every word of the four covariance banks. It is then idle. When a sample
 buffer is full and the sequencer is idle, it starts a frame. It copies the
 configuration registers and the buffer's voice flag, and runs the update
-phase. At the end of the update it releases the buffer. A solved frame then
-runs the solve phase over bins 0 to 63 in order, and the frame ends when the
-solver finishes bin 63. Its last weight words may still be in the weight
-port's write buffer, and ``wgt_update`` follows when they reach the bank.
+phase. At the edge after the update ends it releases the buffer. A solved
+frame then runs the solve phase over bins 0 to 63 in order, and the frame
+ends when the solver finishes bin 63. Its last weight words may still be in
+the weight port's write buffer, and ``wgt_update`` follows when they reach
+the bank.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +233,10 @@ at two multipliers. The six reciprocal square roots of a bin (four in the
 Cholesky factor, one for the eigenvector norm and one for the gain) lie on the
 bin's dependency chain, and the rest of the budget covers them, the bank reads
 and the pipeline latency. With three multipliers the third takes the scaling
-operations and the solve shrinks by about a third.
+operations, and the workload run's frame shrinks by about 8%, to about 23,500
+cycles (runs/review-03). The frame does not shrink in proportion to the
+multiplier count, because the reciprocal square roots, the bank reads and the
+pipeline latency on each bin's dependency chain stay as they are.
 
 A frame whose last beat arrives while the engine is idle has its weights in
 the bank at most about 34,500 cycles later, against the limit of 46,000. A

@@ -433,3 +433,12 @@ is the file of its name in this folder.
      - 0
      - 0.933 mm2 cells, 58.2% over the L
      - SIGNOFF PASS at the release bars, 31 checks (faults 27 of 27, record 19 of 19); 12 of 12 steps; partial load 30.4% of full load with its bound met; DEF and views equal to release 2.1's (GDS but for its dates)
+   * - review-03
+     - bench runs with a monitor of edges, on the RTL of afd7786
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - seven document statements checked before they were written, none failing; workload frame 25,556 cycles at two multipliers, 23,508 at three
